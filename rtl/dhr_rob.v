@@ -1,0 +1,145 @@
+// ----------------------------------------------------------------------------
+// dhr_rob.v : reorder buffer of one lookup lane
+// ----------------------------------------------------------------------------
+
+module dhr_rob (
+    input  wire         clk,
+    input  wire         reset_n,
+    input  wire         scan_en,
+
+    input  wire         table_write,
+    input  wire [5:0]   table_index,
+    input  wire [1:0]   table_stage,
+    input  wire [5:0]   table_slot,
+    input  wire         table_marker,
+    input  wire         table_send_all,
+
+    input  wire         result_valid,
+    input  wire [5:0]   result_rob_index,
+    input  wire [255:0] result_data,
+
+    input  wire         head_leave,
+    output wire         head_valid,
+    output wire [255:0] head_data,
+    output wire [1:0]   head_stage,
+    output wire [5:0]   head_slot,
+    output wire         head_marker,
+    output wire         head_send_all,
+
+    output reg  [6:0]   rob_count
+);
+
+    reg  [5:0]   head;
+    reg  [63:0]  ready;
+    reg          bypass_valid;
+    reg  [255:0] bypass_data;
+    wire [255:0] read_data;
+
+    // ------------------------------------------------------------------------
+    // Head
+    // ------------------------------------------------------------------------
+    wire       head_hit     = result_valid && (result_rob_index == head);
+    wire [5:0] head_next    = head + {5'd0, head_leave};
+    wire       write_enable = result_valid && !(head_hit && head_leave);
+
+    // The register file returns the old word when a word is written on the
+    // edge that reads it, so that word is also kept in the bypass register.
+    wire       capture      = write_enable && (result_rob_index == head_next);
+
+    assign head_valid = ready[head] || head_hit;
+    assign head_data  = head_hit ? result_data : (bypass_valid ? bypass_data : read_data);
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            head         <= 6'd0;
+            rob_count    <= 7'd0;
+            bypass_valid <= 1'b0;
+        end else begin
+            head         <= head_next;
+            rob_count    <= rob_count + {6'd0, table_write} - {6'd0, head_leave};
+            bypass_valid <= capture || (bypass_valid && !head_leave);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Ready flags
+    // ------------------------------------------------------------------------
+    genvar i;
+    generate
+        for (i = 0; i < 64; i = i + 1) begin : ready_flag
+            wire set   = write_enable && (result_rob_index == i);
+            wire clear = head_leave && (head == i);
+
+            always @(posedge clk) begin
+                if (!reset_n) begin
+                    ready[i] <= 1'b0;
+                end else begin
+                    ready[i] <= (ready[i] || set) && !clear;
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Side table
+    // ------------------------------------------------------------------------
+    // Fields: send_all, marker, stage, slot.
+    wire [639:0] side_table;
+    wire [9:0]   head_fields = side_table[head * 10 +: 10];
+
+    generate
+        for (i = 0; i < 64; i = i + 1) begin : side_entry
+            wire       entry_clk;
+            reg  [9:0] fields;
+
+            dhr_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (table_write && (table_index == i)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                fields <= {table_send_all, table_marker, table_stage, table_slot};
+            end
+
+            assign side_table[10*i +: 10] = fields;
+        end
+    endgenerate
+
+    assign head_slot     = head_fields[5:0];
+    assign head_stage    = head_fields[7:6];
+    assign head_marker   = head_fields[8];
+    assign head_send_all = head_fields[9];
+
+    // ------------------------------------------------------------------------
+    // Data
+    // ------------------------------------------------------------------------
+    wire bypass_clk;
+
+    dhr_clock_gate u_bypass_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (scan_en),
+        .gated_clk   (bypass_clk)
+    );
+
+    always @(posedge bypass_clk) begin
+        bypass_data <= result_data;
+    end
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : data_slice
+            dhr_regfile_64x64 u_regfile (
+                .clk           (clk),
+                .write_enable  (write_enable),
+                .write_address (result_rob_index),
+                .write_data    (result_data[64*i +: 64]),
+                .read_enable   (head_leave),
+                .read_address  (head_next),
+                .read_data     (read_data[64*i +: 64])
+            );
+        end
+    endgenerate
+
+endmodule

@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// dhr_sram_64x28.v : wrapper of the 64x28 SRAM macro
+// ----------------------------------------------------------------------------
+
+module dhr_sram_64x28 (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [5:0]  address,
+    input  wire [27:0] write_data,
+    output wire [27:0] read_data
+);
+
+    fakeram7_64x28 u_macro (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule
