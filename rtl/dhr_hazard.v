@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module dhr_hazard #(
-    parameter MSHR_ENTRIES = 32
+    parameter MSHR_ENTRIES = 16
 ) (
     input  wire                       clk,
     input  wire                       reset_n,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module thames_dhr #(
-    parameter MSHR_ENTRIES = 32
+    parameter MSHR_ENTRIES = 16
 ) (
     // core clock and reset
     input  wire         clk,
@@ -359,9 +359,6 @@ module thames_dhr #(
         .suppressed_event   (count_event[19:18]),
         .credit_stall_event (count_event[21:20])
     );
-
-    assign draw_ready   = draw_ready_q && core_reset_raw_n;
-    assign update_valid = update_valid_q & {2{core_reset_raw_n}};
 
     // ------------------------------------------------------------------------
     // Cache, miss tracking and heap-write hazard

@@ -6,7 +6,7 @@ include = "signoff/thames_dhr.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/thames_dhr/results/asap7/thames_dhr/base/1_synth.v"
+synth = "build/thames_dhr/results/asap7/thames_dhr/base/1_2_yosys.v"
 odb   = "build/thames_dhr/results/asap7/thames_dhr/base/6_final.odb"
 gds   = "build/thames_dhr/results/asap7/thames_dhr/base/6_final.gds"
 
@@ -30,4 +30,35 @@ sdc  = ["constraints/thames_dhr_shift.sdc"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by placement after synthesis"
+reason = "synthesis maps scan flops with their scan inputs tied off, and the chains are stitched by placement"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit ships no usable simulation model for these, so the project's own
+# models stand in, with the LEF's pins.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# In func mode the scan inputs reach only scan-data pins of the flops, which
+# the case analysis on scan_en does not cut in the timer. They get the
+# intake's budget on the west edge, so that no input is unconstrained.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
