@@ -32,5 +32,4 @@ Sixteen entries is the setting nearest 50,000 cells, so ``MSHR_ENTRIES`` is
 in the 256-bit datapaths (dedupe, lane results, fill buffer) and in about
 7,000 buffers that ABC adds, not in the miss tracking, so the count is
 reported against 50,000 and is far inside the 1.5 times the planned 100,000
-cells of the size check. Sixteen entries still cover the L2 latency of the
-testbench's miss runs, which keep at most twelve gathers in flight.
+cells of the size check.
