@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# Makefile : build and run the Murphi models
+# ----------------------------------------------------------------------------
+
+HERE     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD    := $(abspath $(HERE)/../../build/murphi)
+RUMUR    := rumur
+CC       := cc
+THREADS  := 4
+TIME_CAP := 300
+
+RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck
+CFLAGS      := -std=c11 -O2 -mcx16
+MODELS      := miss_protocol pipeline_lookup pipeline_dedupe
+
+.PHONY: model clean
+.SECONDARY:
+
+model: $(addprefix $(BUILD)/,$(addsuffix .pass,$(MODELS)))
+
+# Model sources
+$(BUILD)/miss_protocol.m: $(HERE)/miss_protocol.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/pipeline_lookup.m: $(HERE)/pipeline.m | $(BUILD)
+	sed 's/^  HALF        : .*;/  HALF        : LOOKUP_HALF;/' $< > $@
+
+$(BUILD)/pipeline_dedupe.m: $(HERE)/pipeline.m | $(BUILD)
+	sed 's/^  HALF        : .*;/  HALF        : DEDUPE_HALF;/' $< > $@
+
+# Verifiers
+$(BUILD)/%.c: $(BUILD)/%.m
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) is not installed (apt package rumur)"; exit 1; }
+	$(RUMUR) $(RUMUR_FLAGS) $< --output $@
+
+$(BUILD)/%.verifier: $(BUILD)/%.c
+	$(CC) $(CFLAGS) $< -o $@ -lpthread
+
+# A run that finds an error, crashes or passes the time cap fails
+$(BUILD)/%.pass: $(BUILD)/%.verifier
+	@rm -f $@
+	@echo "model: $* (cap $(TIME_CAP) s)"
+	@timeout $(TIME_CAP) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	 awk 'found && NF { print "  " $$0; found = 0 } /^(Status|State Space Explored):/ { found = 1 }' $(BUILD)/$*.log; \
+	 if [ $$status -ne 0 ]; then echo "model: $* FAILED (exit $$status), see $(BUILD)/$*.log"; exit 1; fi
+	@touch $@
+
+$(BUILD):
+	mkdir -p $@
+
+clean:
+	rm -rf $(BUILD)
