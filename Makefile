@@ -14,12 +14,19 @@ all: place
 # Function
 # ----------------------------------------------------------------------------
 
-lint:
-	mkdir -p $(BUILD)/lint
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-	    -Irtl -Irtl/models --top-module thames_dhr \
-	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_LVT_TT_220123.v \
-	    rtl/models/*.v rtl/*.v
+# The kit ships Verilog of its RVT cells only. The LVT names used in the RTL
+# are made from them at run time, outside the repository.
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(BUILD)/cells/seq_lvt.v: $(KIT_SEQ_MODEL)
+	mkdir -p $(@D)
+	sed 's/ASAP7_75t_R\b/ASAP7_75t_L/g' $< > $@
+	echo '`verilator_config' > $(@D)/seq_lvt.vlt
+	echo 'lint_off -file "*/seq_lvt.v"' >> $(@D)/seq_lvt.vlt
+
+lint: $(BUILD)/cells/seq_lvt.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN --top-module thames_dhr \
+	    $(BUILD)/cells/seq_lvt.vlt $(BUILD)/cells/seq_lvt.v rtl/models/*.v rtl/*.v
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -28,6 +35,7 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
 model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	$(MAKE) -C model/murphi model
 
 # ----------------------------------------------------------------------------
