@@ -75,3 +75,7 @@ check-floorplan: place
 
 check-vt: place
 	python3 scripts/vt_share.py $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: report-place
+report-place: place
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place > $(FLOW_BUILD)/report_place.log 2>&1

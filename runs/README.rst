@@ -1,0 +1,16 @@
+====
+Runs
+====
+
+Each row is one run that reached the stage named, with its figures at the
+slow corner in func mode. Hold is at the fast corner. A record of each run
+that decided something is kept beside this table.
+
+=================  ========  =========  ========  =========  =========  =========  ==========  ================
+Run                Stage     WNS (ps)   TNS (ps)  hold (ps)  overflow   DRC        cells       record
+=================  ========  =========  ========  =========  =========  =========  ==========  ================
+synth-32           synth     n/a        n/a       n/a        n/a        n/a        79,224      sizing.rst
+synth-16           synth     n/a        n/a       n/a        n/a        n/a        66,095      sizing.rst
+place-32           place     -20.2      -244      -9         n/a        n/a        83,570      place-trial.rst
+place-16           place     +5.1       0         -10.2      n/a        n/a        69,106      place-trial.rst
+=================  ========  =========  ========  =========  =========  =========  ==========  ================
