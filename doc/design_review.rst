@@ -27,11 +27,11 @@ and the protocol and pipeline models are run by ``make model``.
        arguments at slot 0 read macro 0 twice. A pair on one slot compares the
        younger with the stale value, leaving the table at the older value.
      - serious
-     - Shadow write queue that retires into idle macros with reads first,
-       bypass from queued and in-flight writes, the younger of a same-slot pair
-       compared with the older's value, and a one-cycle stall when both reads
-       need one macro.
-     - conflict, order, pipeline model
+     - Shadow write queue with bypass from queued writes, the younger of a
+       same-slot pair compared with the older's value, and a one-cycle wait
+       when two accesses need one macro.
+     - order, nonconforming, pipeline model (dedupe half, on a queue unlike
+       the one built)
    * - R2
      - Counts 3, 3, 3, 55 with indices 0, 0, 1, 1 need one bank twice at pairs
        (2, 3) and (8, 9), taking 33 or 34 cycles. Counts 3, 5, 3, 5 with even
@@ -39,7 +39,8 @@ and the protocol and pipeline models are run by ``make model``.
      - serious
      - Issue queues of four bindings per lane, so the lanes slip apart. The
        specification states the conforming root signatures.
-     - workload, conflict
+     - workload, nonconforming. The case of counts 3, 3, 3, 55 is not covered
+       yet.
    * - R3
      - Per-draw numbering put the last binding of a three-binding draw and
        the first binding of the next draw both on lane 0. The emitter paired
@@ -54,16 +55,17 @@ and the protocol and pipeline models are run by ``make model``.
        the next line. A lookup between free and tag write gathered the line
        again into the other way.
      - serious
-     - A waiter count that rises at the merge edge, free only at zero after
-       the tag write, and a compare against the fill buffer at the lookup.
-     - miss_merge, protocol model
+     - A waiter count that rises at the merge edge, and an entry that stays
+       busy, with its line in the fill buffer, until the count is zero and the
+       cache write is done.
+     - misses, protocol model
    * - R5
      - With one ROB write port, a miss at the head of a long hit stream could
        not be written until the ROB filled, about 60 cycles per miss.
      - serious
      - The drain requests the lane arbiter and takes the lane's lookup slot,
        and a waiter at the head goes straight to the head stage.
-     - miss_merge
+     - misses
    * - R6
      - A miss allocated after a start, or on its edge, issued during the
        write. An end on the allocation edge left a bit that nothing cleared.
@@ -72,7 +74,7 @@ and the protocol and pipeline models are run by ``make model``.
      - Overlap vector computed at allocation with starts and ends on the same
        edge, refetch mark from issue with the fill buffer included, and the
        flush winning over a valid-bit set.
-     - hazard, protocol model
+     - hazard, protocol model, pipeline model (lookup half)
    * - R7
      - A toggle handshake reset on the ring side alone gave a spurious toggle
        or none, so the core ran on defaults or the old image by history. Data
@@ -91,7 +93,8 @@ and the protocol and pipeline models are run by ``make model``.
      - The draw marker travels with each binding to dedupe, the whole command
        crosses with its stage, and the late change consumes a queue of rebind
        masks in draw order.
-     - order for the marker, late change run not built yet
+     - order and the draws counter for the marker. The late change is not
+       covered yet.
    * - R9
      - AR registers loaded from a registered copy of ``l2_arready`` issued
        entry 5 twice, and the second read returned into a reallocated entry.
@@ -117,13 +120,15 @@ and the protocol and pipeline models are run by ``make model``.
        end at a macro input lose it.
      - minor
      - The specification states which paths gain and which lose.
-     - sign-off timing at SS and FF
+     - not covered yet (sign-off timing at SS and FF has not run)
    * - R13
-     - Two updates a cycle over the four-cycle credit loop need 8 credits, so
-       the table latency that 16 credits cover was not stated.
+     - Two updates a cycle over the credit loop need twice its length in
+       credits, so the table latency that 16 credits cover was not stated.
      - minor
-     - The integration notes state four cycles of table latency.
-     - credits
+     - The integration notes state the latency, five cycles over the
+       three-cycle loop as built.
+     - credits for the credit limit. Full rate at that latency is not
+       covered yet.
 
 2. Second review
 ================
@@ -176,4 +181,4 @@ found and their outcomes are listed below.
        rebind-mask queue.
      - Not built yet. The specification sizes the queue for all draws that
        can be in flight.
-     - late change run, not built yet
+     - not covered yet

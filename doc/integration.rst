@@ -51,11 +51,11 @@ are valid in one cycle, update 0 is the older, and the table applies it before
 update 1. The table returns one credit per bit of ``update_credit`` when it has
 taken the update, and not more than it holds.
 
-The credit loop is four cycles at its shortest. This assumes that the table
+The credit loop is three cycles at its shortest. This assumes that the table
 samples an update one cycle after it is sent and drives the credit from that
-edge, with 765 ps of external delay each way. Two updates per cycle over four
-cycles need 8 credits. The default of 16 credits therefore sustains full rate
-when the table takes up to four clk cycles (4.7 ns) longer than that to return
+edge, with 765 ps of external delay each way. Two updates per cycle over three
+cycles need 6 credits. The default of 16 credits therefore sustains full rate
+when the table takes up to five clk cycles (5.9 ns) longer than that to return
 a credit. A slower table needs a larger CREDITS value, up to 63, and CREDITS
 must not exceed the number of updates that the table can hold.
 
@@ -63,9 +63,9 @@ must not exceed the number of updates that the table can hold.
 =====================
 
 The L2 port uses only the AR and R channels of AXI4, with single-beat reads of
-32 bytes and up to MSHR_ENTRIES reads outstanding (32 as planned), one per
-``arid``. Responses may return
-in any order, and ``l2_rresp`` of SLVERR or DECERR is reported as an error.
+32 bytes and up to 16 reads outstanding, one per ``arid``. Responses may
+return in any order, and ``l2_rresp`` of SLVERR or DECERR is reported as an
+error. The block takes at most one read beat every two cycles.
 
 The copy engine reports each heap write with a start and an end notification.
 It sends the end only when the write is complete in L2 for all reads that L2
@@ -142,6 +142,7 @@ below.
 2. Read STATUS until config_busy is 0 and core_ready is 1. Draws issued after
    that use the new image.
 3. Before each COMMAND write, read STATUS until command_busy is 0. A command
-   written while it is 1 is ignored.
+   written while it is 1 is ignored, and so is any code other than 1, 2
+   and 3.
 4. To read the counters, write SNAPSHOT, read STATUS until snapshot_busy is 0,
    then read the COUNTER registers.

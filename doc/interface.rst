@@ -91,10 +91,11 @@ output in reset and after the release is listed below.
 Output           In reset  After the release
 ===============  ========  =================================================
 draw_ready       0         1 once the shadow clear (64 cycles) is done and the
-                           first image is applied
+                           first image is applied, at the earliest after the
+                           67th edge that follows the pin's rise
 notify_ready     0         1 after the third edge that follows the pin's rise
 l2_arvalid       0         1 when an entry issues
-l2_rready        0         1 when the fill buffer is free
+l2_rready        0         1 after the third edge that follows the pin's rise
 update_valid     00        set per update
 ring_out_valid   0         set per forwarded word
 scan_out         0         0 in func mode
@@ -126,8 +127,8 @@ A beat transfers at a rising edge of clk at which ``draw_valid`` and
 and the first beat after the last beat of a draw, is a header. The number of
 beats follows from the header's argument count (Thames-DHR Specification,
 section 5.1), and beats need not be in consecutive cycles. ``draw_ready`` is
-also low while the intake is full and until the first image after a core reset
-is applied.
+also low while the intake is full, while the shadow clear runs after a core
+reset, and until the first image after a core reset is applied.
 
 4.2 L2 read
 -----------
@@ -136,11 +137,16 @@ The port is the AR and R channels of AXI4, with single-beat reads only.
 
 * An AR request transfers at an edge with ``l2_arvalid`` and ``l2_arready``
   high. Its fields hold until then.
-* Each read has ``arid`` equal to its MSHR entry, below MSHR_ENTRIES (32), and
+* Each read has ``arid`` equal to its MSHR entry, below MSHR_ENTRIES (16), and
   an ``arid`` has at most one read outstanding. Up to MSHR_ENTRIES reads are
   outstanding, and L2 may return them in any order.
 * A beat transfers at an edge with ``l2_rvalid`` and ``l2_rready`` high.
   ``l2_rid`` names an outstanding read. ``l2_rlast`` is ignored.
+* ``l2_rready`` is low for at least the cycle after each beat, so the port
+  takes at most one beat every two cycles. It stays low longer while the
+  fill buffer still holds the line of an earlier beat.
+* A read whose line met a heap-write start while it was outstanding may be
+  issued again with the same ``arid`` after its beat returns.
 * ``l2_rresp`` of 2 or 3 delivers a zero descriptor, caches nothing, counts an
   error and sets STATUS.axi_error. Values 0 and 1 are taken as OKAY.
 * The L2 port shares ``rst_n``, and no read outstanding at a core reset
@@ -174,8 +180,8 @@ rules.
 * At each edge, the updates sent less the credits returned do not exceed the
   credits in force (CREDITS after reset, 16). The table does not return more
   credits than it holds updates.
-* The shortest credit loop is four cycles. A credit sampled at edge c can pay
-  for an update registered at edge c + 2 at the earliest.
+* The shortest credit loop is three cycles. A credit sampled at edge c can pay
+  for an update registered at edge c + 1 at the earliest.
 
 5. Register ring
 ================
@@ -269,53 +275,64 @@ Bit   Name           Meaning
 ====  =============  ==========================================================
 
 Bits 0 and 4 come from clk through a synchronizer and lag the core by up to
-three ring_clk cycles.
+three ring_clk cycles. core_ready does not wait for the shadow clear, so it
+may read 1 before ``draw_ready`` first rises after a core reset.
 
 6.3 Commands
 ------------
 
-A COMMAND write while command_busy is clear starts a command, and one written
-while it is set is ignored. The codes are listed below. All codes cross, and the
-core ignores those without an action.
+A COMMAND write of code 1, 2 or 3 while command_busy is clear starts a
+command. It sets command_busy, and its code and stage cross to clk. A write
+of another code, or any write while command_busy is set, is ignored and does
+not set command_busy. The codes are listed below.
 
 =====  ==================  ====================================================
 Code   Command             Action in clk
 =====  ==================  ====================================================
 1      cache flush         all lines invalid at one edge
 2      shadow invalidate   reserved for the late change, ignored
-3      clear axi_error     sticky bit cleared
-other  none                ignored
+3      clear axi_error     sticky bit cleared, unless an error response
+                           sets it on the same edge
+other  none                ignored on the ring side, does not cross
 =====  ==================  ====================================================
 
 7. Counters
 ===========
 
 The counters are 32 bits in clk, cleared by the core reset, and wrap. Each
-rises by at most two per cycle. Their exact definitions are listed below.
+rises by at most two per cycle, one clk cycle after its event. Their exact
+definitions are listed below.
 
 ===  ==================  ======================================================
 c    Counter             Counts
 ===  ==================  ======================================================
-0    draws               draw markers reaching dedupe, one per draw
+0    draws               draw markers leaving the compare register for the
+                         output registers, one per draw
 1    lookups             bindings looked up, each once
 2    hits                lookups served from the cache
 3    misses              lookups that allocated an MSHR entry
-4    merges              lookups served by an existing entry or the fill buffer
-5    gathers_held        entries whose overlap vector became nonzero, once per
-                         allocation
-6    refetches           gathers issued again after a refetch mark
+4    merges              lookups that matched a busy MSHR entry, including an
+                         entry whose line is in the fill buffer
+5    gathers_held        entries whose overlap vector was nonzero at any time
+                         since their allocation, counted once when freed
+6    refetches           gathers loaded into the AR registers again after a
+                         refetch drop
 7    errors              read beats with ``l2_rresp`` of 2 or 3, dropped ones
                          included
 8    updates_sent        updates on the port, one per set bit of update_valid
 9    updates_suppressed  bindings dropped by dedupe
-10   credit_stalls       cycles in which a ready update waited for a credit
+10   credit_stalls       cycles in which a changed update waited in the output
+                         registers for a credit
 11   bank_conflicts      cycles in which a lane's request at the head of its
-                         issue queue was not granted, per lane
+                         issue queue lost its bank to the other lane or to the
+                         fill writer, per lane
 ===  ==================  ======================================================
 
 A lookup and its outcome are counted at the same edge, so hits + misses +
 merges equals lookups in each snapshot. When the block is idle,
-updates_sent + updates_suppressed also equals lookups.
+updates_sent + updates_suppressed also equals lookups, and misses +
+refetches equals the reads accepted on AR. A lookup held because fewer than
+four MSHR entries are free is not a bank conflict.
 
 8. Configuration and snapshots
 ==============================
@@ -346,10 +363,11 @@ that of its matching end.
    * - Case
      - Outcome
    * - Both lanes on one line
-     - One line is in one bank, so the bank arbiter grants one lane at a time
-       in round-robin order. If the first lookup misses, the second merges into
-       its entry, or is served by the fill buffer, or hits once the line is
-       cached. One gather is issued.
+     - One line is in one bank, so the bank arbiter grants one lane at a time,
+       and a priority bit that passes on each clash decides the order. If the
+       first lookup misses, the second merges into its entry, which serves it
+       from the fill buffer, or hits once the line is cached. One gather is
+       issued.
    * - A lookup and a fill of one line
      - The lookup is served with the filled line, by a merge, the fill buffer
        or a hit. A second gather for a line in flight, in the fill buffer or in
@@ -363,9 +381,10 @@ that of its matching end.
    * - A start and a fill on one edge
      - The line is not left valid.
    * - A cache flush command and lookups
-     - Lookups after the flush edge miss and gather again. A fill on the flush
-       edge is not left valid, later fills are cached. Which lookups miss is
-       free, and all descriptors equal L2 contents.
+     - Lookups after the flush edge miss the cache and merge into a busy
+       entry or gather again. A valid bit that a fill sets on the flush edge
+       is cleared, and one set later stays. Which lookups miss is free, and
+       all descriptors equal L2 contents.
    * - A ring write and a draw
      - Applied only between draws. A draw whose header transferred before the
        write uses the old or the new image. A draw whose header transfers after
@@ -375,8 +394,8 @@ that of its matching end.
      - The register takes the write at once. The image in flight completes,
        and a further image with the write follows.
    * - A credit return and an emission in one cycle
-     - Both count at that edge. The returned credit pays for an update two
-       edges later at the earliest.
+     - Both count at that edge. The returned credit pays for an update one
+       edge later at the earliest.
    * - CREDITS lowered with credits out
      - No update is sent until the updates outstanding are fewer than the new
        value.
@@ -388,7 +407,7 @@ that of its matching end.
        younger value.
    * - One slot in two pairs close together
      - The later compare sees the value that the earlier leaves, whether its
-       shadow write is queued, in flight or done.
+       shadow write is queued or already written.
    * - A ring read of a counter while the core is in reset
      - Returns the last snapshot. STATUS reads core_ready 0 and, once
        synchronized, axi_error 0.
@@ -403,7 +422,8 @@ that of its matching end.
    * - Core reset during a crossing
      - An image request found high after the release is served, otherwise the
        core asks for the image. An open command may be executed again, with
-       the same result. An open snapshot completes with whole values.
+       the same result. An open snapshot completes with whole values, no
+       earlier than eight clk cycles after the release.
    * - Ring reset during a crossing
      - A command is executed once if the core captured it, else not at all. An
        open snapshot is dropped and COUNTER reads 0. The default image is sent

@@ -29,15 +29,16 @@ Module                Function
 ====================  =========================================================
 dhr_intake            skid buffer, header parse, index queue
 dhr_expand            root-signature read, two bindings per cycle, address add
-dhr_lane_arbiter      round-robin grant of the two banks to the lanes, the fill
-                      writer and the waiter drain
+dhr_lane_arbiter      issue queues, bank grant to the fill writer and the lanes,
+                      fill tag and data write
 dhr_lookup            tag compare, hit way, data read, bank and way select
 dhr_miss_tracker      MSHR entries, merge, allocation, waiter counts, AXI issue,
                       fill and waiter drain
 dhr_hazard            pending-write table of 8 ranges, overlap vectors, flush
 dhr_rob               one per lane, 64 entries, data in four 64x64 register files
-dhr_dedupe            shadow read and compare, shadow write queue, clear walker
-dhr_emitter           update pairs, credit counter, output registers
+dhr_dedupe            pair selection, shadow read and compare, shadow write
+                      queue, clear walker
+dhr_emitter           credit counter, send decision, output registers
 dhr_ring_node         ring protocol, configuration and command registers
 dhr_config_cdc        configuration and command hand-over to clk
 dhr_counters          event counters and their snapshot to ring_clk
@@ -86,8 +87,9 @@ reset synchronously. Valid and ready outputs are ANDed with the internal reset,
 so they fall with the pin, and no port accepts a transfer while the logic
 behind it is in reset. In shift mode the internal resets are held inactive.
 
-Clock gates are enabled while their domain is in reset, so that gated
-registers see a clock edge and clear.
+Most gated registers hold data only and have no reset. The few that take a
+reset value (the active configuration in clk and the COUNTER registers in
+ring_clk) have the internal reset in their gate enable, so they clear.
 
 2.3 Reset of one domain alone
 -----------------------------
@@ -118,7 +120,8 @@ below.
      - Cleared to zero by the walker after the release.
      - Unchanged.
    * - Credit counter
-     - Reloaded from the image applied after the release.
+     - Set to 16, then adjusted to the configured value when the first image
+       is applied.
      - Adjusted by the difference when the default image is applied.
    * - Event counters, axi_error
      - Cleared.
@@ -132,7 +135,9 @@ below.
      - Reset values. The node expects a header, and words sampled during the
        reset are not forwarded. COUNTER registers read 0.
    * - Crossings
-     - The clk half is idle. A request still open at the release is served.
+     - The clk half is idle. A configuration or command request still open
+       at the release is served at once, a snapshot request after the
+       hold-off of section 13.3.
      - The ring half is idle. After the release the default image is sent in
        a full handshake.
 
@@ -153,24 +158,28 @@ ring_rst_n  4 cycles (20 ns)             ring_clk
 
 A pin that is low for four periods spans at least three rising edges, and the
 release adds two more, so the internal reset is seen low at no fewer than five
-edges. The first opens the clock gates. The second clears all registers,
-including both stages of each data synchronizer and the request or acknowledge
-flop of each crossing. The rest are margin for recovery and removal at the
-synchronizer flops. For the ring, four ring_clk cycles also outlast the time
+edges. The first opens the gates of the registers that take a reset value.
+The second clears all registers, including both stages of each data
+synchronizer and the request or acknowledge flop of each crossing. The rest
+are margin for recovery and removal at the synchronizer flops. For the ring, four ring_clk cycles also outlast the time
 that the core takes to see a request fall and drop its acknowledge (three clk
 cycles, 3.5 ns), so the core half is idle before the ring half leaves reset.
-The crossing rules that rely on this are in section 13.3.
+For the core, the four cycles are part of the snapshot hold-off. The crossing
+rules that rely on these lengths are in section 13.3.
 
 2.5 Start-up after the core reset
 ---------------------------------
 
 After the internal core reset releases, the clear walker writes zero to all
-256 shadow entries in 64 cycles. At the same time the core raises its request
-for the configuration image, and the ring side sends the whole image. The core
-applies it at once, since no draw is in progress. ``draw_ready`` rises only
-when the walker has finished and the image is applied, no earlier than 64
-cycles after the release, and STATUS.core_ready then reads 1. While the ring is
-in reset the image cannot be sent, and ``draw_ready`` stays low.
+256 shadow entries, one row of the four macros per cycle for 64 cycles. At the
+same time the core raises its request for the configuration image, and the
+ring side sends the whole image. The core applies the first image as soon as
+it is captured, since no draw can be in progress. STATUS.core_ready reads 1
+once that image is applied, which is normally before the walker ends.
+``draw_ready`` rises only when both are done, at the earliest after the 67th
+clk edge that follows the pin's rise (two edges of release, 64 walker cycles
+and the ready register). While the ring is in reset the image cannot be sent,
+and ``draw_ready`` stays low.
 
 3. Modes
 ========
@@ -298,34 +307,40 @@ at the edge.
 =====  ===============================================  =======================
 Edge   Work of the cycle                                Registered at the edge
 =====  ===============================================  =======================
-0      header beat on draw_data                         intake register
-1      root-signature read, index + j, 40-bit address   binding handshake into
-       add, early set add, bank arbitration             the lane, tag macro
-                                                        address
-2      tag out, 28-bit compare on both ways, MSHR and   data macro address of
-       fill-buffer compare, allocate or merge           the hit way, MSHR table
-3      data out, bank and way select per lane           lane result, ROB write
-                                                        unless oldest
-4      oldest entry by head bypass or ROB read, shadow  shadow macro address
-       address
-5      shadow out, 256-bit compare with bypass from     changed flag and data
-       older shadow writes
-6      pair formation with the next-binding pointer,    update output registers
-       credit check
+0      header beat on draw_data                         intake port register
+1      root-signature read, index + j, 40-bit address   lane register of
+       add                                              expand
+2      issue-queue bypass, bank arbitration             tag macro address,
+                                                        lookup register, ROB
+                                                        side table
+3      tag out, 28-bit compare on both ways, MSHR       data macro address of
+       compare, allocate or merge                       the hit way, way
+                                                        select, MSHR table
+4      data out, bank and way select per lane           lane result
+5      head by result bypass or ROB read, pair          shadow macro address,
+       selection, shadow queue bypass                   compare register,
+                                                        shadow queue entry
+6      shadow out, 256-bit compare, credit check        update output
+                                                        registers
 7      ``update_valid`` sampled high
 =====  ===============================================  =======================
 
 The limit is that ``update_valid`` is seen high at edge 8 at the latest, so
-the schedule has one cycle of margin. The testbench reports
-``hit_latency_cycles``, the count of edges from edge 0 to the first edge at
-which the draw's first update is sampled, for a draw whose first binding
-changes.
+the schedule has one cycle of margin. Pair formation and the credit check
+share the cycle of the shadow compare and load the output registers
+directly. The testbench reports ``hit_latency_cycles``, the count of edges
+from edge 0 to the first edge at which the draw's first update is sampled,
+for a draw whose first binding changes. The design gives 7.
 
-Tag and data are read in sequence, so the 256-bit way select has a registered
+The handshake from expand into a lane is taken at edge 2, and the ROB side
+table (stage, slot, draw marker, send-all flag) is written at that edge. Tag
+and data are read in sequence, so the 256-bit way select has a registered
 select and only the hit way's data macro is enabled. Each lane has an issue
 queue of four bindings ahead of the bank arbiter, bypassed when empty, so the
 lanes can slip apart. A bank serves one lookup per cycle, because both of its
-tag macros are read.
+tag macros are read. The fill writer takes its bank ahead of both lanes.
+When both lanes want one bank, the lane named by a priority bit wins and the
+bit passes to the other lane.
 
 8. Misses, merges and fills
 ===========================
@@ -333,56 +348,85 @@ tag macros are read.
 8.1 Lookup outcomes
 -------------------
 
-Each lookup is decided at edge 2 of its binding in one of four ways.
+Each lookup is decided at edge 3 of its binding in one of three ways.
 
 * Hit. The line is valid in one way.
-* Merge. The line matches a valid MSHR entry, whose waiter count rises at this
-  edge.
-* Fill buffer. The line matches the line in the fill buffer, and the lookup is
-  served from it.
-* Allocation. A free entry, chosen a cycle ahead, is allocated at this edge,
-  so a miss to the same line in the next cycle merges.
+* Merge. The line matches a busy MSHR entry, which is waiting, issued, or
+  filled with its line in the fill buffer. The entry's waiter count rises at
+  this edge.
+* Allocation. One of two free entries, chosen a cycle ahead, is allocated at
+  this edge (the lowest free entry for lane 0, the highest for lane 1), so a
+  miss to the same line in the next cycle merges.
 
-When no entry is free, a lookup
-that misses waits at edge 2 and its lane stalls until an entry is freed.
-MSHR_ENTRIES is 32 as planned and is set within 16 to 48 after the first
-synthesis.
+The two lanes never hold one bank at edge 3, so they never look up one line
+at one edge, and no compare between the lanes is made. An entry stays busy
+until its line is in the cache and its waiters are written, so the compare
+against the entries also covers the fill buffer.
+
+MSHR_ENTRIES is 16, set after the first synthesis (Run record: first synthesis
+and size, section 3). A lookup is granted at an edge only if at least four
+entries were free after the edge before, since the two lookups granted then
+can allocate at this edge and the two granted now at the next one. While
+fewer are free, neither lane is granted, hits included.
 
 8.2 Entries and gathers
 -----------------------
 
-Each entry holds the line address, its state, a waiter count, an 8-bit overlap
-vector and a refetch mark. Per lane, the miss tracker keeps a table of the ROB
-entries waiting on each MSHR entry, so the ROB only receives data. An entry
-with a clear overlap vector is ready to issue, and ready entries issue in
-round-robin order. A gather is one AXI read of one line (``arlen`` 0,
+Each entry holds the line address, its state (free, waiting, issued or
+filled), a waiter count, an 8-bit overlap vector, a refetch mark and a flag
+that counts a gather issued again. Per lane, the miss tracker keeps a table of
+the ROB entries waiting on each MSHR entry, so the ROB only receives data.
+
+A waiting entry with a clear overlap vector is ready to issue. Ready entries
+are chosen in round-robin order, starting after the last entry chosen, into a
+candidate register, and the AR registers load the candidate when they are
+empty or ``l2_arready`` is high. The entry becomes issued one edge after its
+AR registers load. A gather is one AXI read of one line (``arlen`` 0,
 ``arsize`` 5, ``arburst`` INCR) with ``arid`` equal to the entry number, so
-reads return in any order. ``l2_arready`` holds the AR registers directly, so a
-request is issued once per issue decision.
+reads return in any order. ``l2_arready`` is only the hold select of the AR
+registers, so a request is presented once per issue.
 
 8.3 Fills and waiters
 ---------------------
 
-A returning line goes into the fill buffer. Unless the entry carries a refetch
-mark, the fill writer requests the bank and writes the line into the victim
-way. The victim is an invalid way if one exists, else the way named by the
-set's replacement bit, and each fill sets the bit to the other way.
+A returning beat is captured in a response register, and ``l2_rready`` is low
+in the next cycle. The response is loaded into the fill buffer in the cycle
+after the beat when the buffer is free, and ``l2_rready`` rises again after
+that edge. The port therefore takes at most one beat every two cycles, and
+``l2_rready`` stays low while a captured response waits for a busy fill
+buffer. A response whose
+entry carries a refetch mark, or whose line a start meets in that cycle, is
+dropped and does not enter the fill buffer (section 9).
 
-Waiters are written from the fill buffer one per lane per cycle. The drain asks
-the lane arbiter for the lane's ROB write port and takes that lane's lookup
-slot in the cycle it is granted. A waiter at the head of its ROB goes straight
-to the head stage (edge 4). The waiter count falls as each waiter is written,
-and the entry is freed when its count is zero and its tag write is done. An
-entry is therefore not freed while a merge is landing, and a lookup between
-the fill and the tag write is served by the fill buffer instead of allocating
-a second gather.
+In the cycle after the buffer loads, the fill writer takes the line's bank
+and writes the tag into the victim way. The data macro and the valid bit are
+written at the next edge, when the bank has no data read. The victim is way 0
+if it is invalid, else way 1 if it is invalid, else the way named by the set's
+replacement bit. The bit names the way not used last, and each fill and each
+hit sets it to the other way.
+
+Waiters are drained from the fill buffer from the cycle after it loads, one
+per lane per cycle, lowest ROB index first. While a lane has a waiter to
+drain, its lookups are not granted, and the waiter takes the lane result
+register in a cycle in which the lane has no hit. A waiter at the head of its
+ROB goes from the result register straight to the head stage (edge 5). The
+waiter count falls at the edge at which the waiter enters the result register.
+
+The entry and the fill buffer are freed together, at the first edge at which
+the data write is done, the registered waiter count is zero, and no lookup
+merges into the entry. An entry is therefore not freed while a merge is
+landing, and a lookup before the free merges instead of allocating a second
+gather. The next response enters the fill buffer one cycle after the free at
+the earliest.
 
 8.4 Read errors
 ---------------
 
-A response with SLVERR or DECERR delivers an all-zero descriptor to the
-entry's waiters and caches nothing. It is counted in the errors counter and
-sets the sticky axi_error bit, which a ring command clears.
+A response with SLVERR or DECERR enters the fill buffer but is not written to
+the cache. Its waiters receive an all-zero descriptor, and the entry is freed
+when they are written. The response is counted in the errors counter and sets
+the sticky axi_error bit, which ring command 3 clears. An error response that
+is dropped for a refetch mark is counted too.
 
 9. Heap-write hazard
 ====================
@@ -390,29 +434,39 @@ sets the sticky axi_error bit, which a ring command clears.
 The copy engine reports each heap write twice on the notification port, with
 ``notify_start`` 1 when it begins and 0 when it ends, tagged by ``notify_id``.
 The pending-write table holds the byte range [base, base + bytes - 1] of up to
-eight writes, one per id, and a range of zero bytes meets no line. A
-notification takes effect at the edge after it transfers. The rules below keep
-stale descriptors out of the cache and out of later lookups.
+eight writes, one per id, and a range of zero bytes meets no line. A range
+that runs past the top of the address space is clipped there.
+``notify_ready`` is high whenever the core is out of reset. A notification is
+registered as it transfers and takes effect at the next edge. The rules below
+keep stale descriptors out of the cache and out of later lookups.
 
-1. A start invalidates all lines of the cache in one cycle. It wins over a
-   fill's valid-bit set on the same edge.
+1. A start invalidates all lines of the cache in one cycle, a start of zero
+   bytes included. It wins over a fill's valid-bit write on the same edge.
 2. A start sets its bit in the overlap vector of each entry whose line meets
-   the range. A new entry's vector is computed at allocation against all
-   pending ranges, with a start on the same edge included and an end on the
-   same edge taken out.
-3. An entry issues only with a clear overlap vector. An end clears its bit in
-   all entries.
-4. A start that meets the line of an entry between the entry's issue and its
-   free marks the entry for refetch. The mark covers the read in flight, the
-   line in the fill buffer and the wait for a bank grant. Returned data of a
-   marked entry is dropped, and the start invalidates the fill buffer if it
-   holds that line. The line is not cached.
-5. Waiters of a marked entry that are not yet written, and lookups that merge
-   into it later, wait for the refetched line. The entry issues again once its
-   overlap vector is clear, the refetch mark is cleared at that issue, and the
-   refetches counter counts the new gather.
-6. The gathers_held counter counts an entry once per allocation, when its
-   overlap vector first becomes nonzero.
+   the range, whatever the entry's state. A new entry's vector is computed at
+   allocation against all pending ranges, with a start on the same edge
+   included and an end on the same edge taken out, per id. An end clears its
+   bit in all entries.
+3. Only entries with a clear overlap vector become the issue candidate. An
+   entry that is the candidate, or in the AR registers, when a start meets it
+   is still sent on AR.
+4. An entry is marked for refetch when a start meets it while it is in the AR
+   registers or issued, and in the cycle after its AR registers load if its
+   overlap vector is then not clear. The response of a marked entry is
+   dropped, the mark is cleared, and the entry returns to waiting. It issues
+   again once its overlap vector is clear.
+5. A start that meets the line in the fill buffer drops the buffer, whether or
+   not the cache write is done, and the entry returns to waiting with its
+   count. Its remaining waiters and later merges wait for the new line, and
+   the entry issues again even when its count is zero. When the entry is
+   freed at the edge of the start, the free wins, because no waiter is left
+   and the flush at that edge invalidates the line.
+6. A waiter that entered the result register before the start keeps its data.
+   Its lookup preceded the start.
+7. The refetches counter counts an entry each time it loads the AR registers
+   again after a drop. The gathers_held counter counts an entry once, when it
+   is freed, if its overlap vector was nonzero at any time since its
+   allocation.
 
 The rule that verification holds is that no lookup after a start receives data
 read before the matching end, and no such data is cached. A lookup before a
@@ -426,50 +480,65 @@ and after at the ports are given in Thames-DHR Interface, section 9.
 ------------------
 
 Updates leave in binding order, which is per-draw slot order, and an entry
-behind a miss waits. The emitter keeps a next-binding pointer n. The head of
-lane n mod 2 holds binding n and may leave alone when it is ready. The head of
-the other lane holds binding n + 1 and may leave only together with binding n,
-as the younger of the pair. The last binding of an odd-sized draw therefore
-leaves without waiting for the next draw, and no binding overtakes an older
-one.
+behind a miss waits. Dedupe keeps one bit, next_lane, the lane of the next
+binding n to leave. Because bindings alternate between the lanes, the head of
+lane next_lane holds binding n and the head of the other lane holds n + 1. The
+head holding n may leave alone when it is ready, and next_lane then flips. The
+head holding n + 1 may leave only together with n, as the younger of the
+pair, and next_lane then stays. The last binding of an odd-sized draw
+therefore leaves without waiting for the next draw, and no binding overtakes
+an older one.
 
 10.2 Dedupe and the shadow write queue
 --------------------------------------
 
-The shadow sets hold the value last sent for each of 4 stages x 64 slots in
+The shadow sets hold the value last decided for each of 4 stages x 64 slots in
 four 64x256 macros. The macro is slot[1:0] and the address is
-{stage, slot[5:2]}. Each binding at the head is compared with its shadow entry.
-A changed binding is sent and its new value goes into the shadow write queue,
-and an unchanged one is dropped and counted as suppressed. With
-CONTROL.dedupe_enable at 0, all bindings are sent and still written to the
-shadow, so the shadow stays equal to the table.
+{stage, slot[5:2]}. Each binding that leaves the head is compared with its
+shadow entry. A changed binding is sent, and an unchanged one is dropped and
+counted as suppressed. Every binding that leaves writes its value to the
+shadow, changed or not. With CONTROL.dedupe_enable at 0, all bindings are sent
+and still written, so the shadow stays equal to the table. Each binding
+carries the dedupe_enable of the image that expand used for it.
 
-The queue follows these rules.
+The shadow write queue has one entry per macro. An entry is loaded at the edge
+at which its binding leaves and is written to its macro in the next cycle,
+always. When both bindings of a pair name one slot, only the younger's value
+is queued. The old value of a binding comes from the first of these sources
+that applies:
 
-* Reads have priority. A queued write retires in a cycle in which its macro is
-  not read.
-* A read that a queued or in-flight write covers takes that value and skips the
-  macro.
-* When both bindings of a pair name one stage and slot, the younger is compared
-  with the value that the older leaves, in binding order.
-* A pair stalls one cycle when both reads need one macro for different
-  entries, or when the queue is full. The queue depth is visible only as such
-  stall cycles.
+1. the older binding of the same pair, for a younger on the same stage and
+   slot,
+2. the queue entry of the macro, when it holds the same row,
+3. the macro.
+
+A macro is never read and written in one cycle. When the older binding's macro
+holds a queued write to another row, neither binding leaves in that cycle.
+When the younger needs the older's macro for another slot, or its own macro
+holds a queued write to another row, the older leaves alone and the younger
+follows as the older of the next pair. The queue has no full condition. A pair is taken only when the compare register is
+empty or the emitter accepts it in that cycle.
 
 Within an ascending run of slots the two reads of a pair use two different
-macros, so the queue drains into the other two.
+macros, and the queue entries of the pair before use the other two, so the
+pipeline runs at two bindings per cycle. No binding leaves while the clear
+walker runs.
 
 10.3 Credits
 ------------
 
-Each update uses one credit. The counter starts at the configured value (16
-after reset) and each set bit of ``update_credit`` returns one. The emitter
-stalls without dropping an update, and with one credit left it sends the older
-binding alone. A new configured value is applied as the difference between new
-and old, so updates already out stay counted and the updates outstanding do not
-exceed the credits in force.
+Each update uses one credit. The counter starts at 16 after reset, and each
+set bit of ``update_credit`` returns one. The emitter loads the compared pair
+into the output registers, port 0 carrying the older binding, and a changed
+update without a credit waits there with its valid low. No new pair is taken
+while one waits, and no update is dropped. With one credit left the older
+update is sent alone, and the younger follows on port 1 when a credit returns.
+A new configured value is applied as the difference between new and old, so
+updates already out stay counted and the updates outstanding do not exceed
+the credits in force. The counter is signed and may go below zero after the
+value is lowered.
 
-The shortest credit loop is four cycles, as listed below, starting from the
+The shortest credit loop is three cycles, as listed below, starting from the
 edge e at which an update is registered on the port.
 
 =======  ======================================================================
@@ -478,12 +547,12 @@ Edge     Event
 e        update registered on the port, credit taken
 e + 1    table samples the update and, at its shortest, drives the credit
 e + 2    ``update_credit`` captured in its port register
-e + 3    credit added to the counter
-e + 4    a new update registered with that credit
+e + 3    a new update registered with that credit, which is counted in the
+         same cycle
 =======  ======================================================================
 
-Two updates per cycle over a four-cycle loop need 8 credits. The default of 16
-therefore sustains full rate with up to four more cycles of table latency,
+Two updates per cycle over a three-cycle loop need 6 credits. The default of
+16 therefore sustains full rate with up to five more cycles of table latency,
 which the integration notes state.
 
 11. Throughput and conforming root signatures
@@ -580,19 +649,25 @@ counters        COUNTER[0..11], the last snapshot of the event counters
 The configuration lives in ring_clk flops. A write to any configuration
 register marks the image dirty, and the ring side then sends the whole image
 to clk. The core holds a received image as staged and applies it only between
-draws. Expand takes it at the first draw boundary, holding the next draw for
-that cycle, or at once when no draw is in progress. All bindings of a draw
-therefore use one image.
+draws. Expand takes it in a cycle in which its next binding is the first of a
+draw, holding that binding for the cycle, or in which the intake holds no
+beat. The first image after a core reset is applied as soon as it is
+captured. Expand reads the heap base, the root signature and dedupe_enable
+when it generates a binding, so all bindings of a draw use one image even
+while older bindings are still in flight.
 
 12.4 Commands and counters
 --------------------------
 
-A COMMAND write carries a code and a stage argument, which cross to clk
-together. Code 1 flushes the cache like a heap-write start, without touching
-MSHR entries. Code 3 clears axi_error. Code 2 is reserved for the late change
-and reaches dedupe, where the frozen design ignores it. Software writes the
-next command only when command_busy is clear, and a command written while it
-is set is ignored.
+A COMMAND write carries a code and a stage argument. Only codes 1, 2 and 3
+are accepted. An accepted command sets command_busy, and its code and stage
+cross to clk together. A write of any other code, or any write while
+command_busy is set, is ignored and leaves command_busy unchanged. Code 1
+flushes the cache like a heap-write start, without touching MSHR entries or
+the fill buffer. Code 3 clears axi_error, and an error response on the same
+edge wins. Code 2 is reserved for the late change. It crosses to clk and is
+held there with its stage in the command registers of dhr_config_cdc, and the
+frozen design takes no action on it.
 
 The twelve event counters are 32 bits in clk, cleared by the core reset, and
 wrap. A SNAPSHOT write copies all of them at once into the COUNTER registers.
@@ -615,7 +690,8 @@ configuration   heap base, 16 root         config_busy, from a write until the
                 signatures, credits,       image holding it has crossed
                 dedupe enable (266 bits)
 command         code, stage (6 bits)       command_busy, from an accepted
-                                           write until its handshake is idle
+                                           write of code 1, 2 or 3 until its
+                                           handshake is idle
 snapshot        12 counters, returned in   snapshot_busy, from an accepted
                 a held snapshot register   write until its handshake is idle
                 (384 bits)
@@ -647,16 +723,21 @@ three clk cycles (3.5 ns), so the data is stable at each capture.
 
 Each side's reset returns its half to idle, with its request or acknowledge
 low. Only the requester waits for its partner to be idle, with the acknowledge
-low, before it starts. A responder leaving reset waits 16 clk cycles and then
-serves a request that it finds high, since the data is still stable. The wait
-matters for the snapshot. The ring side may still be copying the held snapshot
-from an acknowledge given just before the core reset, for at most three
-ring_clk cycles (15 ns), and the held snapshot must not be loaded again during
-that copy. Together with the minimum reset length of section 2.4, these rules
-let either domain be reset in any phase without a deadlock or a torn transfer.
+low, before it starts. The configuration and command responders serve a
+request that they find high from the first edge after their release, since
+the data is still stable.
+
+The snapshot responder is held off for eight clk cycles after the release.
+The ring side may still be copying the held snapshot from an acknowledge
+given just before the core reset, up to three ring_clk cycles (15 ns) after
+that acknowledge, and the held snapshot must not be loaded again during that
+copy. With the minimum reset length of section 2.4, the first load after a
+core reset comes at least ten clk edges after the pin rises, more than
+15.2 ns after the pin falls. Together these rules let either domain be reset in any phase
+without a deadlock or a torn transfer.
 
 * After the core reset the core copy is not loaded, and need_image is raised
-  until an image is applied. The ring side answers it with the whole image.
+  until an image is captured. The ring side answers it with the whole image.
 * After the ring reset the registers take their reset values and the image is
   marked dirty, so the defaults are sent in a full handshake. The core's copy
   does not depend on the history of either side.
@@ -789,14 +870,17 @@ registers sit near the mean clock arrival, and each must arrive within 58.8 ps
 
 The SRAM clock pins are fed from the register tree about 30 ps early at FF and
 50 ps at SS, so that the macro input hold of 50 ps does not need thousands of
-buffers. Paths from a macro output into flops gain the early arrival (cycles 3
-and 5). Paths from flops into a macro input lose it (cycles 1 and 4, and the
-fill writes), and they have room. The cycle 2 path from the tag macros to the
-data macro address sees both ends early, so it neither gains nor loses.
+buffers. Paths from a macro output into flops gain the early arrival (the
+cycles ending at edges 3, 4 and 6 of the hit pipeline). Paths from flops into
+a macro input lose it (the cycles ending at edges 2 and 5, and the fill
+writes), and they have room. The path from the tag macros to the data macro
+address in the cycle ending at edge 3 sees both ends early, so it neither
+gains nor loses.
 
-LVT is the base threshold and SLVT stays under 32% of cells. Cells are counted
-at the first synthesis, and MSHR_ENTRIES is then set within 16 to 48 to come
-nearest 50,000.
+LVT is the base threshold and SLVT stays under 32% of cells. The first
+synthesis gave 79,224 cells with 32 MSHR entries and 66,095 with 16, so
+MSHR_ENTRIES is 16, the setting nearest 50,000 (Run record: first synthesis
+and size).
 
 17. Late change
 ===============
@@ -811,7 +895,8 @@ sends every binding. The frozen design keeps the following for it.
 
 * The rebind_all bits, kept in the header register.
 * The draw marker that travels with each binding to dedupe.
-* Command code 2 with its stage argument, crossed to clk and routed to dedupe.
+* Command code 2 with its stage argument, crossed to clk and held in the
+  command registers of dhr_config_cdc.
 * The blockage of about 1,000 µm² beside the shadow channel, and spare gates
   placed after global placement.
 
@@ -828,19 +913,10 @@ enters the queue when its marker is handed from expand to the lookup and
 leaves when the marker reaches the shadow compare. The queue must be sized for
 all draws that can be in flight between those points. Each draw has at least
 one binding, so the worst case is a run of one-binding draws behind a miss,
-one draw per binding held. The places that hold a binding are counted below.
-
-=====================================  =======
-Holder                                 Bindings
-=====================================  =======
-two ROBs, 64 entries each              128
-two issue queues, four each            8
-pipeline registers, edges 1 to 4       8
-total                                  144
-=====================================  =======
-
-A binding holds its ROB entry from the expand handshake, so some holders
-overlap and 144 is an upper bound. The queue has 144 entries of 4 bits.
+one draw per binding held. A binding holds its ROB entry from its handshake
+into the lane until it leaves the head, through the issue queue and the lookup
+pipeline, so at most 128 bindings (two ROBs of 64) lie between those points.
+The queue has 144 entries of 4 bits, which leaves 16 spare.
 
 The flops of the late change are counted in the area kept free, as below, at
 the area of a scan flop (SDFHx1, 0.36 µm²).
@@ -857,3 +933,189 @@ total                   848    309
 At the core's 53% utilization the kept area holds about 530 µm² of cells, so
 about 220 µm² remain for the valid-bit read multiplexers, the set and clear
 logic and the queue read port. This is an estimate from cell sizes.
+
+18. Protocol models
+===================
+
+18.1 Models and runs
+--------------------
+
+The miss, fill and heap-write protocol and the lookup and dedupe pipelines were
+model-checked in Murphi before their RTL was written. The message model
+(miss_protocol) treats a message that a state does not expect as an error. The
+cycle model (pipeline) computes each edge from the registered state with all
+tables of the lookup and dedupe pipelines and only the stalls and bypasses of
+the plan. It runs as two halves, one for lookup and misses and one for dedupe
+and emission, because the joined model was still growing after 15 minutes and
+more than 5 million states. ``make model`` runs all three with Rumur outside
+CI. Each verifier is compiled with -O2 -mcx16, runs on four threads, and fails
+on an error, a crash or a time over 300 s. The runs are listed below.
+
+================  ==========================================  ==========  ============
+Run               Size                                        States      Time
+================  ==========================================  ==========  ============
+miss_protocol     2 MSHR entries, 2 lines in one set, 2       3,307,608   90 to 95 s
+                  write ids, 2 lanes with 2 ROB entries, up
+                  to 2 starts, L2 errors
+pipeline, lookup  2 entries, 2 lines in two banks, 1 write    1,470,610   123 to 125 s
+                  id, 2 ROB entries and an issue queue of 1
+                  per lane, AR register with arready stalls,
+                  one fill buffer
+pipeline, dedupe  3 shadow slots in 2 macros, values 0 and    7,180,656   215 to 224 s
+                  1, write queue of 3, 2 credits
+================  ==========================================  ==========  ============
+
+All three passed, in 7 min 37 s together. The dedupe half uses about three
+quarters of the time limit and can fail on time on a loaded machine.
+
+18.2 Checks
+-----------
+
+Both models check ownership, data, order and deadlock.
+
+* miss_protocol checks one entry per line, a line in at most one way, one read
+  in flight per issued entry, the fill buffer owned by the filled entry, and
+  waiter counts equal to the lookups that wait. An R beat for an entry that is
+  not issued, a second AR for one arid and a drain at a zero count are errors.
+  No torn, stale or other-line descriptor is delivered, and a cached line is
+  always current. Every waiting lookup is eventually served.
+* The lookup half checks the same invariants at each edge, and also that no
+  ROB entry is written twice, no arid is issued twice, the overlap bit equals
+  the pending range, and an issued entry under a pending write is marked for
+  refetch.
+* The dedupe half checks every compare against a sequential reference shadow,
+  binding order into the compare, at most one access per shadow macro per
+  edge, and the resource table against the reference whenever the pipeline is
+  empty. Every binding leaves and the write queue drains.
+
+18.3 What the models leave out
+------------------------------
+
+The models leave out the following.
+
+* The design sizes (16 MSHR entries, 8 write ids, 64 ROB entries, issue queues
+  of 4, 16 credits) and more than two starts in a run.
+* The coupling of the two pipeline halves. Each half sees the ROB as a free
+  environment. A deadlock across the ROB is argued rather than checked, since
+  the drain needs no ROB space and dedupe waits only for heads and credits.
+* Empty notification ranges, the data macro and ROB register-file reads, the
+  clear walker and the credit-loop latency. L2 errors and the flush command
+  are in the message model only.
+* Fairness. Arbitration order is free in the message model, and the cycle
+  model issues in lowest-index order. Liveness is checked as reachability.
+* The tag write apart from the fill buffer, which the message model joins.
+
+18.4 Counterexample against the plan
+------------------------------------
+
+The plan marked an entry for refetch from its issue until its line was
+written to the cache. The message model found, in six steps, an old line
+served after a start.
+
+1. A lookup of line X misses and allocates an entry with one waiter.
+2. The read returns, and the fill buffer holds X.
+3. The tag write is done, and the waiter has not yet drained.
+4. A start covering X flushes the cache. The entry gets its overlap bit but no
+   refetch mark, and the fill buffer stays valid.
+5. A new lookup of X matches the fill buffer and receives the old line.
+
+The fix is rule 5 of section 9. A start marks an entry from the load of its
+AR registers until it is freed, and a start that meets the line in the fill
+buffer drops the buffer whether or not the cache write is done. The hazard run
+covers the case. It starts a write on X 0 to 15 cycles after X returns with
+16 waiters, during their drain, and looks X up again after the start.
+
+18.5 Rules decided with the models
+----------------------------------
+
+Each rule below was confirmed by removing it from the passing model, and the
+counterexample without it is a testbench case. The rules are stated in the
+sections given, and the covering run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 42
+
+   * - Case
+     - Rule
+     - Section
+     - Covered by
+   * - L1
+     - A start on the allocation edge enters the new entry's overlap vector.
+     - 9, rule 2
+     - hazard, a start swept over each cycle of a miss
+   * - L2
+     - An end on the allocation edge is taken out of the new vector.
+     - 9, rule 2
+     - hazard, an end three cycles after the start
+   * - L3
+     - An entry loaded into the AR registers on the start's edge is marked
+       for refetch.
+     - 9, rule 4
+     - hazard with ``l2_arready`` high. The case with ``l2_arready`` held
+       low is not covered yet.
+   * - L4
+     - The flush wins over the fill's valid-bit write.
+     - 9, rule 1
+     - hazard
+   * - L5
+     - The counterexample of section 18.4.
+     - 9, rule 5
+     - hazard
+   * - L6
+     - The waiter count rises at the merge edge, and the entry is freed only
+       at a zero count.
+     - 8.3
+     - misses, a second lookup on the other lane at each distance from 0 to
+       29 cycles. The sweep on the same lane is not covered yet.
+   * - L7
+     - The cache write is done before the free. The model passes without it.
+       The fill writer takes its bank ahead of the lanes, so its write cannot
+       be held off.
+     - 8.3
+     - misses
+   * - D1
+     - The younger of a same-slot pair compares with the older's value.
+     - 10.2
+     - order, same-slot pairs
+   * - D2
+     - A binding takes the value of a binding on its slot that left one cycle
+       earlier.
+     - 10.2
+     - order, same-slot pairs
+   * - D3
+     - A binding takes a queued value for its slot.
+     - 10.2
+     - order, slot 0 of every stage
+   * - D4
+     - A pair whose reads need one macro is split.
+     - 10.2
+     - order, nonconforming
+   * - D5
+     - next_lane flips after a binding leaves alone.
+     - 10.1
+     - order, odd-sized draws
+   * - D6
+     - A queue that is nearly full stops the pair.
+     - none
+     - does not apply, the queue as built has no full condition
+
+The RTL settles some of the modelled rules differently, as listed below. The
+differences are safe by the arguments given in sections 8 to 10, but the
+models were not run on them.
+
+* Free. The model frees an entry at the edge whose count, after that edge's
+  writes, is zero. The RTL frees it one edge later, from the registered count.
+* Fill-buffer match. The model serves a lookup that matches the fill buffer
+  at once. The RTL merges it into the filled entry and drains it from the
+  buffer.
+* No free entry. The model holds a missing lookup at its compare. The RTL
+  grants no lookup while fewer than four entries are free.
+* Free and start on one edge. The model drops the fill buffer. The RTL frees
+  the entry, which has no waiter, and the flush clears its line.
+* Waiter count. The model lowers the count at the ROB write. The RTL lowers it
+  when the waiter enters the lane result register.
+* Shadow write queue. The model queues up to three writes that retire into
+  macros not read, with reads first. The RTL keeps one write per macro,
+  written in the next cycle, and a read of another row waits. The dedupe half
+  has not been run on the queue as built.
