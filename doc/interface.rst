@@ -423,7 +423,7 @@ that of its matching end.
      - An image request found high after the release is served, otherwise the
        core asks for the image. An open command may be executed again, with
        the same result. An open snapshot completes with whole values, no
-       earlier than eight clk cycles after the release.
+       earlier than fifteen clk cycles after the release.
    * - Ring reset during a crossing
      - A command is executed once if the core captured it, else not at all. An
        open snapshot is dropped and COUNTER reads 0. The default image is sent

@@ -727,13 +727,13 @@ low, before it starts. The configuration and command responders serve a
 request that they find high from the first edge after their release, since
 the data is still stable.
 
-The snapshot responder is held off for eight clk cycles after the release.
+The snapshot responder is held off for fifteen clk cycles after the release.
 The ring side may still be copying the held snapshot from an acknowledge
 given just before the core reset, up to three ring_clk cycles (15 ns) after
 that acknowledge, and the held snapshot must not be loaded again during that
 copy. With the minimum reset length of section 2.4, the first load after a
-core reset comes at least ten clk edges after the pin rises, more than
-15.2 ns after the pin falls. Together these rules let either domain be reset in any phase
+core reset comes at least seventeen clk edges after the pin rises, more than
+23 ns after the pin falls, which leaves about 8 ns of margin over that copy. Together these rules let either domain be reset in any phase
 without a deadlock or a torn transfer.
 
 * After the core reset the core copy is not loaded, and need_image is raised

@@ -67,18 +67,19 @@ module dhr_counters (
     // ------------------------------------------------------------------------
     // Snapshot capture (clk)
     // ------------------------------------------------------------------------
-    reg  [2:0] service_wait;
-    wire       service_ready    = service_wait == 3'd7;
+    reg  [3:0] service_wait;
+    wire       service_ready    = service_wait == 4'd15;
     wire       snapshot_capture = snapshot_request_sync && !snapshot_ack && service_ready;
 
     // A core reset can cut a handshake short while the ring is still copying
-    // the held snapshot. Capture is held off for eight cycles after reset, so
-    // the snapshot does not change under that copy.
+    // the held snapshot, which takes up to three ring_clk cycles after the
+    // acknowledge. Capture is held off for fifteen cycles after reset, so the
+    // snapshot does not change under that copy.
     always @(posedge clk) begin
         if (!reset_n) begin
-            service_wait <= 3'd0;
+            service_wait <= 4'd0;
         end else if (!service_ready) begin
-            service_wait <= service_wait + 3'd1;
+            service_wait <= service_wait + 4'd1;
         end
     end
 
