@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 BUILD      ?= build
 CONFIG     := signoff/thames_dhr.toml
 
-.PHONY: all lint bench mutants model place early check signoff clean
+.PHONY: all lint cases bench mutants model place early check signoff clean
 
 all: place
 
@@ -27,6 +27,9 @@ $(BUILD)/cells/seq_lvt.v: $(KIT_SEQ_MODEL)
 lint: $(BUILD)/cells/seq_lvt.v
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN --top-module thames_dhr \
 	    $(BUILD)/cells/seq_lvt.vlt $(BUILD)/cells/seq_lvt.v rtl/models/*.v rtl/*.v
+
+cases:
+	python3 tests/gen_cases.py
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench

@@ -1,27 +1,84 @@
 {
   "top": "thames_dhr",
-  "files": ["rtl/models/*.v", "rtl/*.v"],
+  "files": [
+    "rtl/models/*.v",
+    "rtl/*.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "thames_dhr_tb",
-    "files": ["tb/*.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=misses",
+      "+test=hazard",
+      "+test=credits",
+      "+test=axi",
+      "+test=ring",
+      "+test=order",
+      "+test=nonconforming",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dhr_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_64x28", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/thames_dhr_func.sdc"]},
-  "goal": {"figure": "bench_hit_draw_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["funbase sdram2hibi memory bridge", "funbase dynamic FIFO RAM"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/thames_dhr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_draw_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "funbase sdram2hibi memory bridge",
+      "funbase dynamic FIFO RAM"
+    ]
+  }
 }

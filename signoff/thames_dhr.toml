@@ -62,3 +62,14 @@ name      = ["scan_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.530]
 output_ns = [0.0, 0.530]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The window covers the workload's sustained streams and leaves out the
+# reset, the shadow clear and the warm-up draws.
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
