@@ -79,3 +79,9 @@ check-vt: place
 .PHONY: report-place
 report-place: place
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place > $(FLOW_BUILD)/report_place.log 2>&1
+
+# Layout picture of the placed database, coloured by unit
+.PHONY: image-place
+image-place: place
+	openroad -no_splash -exit -python flow/layout_dump.py $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/place.tsv
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_BUILD)/place.tsv $(FLOW_BUILD)/place.png 300
