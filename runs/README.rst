@@ -13,4 +13,5 @@ synth-32           synth     n/a        n/a       n/a        n/a        n/a     
 synth-16           synth     n/a        n/a       n/a        n/a        n/a        66,095      sizing.rst
 place-32           place     -20.2      -244      -9         n/a        n/a        83,570      place-trial.rst
 place-16           place     +5.1       0         -10.2      n/a        n/a        69,106      place-trial.rst
+cts-explore        cts       -418       -244,873  n/a        n/a        n/a        n/a         cts-explore.rst
 =================  ========  =========  ========  =========  =========  =========  ==========  ================
