@@ -84,6 +84,34 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/place.tcl
 export POST_RESIZE_TCL               = $(PROJECT_DIR)/flow/place_timing.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# cts_pre.tcl sets the clock wire model and holds the SRAM clock pins off the
+# tree. cts.tcl hangs them on the register tree, reads the SDC again, so that
+# the port delays follow the tree, and repairs setup and hold at both corners
+# in place of ORFS's own repair.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export CTS_SDC_FILE           = $(PROJECT_DIR)/constraints/thames_dhr_func.sdc
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Signals stay on M2 to M7 (M1 for pin access only), clocks on M4 to M7.
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

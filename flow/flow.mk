@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk : synthesis to detailed placement on ORFS
+# flow.mk : synthesis to GDS on ORFS
 # ----------------------------------------------------------------------------
 
 FLOW_BUILD ?= build/thames_dhr
@@ -29,6 +29,11 @@ FLOW_INPUTS_floorplan = $(FLOW_STAMPS)/synth.done flow/setup.tcl flow/scan.tcl \
                         flow/floorplan.tcl flow/pdn.tcl
 FLOW_INPUTS_place     = $(FLOW_STAMPS)/floorplan.done flow/scan.tcl flow/place.tcl \
                         flow/place_timing.tcl
+FLOW_INPUTS_cts       = $(FLOW_STAMPS)/place.done flow/config.mk flow/cts_pre.tcl flow/cts.tcl \
+                        $(wildcard constraints/*.sdc)
+FLOW_INPUTS_grt       = $(FLOW_STAMPS)/cts.done flow/config.mk
+FLOW_INPUTS_route     = $(FLOW_STAMPS)/grt.done flow/config.mk
+FLOW_INPUTS_finish    = $(FLOW_STAMPS)/route.done flow/config.mk flow/final.tcl
 
 # ORFS decides by file dates. Each stage here is redone only when the
 # checksum of its inputs changes, and then runs the ORFS steps unconditionally.
@@ -59,14 +64,58 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.sum $(FLOW_STAMPS)/floorplan.don
 		|| (tail -30 $(FLOW_BUILD)/place.log; exit 1)
 	touch $@
 
-.PHONY: synth floorplan place
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sum $(FLOW_STAMPS)/place.done
+	$(FLOW_ORFS) do-cts > $(FLOW_BUILD)/cts.log 2>&1 \
+		|| (tail -30 $(FLOW_BUILD)/cts.log; exit 1)
+	touch $@
+
+# Global routing is a stage of its own, so that overflow and timing can be
+# judged before the detailed router starts.
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.sum $(FLOW_STAMPS)/cts.done
+	$(FLOW_ORFS) do-5_1_grt > $(FLOW_BUILD)/grt.log 2>&1 \
+		|| (tail -30 $(FLOW_BUILD)/grt.log; exit 1)
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/grt.done
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(FLOW_BUILD)/route.log 2>&1 \
+		|| (tail -30 $(FLOW_BUILD)/route.log; exit 1)
+	touch $@
+
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.sum $(FLOW_STAMPS)/route.done
+	$(FLOW_ORFS) do-finish do-gds > $(FLOW_BUILD)/finish.log 2>&1 \
+		|| (tail -30 $(FLOW_BUILD)/finish.log; exit 1)
+	touch $@
+
+.PHONY: synth floorplan place cts grt route finish
 synth:     $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place:     $(FLOW_STAMPS)/place.done
+cts:       $(FLOW_STAMPS)/cts.done
+grt:       $(FLOW_STAMPS)/grt.done
+route:     $(FLOW_STAMPS)/route.done
+finish:    $(FLOW_STAMPS)/finish.done
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+
+# Port register and SRAM clock arrivals at each corner, on the final database
+# or, with CLOCK_STAGE=cts, on the tree's own
+CLOCK_STAGE      ?= finish
+CLOCK_WINDOW_PCT ?= 5
+CLOCK_DB_cts      = $(FLOW_RESULTS)/4_cts.odb
+CLOCK_DB_finish   = $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: check-clocks
+check-clocks: $(FLOW_STAMPS)/$(CLOCK_STAGE).done
+	@status=0; \
+	for corner in slow fast; do \
+		CLOCK_DB=$(CLOCK_DB_$(CLOCK_STAGE)) CLOCK_CORNER=$$corner CLOCK_WINDOW_PCT=$(CLOCK_WINDOW_PCT) \
+			$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+			> $(FLOW_BUILD)/clock_report_$$corner.log 2>&1 || status=1; \
+		sed -n '/^clock report/,$$p' $(FLOW_BUILD)/clock_report_$$corner.log; \
+	done; \
+	exit $$status
 
 .PHONY: check-floorplan check-vt
 check-floorplan: place

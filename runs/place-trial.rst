@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run record: trial netlist placed at 850 MHz
-==========================================
+===========================================
 
 1. Run
 ======

@@ -1,6 +1,6 @@
-=====================================
+====================================
 Run record: first synthesis and size
-=====================================
+====================================
 
 1. Cause
 ========
