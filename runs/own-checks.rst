@@ -1,0 +1,56 @@
+===================================================
+Run record: own checks seen to fail on a bad input
+===================================================
+
+Each check that the project writes was run once on an input made wrong on
+purpose, in a build folder, and failed as it should. The bad inputs are not
+kept in the repository.
+
+1. Floorplan and scan check
+===========================
+
+``scripts/check_floorplan.py`` was run on a copy of the placed database of
+run place-16 in which one ROB register file was turned R180 and the pin
+``update_data[7]`` was moved to the west edge. It exited with status 1:
+
+.. code-block:: text
+
+   FAIL  reorder\[0\].u_rob.data_slice\[0\].u_regfile.u_macro orientation R180 is R0 or MY
+   FAIL  reorder\[0\].u_rob.data_slice\[0\].u_regfile.u_macro at (37.422, 95.120) is on the placement grid
+   FAIL  no cell inside a 5.0 um macro halo (1550 found, e.g. _060216_)
+   FAIL  pin update_data[7] on the west edge at (0.04, 200.01)
+   FAIL  every pin on its interface's edge
+   FAIL check_floorplan: 6 failures
+
+The sixth failure is the missing floorplan database beside the copy, which
+the check also reads.
+
+2. SLVT share
+=============
+
+``scripts/vt_share.py`` was run on a netlist of the stand-in design with its
+cells swapped to SLVT. It exited with status 1:
+
+.. code-block:: text
+
+   FAIL vt_share: SLVT 55.2% of 39294 cells, limit 32%
+
+3. Testbench
+============
+
+Checks of the testbench were seen to fail on broken copies of the RTL:
+swapped update order (the stream check, in every run tried), an ignored
+notification start (the heap-version check in run hazard), a dropped merge
+(the counter identity hits + misses + merges = lookups), a merge turned into
+an allocation (the second-gather assertion), ignored credits (the credit
+assertion in run credits), the reset gate removed from draw_ready (the
+in-reset check in run reset_core) and AR registers not held by l2_arready
+(the AR stability check in run axi).
+
+4. Protocol models
+==================
+
+Each rule of the Murphi models was removed in turn from the passing models,
+and each removal gave a counterexample, except a free before the tag write,
+which the message model cannot show because it ties the tag write to the fill
+buffer. The specification's section on the protocol models lists them.
