@@ -197,19 +197,36 @@ task automatic read_status(output logic [31:0] value);
 endtask
 
 // Status bits can lag a write by a few ring cycles, so polling starts late
-task automatic wait_status_clear(int bit_index, string what, bit need_ready = 1);
+task automatic wait_status_clear(int bit_index, string what, bit need_ready = 1, int limit = 0);
     logic [31:0] value;
+    longint      start;
+    start = ring_cycle;
     repeat (8) @(negedge ring_clk);
     for (int i = 0; i < 400; i++) begin
         read_status(value);
-        if (!value[bit_index] && (!need_ready || value[STATUS_CORE_READY]))
+        if (!value[bit_index] && (!need_ready || value[STATUS_CORE_READY])) begin
+            if (limit > 0 && ring_cycle - start > limit)
+                error($sformatf("STATUS %s clear only %0d ring cycles after the write or reset, more than %0d",
+                                what, ring_cycle - start, limit));
             return;
+        end
     end
     error($sformatf("STATUS %s stays set (STATUS %h)", what, value));
 endtask
 
+// The handshake takes about 15 ring cycles, and the image request after a
+// core reset adds as much again, so 200 is a generous bound. With no write
+// and no reset, the bit then stays clear.
+localparam int CONFIG_BUSY_LIMIT = 200;
+
 task automatic wait_config_idle();
-    wait_status_clear(STATUS_CONFIG_BUSY, "config_busy");
+    logic [31:0] value;
+    wait_status_clear(STATUS_CONFIG_BUSY, "config_busy", 1, CONFIG_BUSY_LIMIT);
+    for (int i = 0; i < 4; i++) begin
+        ring_read(REG_STATUS, value, i & 1);
+        if (value[STATUS_CONFIG_BUSY])
+            error($sformatf("STATUS config_busy set again with no write or reset (STATUS %h)", value));
+    end
 endtask
 
 task automatic wait_command_idle();

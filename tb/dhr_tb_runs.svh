@@ -208,6 +208,9 @@ function automatic longint first_update_of(int k, int s);
     return -1;
 endfunction
 
+localparam int HIT_DRAW_CYCLES_LIMIT    = 32;
+localparam int HIT_LATENCY_CYCLES_LIMIT = 8;
+
 task automatic run_workload();
     int     first;
     int     count;
@@ -215,12 +218,19 @@ task automatic run_workload();
     int     last;
     int     latency;
     int     worst;
+    int     draw_cycles;
+    int     reads_before;
     longint start;
     longint finish;
     bit     ok;
     run_segments(0, 0);
     $display("FIGURE workload_start_ns %0d", int'($realtime));
+
+    // Sustained all-hit stream
+    reads_before = cnt_ar;
     run_segments(1, 1);
+    if (cnt_ar != reads_before)
+        error($sformatf("%0d gathers in the all-hit stream", cnt_ar - reads_before));
     first  = seg_first_draw(1);
     count  = seg_draws(1);
     steady = first + 4;
@@ -229,7 +239,11 @@ task automatic run_workload();
     finish = first_update_of(last, 1);
     if (start < 0 || finish < 0)
         error("measured draws lack their first update");
-    $display("FIGURE hit_draw_cycles %0d", int'((finish - start + (last - steady) - 1) / (last - steady)));
+    draw_cycles = int'((finish - start + (last - steady) - 1) / (last - steady));
+    $display("FIGURE hit_draw_cycles %0d", draw_cycles);
+    if (draw_cycles > HIT_DRAW_CYCLES_LIMIT)
+        error($sformatf("a 64-binding all-hit draw takes %0d cycles, more than %0d",
+                        draw_cycles, HIT_DRAW_CYCLES_LIMIT));
 
     run_segments(2, 2);
     $display("FIGURE workload_end_ns %0d", int'($realtime));
@@ -248,6 +262,8 @@ task automatic run_workload();
         worst = latency > worst ? latency : worst;
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > HIT_LATENCY_CYCLES_LIMIT)
+        error($sformatf("hit latency of %0d cycles, more than %0d", worst, HIT_LATENCY_CYCLES_LIMIT));
     wait_quiesce();
     check_counters("end of workload");
 endtask
@@ -343,40 +359,112 @@ task automatic hazard_case(int c, int first_draw, int first_binding);
     join
 endtask
 
-task automatic drain_case(int k, int first_draw, int first_binding);
+// A gather issued again with no waiter left still caches its line, so a
+// lookup after it returns must hit
+task automatic drain_case(int k, int first_draw, int first_binding, bit lookup_in_write);
     longint line;
     longint start_edge;
     longint end_edge;
     int     waiters;
+    int     offset;
+    int     gathers;
     bit     ok;
-    line = bind_line(first_binding + 33 * k);
+    line   = bind_line(first_binding + 33 * k);
+    offset = k % 16;
     wait_quiesce();
     send_draw(first_draw + 3 * k, ok);
     for (int i = 0; i < 400 && !(last_response.exists(line) && last_response[line] > header_time[first_draw + 3 * k]); i++)
         @(negedge clk);
-    repeat (k) @(negedge clk);
+    repeat (offset) @(negedge clk);
     waiters = bind_next - first_binding - 33 * k;
+    gathers = line_gathers(line);
     send_notify(1, k % 8, line << 5, 32, start_edge);
     $display("drain case %0d: start %0d cycles after the fill, %0d of 16 waiters out", k,
              start_edge - last_response[line], waiters);
-    fork
-        send_draw(first_draw + 3 * k + 1, ok);
-        begin
-            repeat (8) @(negedge clk);
-            send_notify(0, k % 8, 0, 0, end_edge);
-        end
-    join
+    if (lookup_in_write) begin
+        fork
+            send_draw(first_draw + 3 * k + 1, ok);
+            begin
+                repeat (8) @(negedge clk);
+                send_notify(0, k % 8, 0, 0, end_edge);
+            end
+        join
+    end else begin
+        repeat (8) @(negedge clk);
+        send_notify(0, k % 8, 0, 0, end_edge);
+        wait_quiesce();
+        if (line_gathers(line) > gathers) begin
+            gathers = line_gathers(line);
+            send_draw(first_draw + 3 * k + 1, ok);
+            wait_quiesce();
+            if (line_gathers(line) > gathers)
+                error($sformatf("line %h gathered again after its refetch was cached (drain case %0d)", line, k));
+        end else
+            send_draw(first_draw + 3 * k + 1, ok);
+    end
     repeat (2) @(negedge clk);
     send_draw(first_draw + 3 * k + 2, ok);
 endtask
 
-task automatic play_notifications();
+function automatic int line_gathers(longint line);
+    return ar_count_line.exists(line) ? int'(ar_count_line[line]) : 0;
+endfunction
+
+// Rounds with at most this many distinct lines in the range allocate all of
+// them before the end, and each counts once in gathers_held
+localparam int HELD_COUNTED_LINES = 8;
+
+function automatic int held_round_lines(int n);
+    logic [95:0] entry;
+    int          trigger;
+    longint      first_line;
+    longint      last_line;
+    int          count;
+    int          first;
+    entry      = notify_mem[n];
+    trigger    = int'(entry[95:80]);
+    first_line = longint'(entry[39:0]) >> 5;
+    last_line  = (longint'(entry[39:0]) + longint'(entry[59:40]) - 1) >> 5;
+    first      = seg_first_binding(3) + draw_number[trigger] - draw_number[seg_first_draw(3)];
+    count      = 0;
+    for (int b = first; b < first + draw_bindings[trigger] + draw_bindings[trigger + 1]; b++)
+        if (bind_line(b) >= first_line && bind_line(b) <= last_line)
+            count++;
+    return count;
+endfunction
+
+// Misses held by one write: the write ends a fixed time after the round's
+// first header, whether or not its draws have been taken
+task automatic held_round(int n);
+    logic [95:0] start_entry;
+    logic [95:0] end_entry;
+    int          trigger;
+    longint      edge_time;
+    bit          ok;
+    start_entry = notify_mem[n];
+    end_entry   = notify_mem[n + 1];
+    trigger     = int'(start_entry[95:80]);
+    wait_quiesce();
+    send_notify(1, int'(start_entry[62:60]), longint'(start_entry[39:0]), int'(start_entry[59:40]), edge_time);
+    fork
+        send_draws(trigger, 2, ok);
+        begin
+            wait (header_time[trigger] >= 0);
+            repeat (int'(end_entry[79:64])) @(negedge clk);
+            send_notify(0, int'(end_entry[62:60]), 0, 0, edge_time);
+        end
+    join
+endtask
+
+task automatic play_notifications(int last_draw);
     logic [95:0] entry;
     longint      edge_time;
     int          trigger;
     for (int n = 0; n < notify_count; n++) begin
         entry   = notify_mem[n];
         trigger = int'(entry[95:80]);
+        if (trigger > last_draw)
+            break;
         // Copy-engine writes run on their own time, never waiting long on draws
         for (int i = 0; i < 200 && header_time[trigger] < 0; i++)
             @(negedge clk);
@@ -386,20 +474,46 @@ task automatic play_notifications();
 endtask
 
 task automatic run_hazard();
-    bit ok;
+    bit          ok;
+    bit          counting;
+    int          lines;
+    int          held_expected;
+    logic [31:0] held_before;
     prepare_segment(0);
     for (int c = 0; c < seg_draws(0) / 3; c++)
         hazard_case(c, seg_first_draw(0), seg_first_binding(0));
     prepare_segment(1);
     for (int k = 0; k < seg_draws(1) / 3; k++)
-        drain_case(k, seg_first_draw(1), seg_first_binding(1));
+        drain_case(k, seg_first_draw(1), seg_first_binding(1), k < seg_draws(1) / 6);
     prepare_segment(2);
     fork
         send_draws(seg_first_draw(2), seg_draws(2), ok);
-        play_notifications();
+        play_notifications(seg_first_draw(2) + seg_draws(2) - 1);
     join
     wait_quiesce();
+    check_counters("after random notifications");
+    prepare_segment(3);
+    counting = 0;
+    held_expected = 0;
+    for (int n = 0; n < notify_count; n++) begin
+        if (int'(notify_mem[n][95:80]) < seg_first_draw(3) || !notify_mem[n][63])
+            continue;
+        lines = held_round_lines(n);
+        if (!counting && lines <= HELD_COUNTED_LINES) begin
+            wait_quiesce();
+            snapshot_counters(5);
+            held_before = counter_value[5];
+            counting = 1;
+        end
+        if (counting)
+            held_expected += lines;
+        held_round(n);
+    end
+    wait_quiesce();
     check_counters("end of hazard");
+    if (counter_value[5] - held_before != held_expected)
+        error($sformatf("gathers_held rose by %0d over the counted held rounds, expected %0d",
+                        counter_value[5] - held_before, held_expected));
 endtask
 
 // ----------------------------------------------------------------------------

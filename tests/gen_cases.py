@@ -31,6 +31,9 @@ KNOB_FIXED      = 1
 KNOB_LONG_FIXED = 2
 KNOB_SLOW_TABLE = 3
 
+# Heap base with address bit 39 set, so that every tag bit takes part in a hit
+HIGH_HEAP_BASE = 0xC3_5A00_0000
+
 
 # ----------------------------------------------------------------------------
 # One run's vectors
@@ -179,7 +182,7 @@ def random_indices(generator, arguments, low, high):
 def run_workload(heap):
     run = Run("workload", heap, 1)
     g = run.random
-    config = Config(root_signature=conforming_signature())
+    config = Config(heap_base=HIGH_HEAP_BASE, root_signature=conforming_signature())
     run.segment(config)
 
     # Warm-up: the 256 lines of the working set, two lines per set and bank
@@ -215,7 +218,7 @@ def run_misses(heap):
     run = Run("misses", heap, 2)
     g = run.random
     signature = single_signature()
-    config = Config(root_signature=signature, dedupe_enable=False)
+    config = Config(heap_base=HIGH_HEAP_BASE, root_signature=signature, dedupe_enable=False)
     run.segment(config)
 
     # One line on both lanes, and back-to-back misses to one line per lane
@@ -235,7 +238,8 @@ def run_misses(heap):
         run.draw([line + 1, line], gap=0)
 
     # Miss at the head of a long hit stream
-    hit_config = Config(root_signature=conforming_signature(), dedupe_enable=False)
+    hit_config = Config(heap_base=HIGH_HEAP_BASE, root_signature=conforming_signature(),
+                        dedupe_enable=False)
     run.segment(hit_config, knob=KNOB_LONG_FIXED)
     warm = [256 + 4 * r for r in range(ROOT_ARGS)]
     run.draw(warm, gap=10)
@@ -267,9 +271,10 @@ def run_hazard(heap):
         for _ in range(3):
             run.draw([line])
 
-    # Start in the middle of a waiter drain
+    # Start in the middle of a waiter drain, first with a lookup during the
+    # write and then with none until the refetched line is cached
     run.segment(config, knob=KNOB_LONG_FIXED, flags=dynamic)
-    for case in range(DRAIN_CASES):
+    for case in range(2 * DRAIN_CASES):
         line = 1536 + 2 * case
         run.draw([line] * 16)
         run.draw([line])
@@ -295,11 +300,41 @@ def run_hazard(heap):
         run.notify(trigger, delay, True, write_id, base, size)
     for write_id in open_ids:
         run.notify(draws - 1, 40, False, write_id, 0, 0)
+
+    # Misses held by one write at a time, for each write id. The lanes whose
+    # bindings fall in the range fill the entries from the bottom, from the
+    # top or from both, and a lane that leaves the range looks up lines
+    # outside it while the entries are held. The last patterns miss on eight
+    # lines in the range, few enough to be allocated before the end, so the
+    # testbench knows their gathers_held count.
+    config = Config(root_signature=single_signature(), dedupe_enable=False)
+    run.segment(config, knob=KNOB_FIXED, flags=dynamic)
+    for held_round in range(HELD_ROUNDS):
+        write_id = held_round % 8
+        lanes_in_range = HELD_PATTERNS[held_round // 8]
+        first_draw = run.draw_number
+        held = iter(range(HELD_FIRST_LINE, HELD_FIRST_LINE + HELD_LINES))
+        other = iter(range(HELD_OTHER_LINE, HELD_OTHER_LINE + HELD_LINES))
+        for in_range in lanes_in_range:
+            indices = []
+            for argument in range(ROOT_ARGS):
+                lane = (run.model.next_binding + argument) & 1
+                indices.append(next(held) if lane in in_range else next(other))
+            run.draw(indices)
+        run.notify(first_draw, 0, True, write_id, HELD_FIRST_LINE * 32, HELD_LINES * 32)
+        run.notify(first_draw, HELD_CYCLES, False, write_id, 0, 0)
     return run
 
 
 HAZARD_CASES = 3 * 26
 DRAIN_CASES = 16
+HELD_PATTERNS = (((1,), (1,)), ((0,), (0,)), ((0, 1), (0, 1)), ((0,), (1,)), ((1,), (0,)),
+                 ((0,), ()), ((1,), ()))
+HELD_ROUNDS = 8 * len(HELD_PATTERNS)
+HELD_FIRST_LINE = 2048
+HELD_OTHER_LINE = 2112
+HELD_LINES = 32
+HELD_CYCLES = 40
 
 
 def run_credits(heap):
@@ -463,7 +498,7 @@ def run_nonconforming(heap):
     for r, count in enumerate(counts):
         signature.append(RootArgument(r // 4, slot % 64, count))
         slot += count - 1 + 4
-    config = Config(root_signature=signature)
+    config = Config(heap_base=HIGH_HEAP_BASE, root_signature=signature)
     indices = [16 * r for r in range(ROOT_ARGS)]
     run.segment(config)
     run.draw(indices, gap=10)
