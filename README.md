@@ -35,6 +35,9 @@ row. Runs are recorded in [runs/](runs/README.rst).
 | Ring clock | 5 ns | met at placement (2.8 ns of slack on the ring port) | place-16 |
 | 64-binding all-hit draw | at most 32 cycles | 32 cycles | bench workload |
 | Hit latency, intake to first update | at most 8 cycles | 7 cycles | bench workload |
+| Testbench | every run passes on the RTL | 11 of 11 runs pass | signoff bench |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff mutants |
+| Coverage | 90% of lines and branches | 100% of 747 lines, 100% of 398 branches | signoff coverage |
 | SLVT share | at most 32% of cells | 8.4% | place-16 |
 | Outline | 1:2 at 53% utilization | core 151.2 x 302.4 um, 52.8% | place-16 |
 | Size | about 50,000 cells | 66,095 synthesized, 69,106 placed | synth-16, place-16 |
@@ -58,7 +61,7 @@ when it is missing.
 ## Use
 
 The test command is `bash .ci/run`. It runs `signoff run
-signoff/thames_dhr.toml --only lock,design,bench,mutants`, the flow through
+signoff/thames_dhr.toml --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, `signoff run --early` on the placed database, the
 floorplan and scan check, and the SLVT share check.
 
