@@ -14,4 +14,8 @@ synth-16           synth     n/a        n/a       n/a        n/a        n/a     
 place-32           place     -20.2      -244      -9         n/a        n/a        83,570      place-trial.rst
 place-16           place     +5.1       0         -10.2      n/a        n/a        69,106      place-trial.rst
 cts-explore        cts       -418       -244,873  n/a        n/a        n/a        n/a         cts-explore.rst
+place-16b          place     +0.2       0         n/a        n/a        n/a        68,963      cts-clock-gates.rst
+cts-macro          cts       -402       n/a       -520       n/a        n/a        n/a         cts-clock-gates.rst
+cts-split          cts       -87.6      -4,086    -0.5       n/a        n/a        n/a         cts-clock-gates.rst
+grt-1              grt       n/a        n/a       n/a        0          n/a        n/a         cts-clock-gates.rst
 =================  ========  =========  ========  =========  =========  =========  ==========  ================

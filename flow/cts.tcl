@@ -1,0 +1,211 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : macro clocks, constraints and repair after the tree
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register tree
+# ----------------------------------------------------------------------------
+
+# Returns the clock port behind a tree net, or nothing when the walk meets a
+# clock gate or any cell other than a buffer or inverter.
+proc tree_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+proc pin_of {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Mean early arrival of the flops. With both corners loaded, the arrival
+# properties give the slow corner's, so the targets below are set at SS.
+set arrival_sum   0.0
+set arrival_count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+    }
+    set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_min_rise]}]
+    incr arrival_count
+}
+set flop_arrival [expr {$arrival_sum / $arrival_count}]
+
+# buffered nets of the register tree and the early arrival at their drivers
+set tree_nets {}
+set tree_arrivals [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [tree_port $net] ne "clk"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            lappend tree_nets [list $net [get_property $driver arrival_min_rise]]
+            dict set tree_arrivals [$net getName] [get_property $driver arrival_min_rise]
+        }
+    }
+}
+if {![llength $tree_nets]} {
+    error "cts: no buffered net of the register tree found"
+}
+puts [format "cts: flop arrival %.1f ps at SS over %d flops, %d register tree nets" \
+    $flop_arrival $arrival_count [llength $tree_nets]]
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# Returns the register tree net whose driver arrival comes nearest the
+# target, with distance from the point (x, y) counted against it.
+proc nearest_tree_net {tree_nets target x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best_net  ""
+    set best_cost 1e9
+    foreach candidate $tree_nets {
+        lassign $candidate net arrival
+        set distance 1e9
+        foreach load [$net getITerms] {
+            lassign [[$load getInst] getLocation] load_x load_y
+            set distance [expr {min($distance, double(abs($load_x - $x) + abs($load_y - $y)) / $dbu)}]
+        }
+        set cost [expr {abs($target - $arrival) + 0.15 * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best_net  $net
+        }
+    }
+    return $best_net
+}
+
+# An SRAM clock pin loads a net like 50 flop clock pins (25 fF), so each
+# macro gets a clock buffer of its own beside its pins. The buffer is fed from
+# the register tree net nearby whose arrival brings the macro about 30 ps
+# ahead of the mean flop arrival at SS (about 20 at FF). A lead of 50 ps at
+# SS cost the tag and data paths out of the cache macros 40 ps of setup, so
+# the rest of the 50 ps macro input hold is left to hold repair. Up to three more passes move each buffer
+# input by the error that the pass before left.
+set macro_lead   30.0
+set buffer_delay 15.0
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+set macro_buffers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked] && [$iterm getNet] eq "NULL"} {
+            lappend pins $iterm
+        }
+    }
+    if {![llength $pins]} {
+        continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set index  [llength $macro_buffers]
+    set buffer [odb::dbInst_create $block $buffer_master "macro_clkbuf_$index"]
+    set net    [odb::dbNet_create $block "macro_clk_$index"]
+    $net setSigType CLOCK
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    set tree_net [nearest_tree_net $tree_nets [expr {$flop_arrival - $macro_lead - $buffer_delay}] $pin_x $pin_y]
+    [$buffer findITerm A] connect $tree_net
+    lappend macro_buffers [list $buffer [lindex $pins 0] $pin_x $pin_y]
+}
+global_connect
+
+for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    foreach entry $macro_buffers {
+        lassign $entry buffer iterm pin_x pin_y
+        set input [$buffer findITerm A]
+        set lead  [expr {$flop_arrival - [get_property [pin_of $iterm] arrival_min_rise]}]
+        if {abs($lead - $macro_lead) < 5.0} {
+            continue
+        }
+        set tree_arrival [dict get $tree_arrivals [[$input getNet] getName]]
+        set tree_net [nearest_tree_net $tree_nets [expr {$tree_arrival + $lead - $macro_lead}] $pin_x $pin_y]
+        $input disconnect
+        $input connect $tree_net
+    }
+}
+
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+    lassign $entry buffer iterm
+    puts [format "cts: %-50s from %-30s lead %5.1f ps at SS" [[$iterm getInst] getName] \
+        [[[$buffer findITerm A] getNet] getName] \
+        [expr {$flop_arrival - [get_property [pin_of $iterm] arrival_min_rise]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The port delays count from the mean clock arrival of the built tree, so the
+# SDC is read again. ORFS has dropped SDC_FILE by this stage.
+set ::clock_tree_built 1
+read_sdc $::env(CTS_SDC_FILE)
+
+# scan_en is left free in the flow, so that the shift paths into the scan
+# inputs get their hold repair here. The shift mode holds it by case
+# analysis at sign-off, where a second scene would leave the flops behind
+# clock gates untimed (an ICG with SE at 1 passes no edge in OpenSTA).
+unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# The enable nets of the split clock gates are left to the timing repair,
+# which buffers them as trees. repair_design strung 584 buffers in chains
+# along them and cost up to 240 ps. Setup repair stalls on the gate enables
+# after about 300 iterations, so it is cut at 400 and hold repair follows.
+repair_timing_helper -setup -max_iterations 400
+repair_timing_helper -hold
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end

@@ -1,0 +1,198 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl : port register and SRAM clock arrivals at one corner
+# ----------------------------------------------------------------------------
+
+# Run through ORFS's run target, which provides the library lists:
+#   CLOCK_DB=PATH.odb CLOCK_CORNER=slow|fast [CLOCK_WINDOW_PCT=5]
+
+set database [file normalize $::env(CLOCK_DB)]
+set corner   $::env(CLOCK_CORNER)
+set window_pct [expr {[info exists ::env(CLOCK_WINDOW_PCT)] ? $::env(CLOCK_WINDOW_PCT) : 5.0}]
+
+# ----------------------------------------------------------------------------
+# Design, constraints and parasitics
+# ----------------------------------------------------------------------------
+
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $database
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# A routed database is extracted, a placed one estimated with the clock
+# wires on M5 as the tree was built.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# Midway between early and late, as the port budgets count it.
+proc arrival {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+
+proc pin_of {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc is_register {master} {
+    regexp {^(SDF|DFF|DHL|DLL)} $master
+}
+
+proc is_buffer {master} {
+    regexp {^(BUF|INV|HB)} $master
+}
+
+# flop clock pins of each clock
+set flops [dict create]
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[is_register $master]} {
+            dict set flops $clock_name [get_full_name $pin] [arrival $pin]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# A port register takes an input at D or SI, or drives an output from Q or
+# QN, through buffers and at most one level of logic.
+set static_ports {test_mode scan_en rst_n ring_rst_n}
+set port_registers [dict create]
+
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set net  [$bterm getNet]
+    if {$net eq "NULL" || $port in $static_ports || [$net getSigType] in {CLOCK POWER GROUND}} {
+        continue
+    }
+    set frontier [list [list $net 0]]
+    set visited  [dict create]
+    while {[llength $frontier]} {
+        set frontier [lassign $frontier item]
+        lassign $item net levels
+        if {[dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set output [$iterm isOutputSignal]
+            if {[$bterm getIoType] eq "INPUT" && $output || [$bterm getIoType] ne "INPUT" && !$output} {
+                continue
+            }
+            if {[is_register $master]} {
+                if {[[$iterm getMTerm] getName] in {D SI Q QN}} {
+                    dict set port_registers [get_full_name [get_pins "[$inst getName]/CLK"]] $port
+                }
+                continue
+            }
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set next_levels [expr {$levels + ([is_buffer $master] ? 0 : 1)}]
+            if {$next_levels > 1} {
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] != $output && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+                    lappend frontier [list [$other getNet] $next_levels]
+                }
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set failures 0
+puts [format "clock report: %s at %s, %s parasitics, window %.1f%% of the period" \
+    [file tail $database] $corner [expr {$routed ? "extracted" : "placement"}] $window_pct]
+
+dict for {clock_name arrivals} $flops {
+    set values [dict values $arrivals]
+    set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set window [expr {$window_pct / 100.0 * [get_property [get_clocks $clock_name] period]}]
+    puts [format "\n%s: %d flops, insertion mean %.1f ps, min %.1f, max %.1f, window %.1f ps" \
+        $clock_name [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $window]
+
+    set offsets {}
+    set outside {}
+    dict for {pin port} $port_registers {
+        if {![dict exists $arrivals $pin]} {
+            continue
+        }
+        set offset [expr {[dict get $arrivals $pin] - $mean}]
+        lappend offsets $offset
+        if {abs($offset) > $window} {
+            lappend outside [format "  %-70s %-16s %+7.1f ps" $pin $port $offset]
+        }
+    }
+    if {[llength $offsets]} {
+        puts [format "  port registers %d, offset from the mean %+.1f to %+.1f ps, skew %.1f ps, outside the window %d" \
+            [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+            [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}] [llength $outside]]
+    }
+    foreach line $outside {
+        puts $line
+    }
+    incr failures [llength $outside]
+
+    # SRAM clock pins on this clock
+    set leads {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [pin_of $iterm]
+            set pin_clocks {}
+            foreach clock [get_property $pin clocks] {
+                lappend pin_clocks [get_name $clock]
+            }
+            if {$clock_name ni $pin_clocks} {
+                continue
+            }
+            lappend leads [expr {$mean - [arrival $pin]}]
+        }
+    }
+    if {[llength $leads]} {
+        puts [format "  SRAM clock pins %d, ahead of the mean flop arrival by %.1f to %.1f ps (mean %.1f)" \
+            [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
+            [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]]
+    }
+}
+
+if {$failures} {
+    puts "\nFAIL: $failures port registers outside the window at $corner"
+    exit 1
+}
+puts "\nPASS: every port register within the window at $corner"

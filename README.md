@@ -22,12 +22,16 @@ bar is the placement blockage kept for the late change.
 ## Status
 
 The design is **not signed off**. The trial netlist is placed and meets the
-placement timing goal. Clock trees, routing, GDS and the full `signoff run`
-belong to the first full pass and have not been run yet, so the layout,
-timing-with-clocks, power and deck checks below are open.
+placement timing goal. A first clock tree is built (run cts-split): setup
+after the tree is -87.6 ps at SS, on clock-gate enables that need an RTL
+change, and hold is met at FF with a 10 ps margin. Global routing finished
+with no overflow, but its repair was stopped, and detailed routing, GDS and
+the full `signoff run` have not been run, so the layout, power and deck
+checks below are open.
 
-The figures in this README come from commit e67cd7b and the runs named in each
-row. Runs are recorded in [runs/](runs/README.rst).
+The figures in this README come from the runs named in each row: the
+placement runs on commit 7c38a2a, the function checks (bench, mutants,
+coverage) on commit 5138151, and run cts-split on the flow of this commit. Runs are recorded in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
