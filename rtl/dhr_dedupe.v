@@ -130,10 +130,14 @@ module dhr_dedupe (
             reg  [255:0] data;
 
             // The walker writes this entry, which is held at zero while the
-            // walker runs.
+            // walker runs. An entry is valid only in the cycle after its
+            // load, so it may load whenever the compare stage has room (a
+            // superset of both loads, from flops alone): an entry loaded
+            // without a binding is zero and not valid. The loads themselves,
+            // behind the ROB heads, missed the gate's early clock by 21 ps.
             dhr_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (load_older || load_younger || shadow_clear_busy),
+                .enable      (room || shadow_clear_busy),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -188,9 +192,13 @@ module dhr_dedupe (
     reg  [1:0]   compare_marker;
     reg  [1:0]   compare_send_all;
 
+    // The compare stage loads whenever it has room, a superset of go_older:
+    // with room and no binding leaving, compare_valid becomes zero and the
+    // loaded fields are not read. go_older, behind the ROB heads, missed the
+    // gate's early clock by 65 ps at SS after the clock tree.
     dhr_clock_gate u_compare_gate (
         .clk         (clk),
-        .enable      (go_older),
+        .enable      (room),
         .test_enable (scan_en),
         .gated_clk   (compare_clk)
     );

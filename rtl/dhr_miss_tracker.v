@@ -437,9 +437,17 @@ module dhr_miss_tracker #(
 
     assign entry_free = free_now ? fill_select : {MSHR_ENTRIES{1'b0}};
 
+    // The buffer and its entry number load on any response while the buffer
+    // is free, a superset of response_load. Both are read only while
+    // fill_valid is set, and fill_valid is set only by response_load, so a
+    // response that is dropped leaves nothing behind. The enable then comes
+    // from two flops: response_load, through the start compare, missed the
+    // gate's early clock by 88 ps at SS after the clock tree.
+    wire buffer_load = response_valid && !fill_valid;
+
     dhr_clock_gate u_buffer_gate (
         .clk         (clk),
-        .enable      (response_load),
+        .enable      (buffer_load),
         .test_enable (scan_en),
         .gated_clk   (buffer_clk)
     );
@@ -460,8 +468,10 @@ module dhr_miss_tracker #(
             end else if (free_now || fill_stale) begin
                 fill_valid <= 1'b0;
             end
-            if (response_load) begin
+            if (buffer_load) begin
                 fill_entry <= response_id;
+            end
+            if (response_load) begin
                 fill_error <= response_error;
             end
             if (response_load) begin

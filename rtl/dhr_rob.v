@@ -39,12 +39,23 @@ module dhr_rob (
     // Head
     // ------------------------------------------------------------------------
     wire       head_hit     = result_valid && (result_rob_index == head);
-    wire [5:0] head_next    = head + {5'd0, head_leave};
+    // head_plus_one is kept in a register of its own, so that head_leave,
+    // which comes late from the dedupe stage, only selects the register
+    // file's read address (30 ps short at SS through the adder after the
+    // clock tree).
+    reg  [5:0] head_plus_one;
+    wire [5:0] head_next    = head_leave ? head_plus_one : head;
     wire       write_enable = result_valid && !(head_hit && head_leave);
 
     // The register file returns the old word when a word is written on the
-    // edge that reads it, so that word is also kept in the bypass register.
+    // edge that reads it, so that word is also kept in the bypass register
+    // for one cycle, while the register file reads the head again. The
+    // bypass data loads on every result, and bypass_valid alone says
+    // whether it holds the head's word. An enable from head_next, behind the
+    // dedupe stage's head_leave, missed the gate's early clock by 67 ps at SS
+    // after the clock tree.
     wire       capture      = write_enable && (result_rob_index == head_next);
+    wire       read_enable  = head_leave || bypass_valid;
 
     assign head_valid = ready[head] || head_hit;
     assign head_data  = head_hit ? result_data : (bypass_valid ? bypass_data : read_data);
@@ -52,12 +63,14 @@ module dhr_rob (
     always @(posedge clk) begin
         if (!reset_n) begin
             head         <= 6'd0;
+            head_plus_one <= 6'd1;
             rob_count    <= 7'd0;
             bypass_valid <= 1'b0;
         end else begin
             head         <= head_next;
+            head_plus_one <= head_next + 6'd1;
             rob_count    <= rob_count + {6'd0, table_write} - {6'd0, head_leave};
-            bypass_valid <= capture || (bypass_valid && !head_leave);
+            bypass_valid <= capture;
         end
     end
 
@@ -119,7 +132,7 @@ module dhr_rob (
 
     dhr_clock_gate u_bypass_gate (
         .clk         (clk),
-        .enable      (capture),
+        .enable      (result_valid),
         .test_enable (scan_en),
         .gated_clk   (bypass_clk)
     );
@@ -135,7 +148,7 @@ module dhr_rob (
                 .write_enable  (write_enable),
                 .write_address (result_rob_index),
                 .write_data    (result_data[64*i +: 64]),
-                .read_enable   (head_leave),
+                .read_enable   (read_enable),
                 .read_address  (head_next),
                 .read_data     (read_data[64*i +: 64])
             );
