@@ -194,9 +194,15 @@ report_tns
 
 # The enable nets of the split clock gates are left to the timing repair,
 # which buffers them as trees. repair_design strung 584 buffers in chains
-# along them and cost up to 240 ps. Setup repair stalls on the gate enables
-# after about 300 iterations, so it is cut at 400 and hold repair follows.
-repair_timing_helper -setup -max_iterations 400
+# along them and cost up to 240 ps.
+repair_timing_helper -setup
+
+# The case analysis kept scan_en, which reaches every scan flop, out of the
+# placement's design repair, so its buffer tree is built here, after the
+# setup repair has buffered the gate enables.
+estimate_parasitics -placement
+repair_design_helper
+estimate_parasitics -placement
 repair_timing_helper -hold
 
 detailed_placement

@@ -18,4 +18,6 @@ place-16b          place     +0.2       0         n/a        n/a        n/a     
 cts-macro          cts       -402       n/a       -520       n/a        n/a        n/a         cts-clock-gates.rst
 cts-split          cts       -87.6      -4,086    -0.5       n/a        n/a        n/a         cts-clock-gates.rst
 grt-1              grt       n/a        n/a       n/a        0          n/a        n/a         cts-clock-gates.rst
+place-16c          place     +1.7       0         n/a        n/a        n/a        68,961      cts-enables.rst
+cts-enables        cts       +0.03      0         -81.4      n/a        n/a        n/a         cts-enables.rst
 =================  ========  =========  ========  =========  =========  =========  ==========  ================
