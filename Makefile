@@ -51,8 +51,35 @@ include flow/flow.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff:
-	signoff run $(CONFIG)
+# The command's full run on the final database, then the project's own
+# checks of what it does not measure. Every step runs, and any failure fails
+# the target. RECORD=1 renews runs/signoff.csv.
+SIGNOFF_OWN = check-scan check-xprop check-vt check-floorplan check-clocks
+
+signoff: finish
+	@status=0; \
+	signoff run $(CONFIG) $(if $(RECORD),--record) || status=1; \
+	for target in $(SIGNOFF_OWN); do \
+		$(MAKE) --no-print-directory $$target CHECK_STAGE=finish CLOCK_STAGE=finish \
+			|| { echo "make signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------------
+# Four-state check
+# ----------------------------------------------------------------------------
+
+# XPROP_BREAK=1 runs the check on a copy of the RTL with one reset removed,
+# and must fail. XPROP_NETLIST names a netlist that is checked after the RTL,
+# the final one by default with CHECK_STAGE=finish.
+XPROP_BREAK   ?= 0
+XPROP_NETLIST ?= $(if $(filter finish,$(CHECK_STAGE)),$(FLOW_RESULTS)/6_final.v)
+XPROP_OPTIONS  = $(if $(filter 1,$(XPROP_BREAK)),--break-reset) \
+                $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST))
+
+.PHONY: check-xprop
+check-xprop: $(BUILD)/cells/seq_lvt.v
+	python3 scripts/xprop.py --build $(BUILD)/xprop --cells $< $(XPROP_OPTIONS)

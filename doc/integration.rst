@@ -131,6 +131,22 @@ with the SRAM power of 2.0 mW per 64x256, 0.8 mW per 64x64 and 0.4 mW per
 sign-off configuration. The 3% is measured from those sources, so any drop in
 the package and chip grid above them adds to it and is budgeted by the chip.
 
+The M9 straps of each rail repeat every 21.6 um, and the block expects one
+bump array per rail at twice that pitch in both directions, with the VSS
+array offset from the VDD array by 21.6 um in x and y. The bump grid is
+summarized in the following table.
+
+======  ===========  ===========  =====  ====================================
+Rail    First bump   Pitch        Bumps  Pad
+======  ===========  ===========  =====  ====================================
+VDD     8.28, 21.6   43.2 x 43.2  28     16 um square, on a VDD M9 strap
+VSS     26.68, 43.2  43.2 x 43.2  18     16 um square, on a VSS M9 strap
+======  ===========  ===========  =====  ====================================
+
+Coordinates are in um from the die's lower-left corner. The chip's bump map
+must place a bump of the right rail within 8 um of each site, or the IR-drop
+figure of the block no longer holds.
+
 8. Software
 ===========
 

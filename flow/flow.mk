@@ -117,13 +117,25 @@ check-clocks: $(FLOW_STAMPS)/$(CLOCK_STAGE).done
 	done; \
 	exit $$status
 
-.PHONY: check-floorplan check-vt
-check-floorplan: place
-	openroad -no_splash -no_init -exit -python scripts/check_floorplan.py \
-		$(FLOW_RESULTS)/3_place.odb flow/config.mk
+# Supply feed points for the sign-off configuration, from the floorplan's grid
+.PHONY: bumps
+bumps: floorplan
+	openroad -no_splash -no_init -exit -python scripts/bump_sources.py \
+		$(FLOW_RESULTS)/2_floorplan.odb signoff/thames_dhr.bumps.toml
 
-check-vt: place
-	python3 scripts/vt_share.py $(FLOW_RESULTS)/3_place.odb
+# Floorplan, scan and SLVT checks on the placed database, or with
+# CHECK_STAGE=finish on the final one
+CHECK_STAGE    ?= place
+CHECK_DB_place  = $(FLOW_RESULTS)/3_place.odb
+CHECK_DB_finish = $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: check-floorplan check-vt
+check-floorplan: $(FLOW_STAMPS)/$(CHECK_STAGE).done
+	openroad -no_splash -no_init -exit -python scripts/check_floorplan.py \
+		$(CHECK_DB_$(CHECK_STAGE)) flow/config.mk
+
+check-vt: $(FLOW_STAMPS)/$(CHECK_STAGE).done
+	python3 scripts/vt_share.py $(CHECK_DB_$(CHECK_STAGE))
 
 .PHONY: report-place
 report-place: place
@@ -134,3 +146,20 @@ report-place: place
 image-place: place
 	openroad -no_splash -exit -python flow/layout_dump.py $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/place.tsv
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_BUILD)/place.tsv $(FLOW_BUILD)/place.png 300
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# Shifts a pattern through every chain of the netlist of SCAN_DB. SCAN_BREAK=1
+# swaps two scan inputs of one chain in a copy of the netlist, and the check
+# must then fail.
+SCAN_DB      ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_BUILD   ?= build/scan
+SCAN_BREAK   ?= 0
+SCAN_TIMEOUT ?= 900
+
+.PHONY: check-scan
+check-scan: $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(SCAN_DB)),$(FLOW_STAMPS)/finish.done)
+	python3 scripts/scan_shift.py --database $(SCAN_DB) --build $(SCAN_BUILD) \
+		--break-chain $(SCAN_BREAK) --timeout $(SCAN_TIMEOUT)

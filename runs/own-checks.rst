@@ -54,3 +54,44 @@ Each rule of the Murphi models was removed in turn from the passing models,
 and each removal gave a counterexample, except a free before the tag write,
 which the message model cannot show because it ties the tag write to the fill
 buffer. The specification's section on the protocol models lists them.
+
+5. Scan shift simulation
+========================
+
+``make check-scan`` writes the netlist of a database, traces the 16 chains
+and shifts a pattern through all of them in Icarus. On the placed database of
+the first full pass it passed all 16 chains (749 flops on 13 of the clk
+chains, 743 on the fourteenth, 508 and 507 on the two ring_clk chains), in
+about 5 minutes. With ``SCAN_BREAK=1`` the scan inputs of two flops of chain 3
+are swapped in a copy of the written netlist, so 250 flops form a closed loop
+and the chain is 250 flops shorter. The check then exited with status 1:
+
+.. code-block:: text
+
+   chain  3  clk         749 flops  inverting      FAIL  740 of 1515 bits wrong from cycle 750, the pattern comes back after 499 cycles inverted
+   scan shift: FAIL, chain 3: 740 of 1515 bits wrong from cycle 750, the pattern comes back after 499 cycles inverted, 15 of 16 chains pass
+
+A copy of the database with one scan input disconnected failed in the chain
+trace, before the simulation. The check has not yet been run on a routed
+database, which adds clock and hold buffers to the trace.
+
+6. Four-state check
+===================
+
+``make check-xprop`` resets both domains at the specification's minimum
+length from an all-X state and checks in Icarus that the ten control outputs
+are never X or Z, through idle cycles, ring accesses, a flush, a heap-write
+notice and four short draws. ``make check-xprop XPROP_BREAK=1`` was run on a
+copy of dhr_emitter, made in the build folder, whose pending flags have no
+reset. The check failed at the first clk edge after the core reset released,
+with exit status 1:
+
+.. code-block:: text
+
+   xprop: FAIL update_valid is x at 12.348 ns
+   xprop: FAIL 1 unknown outputs at clk edge 8, 12.348 ns
+
+On the unchanged RTL the target passes in about 1 s with
+``xprop: 10 control outputs known over 1119 cycles``. The netlist option
+passed on a netlist written from a placed database in 19 s. It has not been
+run on a final netlist.

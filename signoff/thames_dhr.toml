@@ -2,7 +2,7 @@
 # thames_dhr.toml : sign-off configuration of the frozen block
 # ----------------------------------------------------------------------------
 
-include = "signoff/thames_dhr.limits.toml"
+include = ["signoff/thames_dhr.limits.toml", "signoff/thames_dhr.bumps.toml"]
 design  = "design.json"
 
 [files]
@@ -31,6 +31,66 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "synthesis maps scan flops with their scan inputs tied off, and the chains are stitched by placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["l2_araddr[0]", "l2_araddr[1]", "l2_araddr[2]", "l2_araddr[3]", "l2_araddr[4]", "l2_arlen", "l2_arsize", "l2_arburst"]
+reason = "every read is one aligned 32-byte beat: INCR, length 0, size 5, address bits 4 to 0 zero"
+
+[[allow]]
+what   = "constant_output"
+names  = ["l2_arid[4]", "l2_arid[5]"]
+reason = "the read ID is the MSHR entry number, and 16 entries need only bits 3 to 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["l2_rlast", "l2_rresp[0]"]
+reason = "every read is a single beat, and SLVERR and DECERR are told apart from OKAY and EXOKAY by bit 1 alone"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through two flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.u_first", "u_ring_reset_sync.u_second"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through two flops on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.config_request", "u_config_cdc.config_ack", "u_config_cdc.command_request", "u_config_cdc.command_ack", "u_config_cdc.cfg_loaded", "u_config_cdc.need_image", "u_counters.snapshot_request", "u_counters.snapshot_ack", "u_miss_tracker.axi_error_sticky"]
+reason = "four-phase request and acknowledge levels, and status levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.held_image"]
+to     = ["u_config_cdc.staged_image"]
+reason = "the configuration image is held in ring_clk while its clk copy is clocked by a gate that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.command_held"]
+to     = ["u_config_cdc.cmd_code"]
+reason = "the command is held in ring_clk while cmd_code loads on the synchronized command request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.snapshot"]
+to     = ["u_counters.counter_values"]
+reason = "the counter snapshot is held in clk while its ring_clk copy is clocked by a gate that the synchronized snapshot request enables"
 
 # ----------------------------------------------------------------------------
 # Macros
