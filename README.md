@@ -21,32 +21,41 @@ bar is the placement blockage kept for the late change.
 
 ## Status
 
-The design is **not signed off**. The trial netlist is placed and meets the
-placement timing goal. A first clock tree is built (run cts-split): setup
-after the tree is -87.6 ps at SS, on clock-gate enables that need an RTL
-change, and hold is met at FF with a 10 ps margin. Global routing finished
-with no overflow, but its repair was stopped, and detailed routing, GDS and
-the full `signoff run` have not been run, so the layout, power and deck
-checks below are open.
+The design is **not signed off**. The RTL is frozen at commit 6bc6194, and
+later RTL changes need a reason from a report, a review or a failing test.
+The outline is fixed in `flow/setup.tcl` from the frozen netlist: 9,488 um2
+of scan-netlist cells and 14,673 um2 of macros at 53% give a 1:2 core of
+151.2 x 302.4 um (52.8%) in a die of 153.36 x 306.72 um (47,040 um2).
+
+The frozen netlist is placed, and its clock tree (run cts-enables) meets
+setup at SS with 0.03 ps to spare. Hold after the tree is -81.4 ps, on about
+180 scan inputs whose repair the flow refused at zero setup margin. Global
+routing, detailed routing, the GDS and the full `make signoff` have not been
+run on the frozen netlist, so the layout, power, deck and scan-shift rows
+below are open.
 
 The figures in this README come from the runs named in each row: the
-placement runs on commit 7c38a2a, the function checks (bench, mutants,
-coverage) on commit 5138151, and run cts-split on the flow of this commit. Runs are recorded in [runs/](runs/README.rst).
+placement and tree runs (place-16c, cts-enables) and the function checks
+(bench, mutants, coverage, four-state check) on commit 6bc6194, with the flow
+of this commit. Runs are recorded in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1176 ps, setup at SS with 5% OCV | WNS +5.1 ps, TNS 0 at placement (ideal clocks) | place-16 |
-| Ring clock | 5 ns | met at placement (2.8 ns of slack on the ring port) | place-16 |
+| Core clock | 1176 ps, setup at SS with 5% OCV | WNS +0.03 ps, TNS 0 after the clock tree (placement parasitics) | cts-enables |
+| Ring clock | 5 ns | met after the clock tree | cts-enables |
+| Port registers | within 58.8 ps of the mean clock arrival | -33.3 to +14.6 ps at SS, -19.9 to +9.4 ps at FF | cts-enables |
+| Hold at SS and FF | met | -81.4 ps after the tree, on scan inputs | cts-enables |
 | 64-binding all-hit draw | at most 32 cycles | 32 cycles | bench workload |
 | Hit latency, intake to first update | at most 8 cycles | 7 cycles | bench workload |
 | Testbench | every run passes on the RTL | 11 of 11 runs pass | signoff bench |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff mutants |
-| Coverage | 90% of lines and branches | 100% of 747 lines, 100% of 398 branches | signoff coverage |
-| SLVT share | at most 32% of cells | 8.4% | place-16 |
-| Outline | 1:2 at 53% utilization | core 151.2 x 302.4 um, 52.8% | place-16 |
-| Size | about 50,000 cells | 66,095 synthesized, 69,106 placed | synth-16, place-16 |
+| Coverage | 90% of lines and branches | 100% of 751 lines, 100% of 402 branches | signoff coverage |
+| Control outputs after reset | never unknown | 10 of 10 known over 1,119 cycles (RTL) | make check-xprop |
+| SLVT share | at most 32% of cells | 7.3% | place-16c |
+| Outline | 1:2 at 53% utilization | core 151.2 x 302.4 um, 52.8% | place-16c |
+| Size | about 50,000 cells | 68,961 placed | place-16c |
 | MSHR entries | 16 to 48 | 16 | synth-16 |
-| Hold at SS and FF | met | not run (no clock tree yet) | - |
+| Scan shift | every chain shifts | 16 of 16 chains on the placed database of the trial netlist; not run on a routed one | make check-scan |
 | Static IR drop | at most 3% per rail | not run | - |
 | Routing layers | signals on M1 to M7 | set in the flow, not routed yet | - |
 | DRC, LVS, antennas | clean | not run | - |
@@ -65,9 +74,10 @@ when it is missing.
 ## Use
 
 The test command is `bash .ci/run`. It runs `signoff run
-signoff/thames_dhr.toml --only lock,design,bench,coverage,mutants`, the flow through
-detailed placement, `signoff run --early` on the placed database, the
-floorplan and scan check, and the SLVT share check.
+signoff/thames_dhr.toml --only lock,design,bench,coverage,mutants`, the
+four-state check, the flow through detailed placement, `signoff run --early`
+on the placed database, the floorplan and scan check, and the SLVT share
+check.
 
 | Target | What it does |
 |---|---|
@@ -79,19 +89,24 @@ floorplan and scan check, and the SLVT share check.
 | `make place` | synthesis, floorplan and placement into build/thames_dhr |
 | `make report-place` | worst paths at placement |
 | `make check-floorplan`, `make check-vt` | floorplan, scan and SLVT checks |
-| `make signoff` | `signoff run signoff/thames_dhr.toml` (needs the routed database) |
+| `make cts`, `make grt`, `make route`, `make finish` | the later stages, each redone only when its inputs change |
+| `make check-clocks` | port register and SRAM clock arrivals (CLOCK_STAGE=cts or finish) |
+| `make check-scan` | shifts a pattern through every scan chain of the final netlist |
+| `make check-xprop` | four-state check of the control outputs after reset |
+| `make bumps` | regenerates the supply feed points of the sign-off configuration |
+| `make signoff` | the flow to GDS, `signoff run signoff/thames_dhr.toml` in full, then the own checks (scan shift, four-state, SLVT share, floorplan and utilization, clock arrivals); RECORD=1 renews runs/signoff.csv |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | rtl/ | the RTL, one module per file; rtl/models/ holds own models of the SRAM macros |
-| tb/ | the self-checking testbench |
+| tb/ | the self-checking testbench; tb/xprop/ holds the four-state check's bench |
 | model/ | the Python reference model and the Murphi models |
 | tests/ | the case generator; tests/cases/ holds its output |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | the ORFS configuration and the Tcl flow library |
-| scripts/ | own checks: floorplan and scan, SLVT share |
+| scripts/ | own checks: floorplan and scan, SLVT share, scan shift, four-state, clock arrivals, bump feed points |
 | signoff/ | the sign-off configuration and the specification's limits |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table, run records and the layout picture |
