@@ -20,4 +20,5 @@ cts-split          cts       -87.6      -4,086    -0.5       n/a        n/a     
 grt-1              grt       n/a        n/a       n/a        0          n/a        n/a         cts-clock-gates.rst
 place-16c          place     +1.7       0         n/a        n/a        n/a        68,961      cts-enables.rst
 cts-enables        cts       +0.03      0         -81.4      n/a        n/a        n/a         cts-enables.rst
+grt-2              grt       +0.21      0         -100.1     0          n/a        n/a         cts-enables.rst
 =================  ========  =========  ========  =========  =========  =========  ==========  ================

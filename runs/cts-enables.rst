@@ -74,3 +74,21 @@ converge on this tree.
      SRAM clock pins 28, ahead of the mean flop arrival by 16.8 to 123.9 ps (mean 50.3)
    clk: 10494 flops, insertion mean 111.5 ps, min 91.6, max 121.0, window 58.8 ps
      port registers 1055, offset from the mean -19.9 to +9.4 ps, skew 29.3 ps, outside the window 0
+
+6. Global route
+===============
+
+``make grt`` on this tree routed 82,232 nets with no overflow in any layer
+(M3 the fullest at 45.7% of its resource, M7 at 9.6%). With global-route
+parasitics setup opened at -111.0 ps over 202 endpoints, mostly paths into
+the shadow macro addresses and the emitter's credits, and the stage's setup
+repair closed them to +0.21 ps. Hold repair then started at -100.1 ps over
+1,903 endpoints, the scan inputs of section 4 among them, and had not ended
+when this record was written, so the stage has no database yet.
+
+.. code-block:: text
+
+   M3             1126397        514600           45.69%             0 /  0 /  0
+   Total          5365699       1589078           29.62%             0 /  0 /  0
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -110.999 |    -4851.3 |    -4203.4 |    202 | u_emitter.credits\[3\]$_SDFF_PN0_/D
+    final |      12 |     603 |       93 |     22 |   100 |    +0.1% |    0.210 |    -2018.1 |        0.0 |      0 | u_dedupe.shadow_macro\[1\].u_shadow.u_macro/addr_in[0]

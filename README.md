@@ -30,9 +30,10 @@ of scan-netlist cells and 14,673 um2 of macros at 53% give a 1:2 core of
 The frozen netlist is placed, and its clock tree (run cts-enables) meets
 setup at SS with 0.03 ps to spare. Hold after the tree is -81.4 ps, on about
 180 scan inputs whose repair the flow refused at zero setup margin. Global
-routing, detailed routing, the GDS and the full `make signoff` have not been
-run on the frozen netlist, so the layout, power, deck and scan-shift rows
-below are open.
+routing (run grt-2) has no overflow, and its setup repair reached +0.21 ps,
+but its hold repair had not ended, so detailed routing, the GDS and the full
+`make signoff` have not been run on the frozen netlist, and the layout,
+power, deck and scan-shift rows below are open.
 
 The figures in this README come from the runs named in each row: the
 placement and tree runs (place-16c, cts-enables) and the function checks
@@ -57,7 +58,8 @@ of this commit. Runs are recorded in [runs/](runs/README.rst).
 | MSHR entries | 16 to 48 | 16 | synth-16 |
 | Scan shift | every chain shifts | 16 of 16 chains on the placed database of the trial netlist; not run on a routed one | make check-scan |
 | Static IR drop | at most 3% per rail | not run | - |
-| Routing layers | signals on M1 to M7 | set in the flow, not routed yet | - |
+| Global route | no overflow | 0 overflow on M2 to M7, 82,232 nets | grt-2 |
+| Routing layers | signals on M1 to M7 | M2 to M7 at global route; not routed in detail yet | grt-2 |
 | DRC, LVS, antennas | clean | not run | - |
 
 Flat timing across a hierarchy does not apply, because the block is one flat
