@@ -5,6 +5,10 @@
 include = ["signoff/thames_dhr.limits.toml", "signoff/thames_dhr.bumps.toml"]
 design  = "design.json"
 
+# At 79,000 cells and 20 macros the proofs and gate-level runs take several
+# times a small block's; each tool's time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/thames_dhr/results/asap7/thames_dhr/base/1_2_yosys.v"
 odb   = "build/thames_dhr/results/asap7/thames_dhr/base/6_final.odb"
