@@ -21,4 +21,6 @@ grt-1              grt       n/a        n/a       n/a        0          n/a     
 place-16c          place     +1.7       0         n/a        n/a        n/a        68,961      cts-enables.rst
 cts-enables        cts       +0.03      0         -81.4      n/a        n/a        n/a         cts-enables.rst
 grt-2              grt       +0.21      0         -100.1     0          n/a        n/a         cts-enables.rst
+cts-groups         cts       -29.9      -43       +5.3       n/a        n/a        n/a         cts-groups.rst
+grt-3              grt       +0.03      0         +10.0      0          n/a        n/a         cts-groups.rst
 =================  ========  =========  ========  =========  =========  =========  ==========  ================

@@ -36,6 +36,10 @@ if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
+    # the platform's layer values, which the flow's stages read, and without
+    # which M5 takes the technology LEF's (run cts-groups: 204 ps of mean
+    # insertion at SS against about 300 in the tree stage's own timing)
+    source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
