@@ -56,7 +56,7 @@ include flow/flow.mk
 # the target. RECORD=1 renews runs/signoff.csv.
 SIGNOFF_OWN = check-scan check-xprop check-vt check-floorplan check-clocks
 
-signoff: finish
+signoff: finish defs
 	@status=0; \
 	signoff run $(CONFIG) $(if $(RECORD),--record) || status=1; \
 	for target in $(SIGNOFF_OWN); do \
@@ -64,6 +64,17 @@ signoff: finish
 			|| { echo "make signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Maps of the static drop per 5 um tile, from the pin voltages of the last
+# full sign-off run's IR check, at the kit's 0.7 V
+SIGNOFF_IR = $(BUILD)/signoff/thames_dhr/ir
+
+.PHONY: map-drop
+map-drop:
+	python3 scripts/drop_map.py $(SIGNOFF_IR)/VDD.voltage.csv 0.7 0 $(BUILD)/drop_vdd.tsv 5
+	python3 scripts/drop_map.py $(SIGNOFF_IR)/VSS.voltage.csv 0.7 1 $(BUILD)/drop_vss.tsv 5
+	$(PYTHON_EXE) scripts/map_image.py $(BUILD)/drop_vdd.tsv drop_pct 5 1,2,3,4 $(BUILD)/drop_vdd.png 300
+	$(PYTHON_EXE) scripts/map_image.py $(BUILD)/drop_vss.tsv drop_pct 5 1,2,3,4 $(BUILD)/drop_vss.png 300
 
 clean:
 	rm -rf $(BUILD)/*

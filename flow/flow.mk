@@ -33,13 +33,16 @@ FLOW_INPUTS_cts       = $(FLOW_STAMPS)/place.done flow/config.mk flow/cts_pre.tc
                         $(wildcard constraints/*.sdc)
 FLOW_INPUTS_grt       = $(FLOW_STAMPS)/cts.done flow/config.mk
 FLOW_INPUTS_route     = $(FLOW_STAMPS)/grt.done flow/config.mk
-FLOW_INPUTS_finish    = $(FLOW_STAMPS)/route.done flow/config.mk flow/final.tcl
+FLOW_INPUTS_repair    = $(FLOW_STAMPS)/route.done flow/config.mk flow/repair.tcl flow/repair_route.tcl \
+                        $(wildcard constraints/*.sdc)
+FLOW_INPUTS_finish    = $(FLOW_STAMPS)/$(FLOW_BEFORE_FINISH).done flow/config.mk flow/final.tcl
 
 # ORFS decides by file dates. Each stage here is redone only when the
 # checksum of its inputs changes, and then runs the ORFS steps unconditionally.
 $(FLOW_STAMPS)/%.sum: flow-force
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out %.done,$(FLOW_INPUTS_$*)) > $@.new
+	@$(if $(FLOW_SETTINGS_$*),echo '$(FLOW_SETTINGS_$*)' >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: flow-force
@@ -81,19 +84,63 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/grt.done
 		|| (tail -30 $(FLOW_BUILD)/route.log; exit 1)
 	touch $@
 
-$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.sum $(FLOW_STAMPS)/route.done
+# The last violations are repaired on the routed database by one scripted
+# timing ECO round: flow/repair.tcl reads the routed and filled
+# 5_3_fillcell.odb, repairs it and routes it globally (5_4_repair_grt.odb),
+# and flow/repair_route.tcl routes it in detail and fills it. With
+# REPAIR_IN_FLOW=1 the result is 5_route.odb, the finishing steps' input;
+# with 0 (the default until the round has passed a sign-off run) the
+# finishing steps take the routed database, and the round writes
+# 5_5_repair.odb beside it.
+REPAIR_IN_FLOW ?= 0
+ifeq ($(REPAIR_IN_FLOW),1)
+FLOW_BEFORE_FINISH = repair
+REPAIR_OUTPUT      = 5_route.odb
+else
+FLOW_BEFORE_FINISH = route
+REPAIR_OUTPUT      = 5_5_repair.odb
+endif
+FLOW_SETTINGS_repair = REPAIR_IN_FLOW=$(REPAIR_IN_FLOW)
+REPAIR_ENV = REPAIR_INPUT=5_3_fillcell.odb REPAIR_INPUT_SDC=5_route.sdc REPAIR_GUIDED=5_4_repair_grt.odb
+
+$(FLOW_STAMPS)/repair.done: $(FLOW_STAMPS)/repair.sum $(FLOW_STAMPS)/route.done
+	$(REPAIR_ENV) REPAIR_OUTPUT=5_4_repair_grt.odb \
+		$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+		> $(FLOW_BUILD)/repair.log 2>&1 \
+		&& grep -q '^repair: wrote' $(FLOW_BUILD)/repair.log \
+		|| (tail -30 $(FLOW_BUILD)/repair.log; exit 1)
+	$(REPAIR_ENV) REPAIR_OUTPUT=$(REPAIR_OUTPUT) \
+		$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_5_repair_route \
+		> $(FLOW_BUILD)/repair_route.log 2>&1 \
+		&& grep -q '^repair: routed and wrote' $(FLOW_BUILD)/repair_route.log \
+		|| (tail -30 $(FLOW_BUILD)/repair_route.log; exit 1)
+	touch $@
+
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.sum $(FLOW_STAMPS)/$(FLOW_BEFORE_FINISH).done
 	$(FLOW_ORFS) do-finish do-gds > $(FLOW_BUILD)/finish.log 2>&1 \
 		|| (tail -30 $(FLOW_BUILD)/finish.log; exit 1)
 	touch $@
 
-.PHONY: synth floorplan place cts grt route finish
+.PHONY: synth floorplan place cts grt route repair finish
 synth:     $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place:     $(FLOW_STAMPS)/place.done
 cts:       $(FLOW_STAMPS)/cts.done
 grt:       $(FLOW_STAMPS)/grt.done
 route:     $(FLOW_STAMPS)/route.done
+repair:    $(FLOW_STAMPS)/repair.done
 finish:    $(FLOW_STAMPS)/finish.done
+
+# A DEF beside the database of each stage
+FLOW_DEF_STAGES = 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final
+
+.PHONY: defs
+defs: $(FLOW_STAMPS)/finish.done
+	@for stage in $(FLOW_DEF_STAGES); do \
+		$(FLOW_ORFS) $$stage.odb.def > $(FLOW_BUILD)/def_$$stage.log 2>&1 \
+			&& test -s $(FLOW_RESULTS)/$$stage.odb.def \
+			|| { tail -5 $(FLOW_BUILD)/def_$$stage.log; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -146,6 +193,17 @@ report-place: place
 image-place: place
 	openroad -no_splash -exit -python flow/layout_dump.py $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/place.tsv
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_BUILD)/place.tsv $(FLOW_BUILD)/place.png 300
+
+# Layout picture of the final database, and the map of its routed wires as
+# a share of each 5 um tile's tracks on the fullest layer
+.PHONY: image-final map-wires
+image-final: finish
+	openroad -no_splash -exit -python flow/layout_dump.py $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.tsv
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_BUILD)/final.tsv $(FLOW_BUILD)/final.png 300
+
+map-wires: finish
+	openroad -no_splash -exit -python scripts/wire_map.py $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/wires.tsv 5
+	$(PYTHON_EXE) scripts/map_image.py $(FLOW_BUILD)/wires.tsv max 5 0.2,0.4,0.6,0.8 $(FLOW_BUILD)/wires.png 300
 
 # ----------------------------------------------------------------------------
 # Scan shift

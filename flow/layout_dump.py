@@ -18,6 +18,9 @@ with open(sys.argv[2], "w") as out:
         box = blockage.getBBox()
         out.write(f"blockage - {box.xMin() / scale} {box.yMin() / scale} {box.xMax() / scale} {box.yMax() / scale}\n")
     for inst in block.getInsts():
+        # fill and tap cells would hide the logic
+        if inst.getMaster().getName().startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
         box = inst.getBBox()
         kind = "macro" if inst.getMaster().isBlock() else "cell"
         out.write(f"{kind} {inst.getName()} {box.xMin() / scale} {box.yMin() / scale} {box.xMax() / scale} {box.yMax() / scale}\n")

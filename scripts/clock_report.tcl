@@ -33,8 +33,14 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
+    # The extraction reaches the timer only through a SPEF. Without it, the
+    # wires had no parasitics at all (run signoff-1: 204 ps of mean insertion
+    # at SS, the figure of an unloaded tree).
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join [file dirname $database] clock_report_$corner.spef]
+    write_spef $spef
+    read_spef $spef
 } else {
     # the platform's layer values, which the flow's stages read, and without
     # which M5 takes the technology LEF's (run cts-groups: 204 ps of mean

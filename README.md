@@ -11,13 +11,14 @@ under credits. Configuration and counters sit on a register ring with its own
 clock. The block is one flat level, `thames_dhr`, in ASAP7 at 850 MHz, with
 20 SRAM macros.
 
-![Placed trial netlist, coloured by unit](runs/place-trial.png)
+![Final layout of run signoff-1, coloured by unit](runs/signoff-1-layout.png)
 
-The picture is the placed trial netlist (run place-16): cache data and tag
-macros in the south-west, the reorder buffers in the centre, the shadow sets
-in the north, the miss tracker (red) and hazard table (orange) under the L2
-pins in the south-east, and the emitter (brown) at the east edge. The green
-bar is the placement blockage kept for the late change.
+The picture is the final database of run signoff-1, fill and taps left out:
+cache data and tag macros in the south-west, the ROB register files in the
+centre, the shadow sets in the north, the miss tracker (red) and hazard
+table (orange) under the L2 pins in the south-east, and the emitter (brown)
+at the east edge. The green bar is the placement blockage kept for the late
+change.
 
 ## Status
 
@@ -27,43 +28,58 @@ The outline is fixed in `flow/setup.tcl` from the frozen netlist: 9,488 um2
 of scan-netlist cells and 14,673 um2 of macros at 53% give a 1:2 core of
 151.2 x 302.4 um (52.8%) in a die of 153.36 x 306.72 um (47,040 um2).
 
-The frozen netlist is placed, and its clock tree (run cts-enables) meets
-setup at SS with 0.03 ps to spare. Hold after the tree is -81.4 ps, on about
-180 scan inputs whose repair the flow refused at zero setup margin. Global
-routing (run grt-2) has no overflow, and its setup repair reached +0.21 ps,
-but its hold repair had not ended, so detailed routing, the GDS and the full
-`make signoff` have not been run on the frozen netlist, and the layout,
-power, deck and scan-shift rows below are open.
+The first full pass (run signoff-1) rebuilt the frozen netlist from a clean
+clone of commit 6ecbba4 to GDS (2 h 01 min on 8 threads) and ran `make
+signoff` in full: the verdict is SIGNOFF FAIL, with 25 checks passing and
+`slack`, `electrical` and `ir` failing. Each miss stands in signoff/pending
+with its figure: setup -58.2 ps at SS over 155 endpoints, hold -2.3 ps on two
+scan inputs, 68 pins over the slew limit, 16 scan outputs without a port
+buffer, and a static drop of 4.46% (VDD) and 4.04% (VSS) against 3% at the
+ROB register files in the centre of the die. The own checks all passed on
+the final database. A scripted timing ECO on the routed database
+(`make repair`) is built for the timing and electrical misses; its first
+round lost the routing in the detailed router (runs/signoff-1.rst,
+section 8), and it has not yet been through a sign-off run.
 
-The figures in this README come from the runs named in each row: the
-placement and tree runs (place-16c, cts-enables) and the function checks
-(bench, mutants, coverage, four-state check) on commit 6bc6194, with the flow
-of this commit. Runs are recorded in [runs/](runs/README.rst).
+The figures in this README come from the runs named in each row: signoff-1
+(flow and configuration of commit 6ecbba4, RTL of 6bc6194), the clock
+report corrected in a later commit and run again on signoff-1's final
+database, and the function checks of that run. Runs are recorded in
+[runs/](runs/README.rst); figures in runs/signoff.csv are signoff-1's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1176 ps, setup at SS with 5% OCV | WNS +0.03 ps, TNS 0 after the clock tree (placement parasitics) | cts-enables |
-| Ring clock | 5 ns | met after the clock tree | cts-enables |
-| Port registers | within 58.8 ps of the mean clock arrival | -33.3 to +14.6 ps at SS, -19.9 to +9.4 ps at FF | cts-enables |
-| Hold at SS and FF | met | -81.4 ps after the tree, on scan inputs | cts-enables |
-| 64-binding all-hit draw | at most 32 cycles | 32 cycles | bench workload |
-| Hit latency, intake to first update | at most 8 cycles | 7 cycles | bench workload |
-| Testbench | every run passes on the RTL | 11 of 11 runs pass | signoff bench |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff mutants |
-| Coverage | 90% of lines and branches | 100% of 751 lines, 100% of 402 branches | signoff coverage |
-| Control outputs after reset | never unknown | 10 of 10 known over 1,119 cycles (RTL) | make check-xprop |
-| SLVT share | at most 32% of cells | 7.3% | place-16c |
+| Core clock | 1176 ps, setup at SS with 5% OCV | WNS -58.2 ps, 155 of 27,297 endpoints miss (pending) | signoff-1 |
+| Ring clock | 5 ns | met | signoff-1 |
+| Hold at SS and FF | met | -0.19 ps at SS, -2.3 ps at FF, on scan inputs (pending) | signoff-1 |
+| Shift mode | 10 ns, setup and hold | setup +5.53 ns; hold as func (pending) | signoff-1 |
+| Port registers | within 58.8 ps of the mean clock arrival | +54.7 ps worst at SS, +45.5 ps at FF | signoff-1, make check-clocks |
+| SRAM clock pins | ahead of the flops | 33.6 to 86.4 ps ahead at SS | make check-clocks on signoff-1 |
+| Slew and capacitance | Liberty's limits | 68 pins over 0.32 ns at SS (pending); capacitance met | signoff-1 |
+| Port buffers | every port | 16 scan outputs without (pending) | signoff-1 |
+| 64-binding all-hit draw | at most 32 cycles | 32 cycles | signoff-1 goals |
+| Hit latency, intake to first update | at most 8 cycles | 7 cycles | signoff-1 goals |
+| Testbench | every run passes on the RTL and both netlists | 15 of 15 bench items on the RTL, 22 of 22 gate-level items | signoff-1 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | signoff-1 |
+| Coverage | 90% of lines and branches | 100% of 751 lines, 100% of 402 branches | signoff-1 |
+| Equivalence | final netlist equals synthesis and RTL | proved; 2 of 38,851 RTL compare points by 20,000 random cycles | signoff-1 |
+| Control outputs after reset | never unknown | 10 of 10 known over 1,119 cycles, RTL and final netlist | make check-xprop in signoff-1 |
+| Scan shift | every chain shifts | 16 of 16 chains on the final netlist | make check-scan in signoff-1 |
+| SLVT share | at most 32% of cells | 7.3% of 79,658 | make check-vt in signoff-1 |
 | Outline | 1:2 at 53% utilization | core 151.2 x 302.4 um, 52.8% | place-16c |
-| Size | about 50,000 cells | 68,961 placed | place-16c |
+| Size | about 50,000 cells | 60,811 without buffers and ties (66,456 synthesized) | signoff-1 |
+| Power | reported | 124.7 mW at TT on the workload | signoff-1 |
+| Static IR drop | at most 3% per rail | VDD 4.46%, VSS 4.04% (pending) | signoff-1 |
+| Global route | no overflow | 0 overflow on M2 to M7 | signoff-1 (grt-3) |
+| Routing | signals on M1 to M7, no open or short | M2 to M7, 0 opens, 0 shorts, 0 rule violations | signoff-1 |
+| DRC, LVS | clean | DRC pass (100 of 496 windows), LVS pass (connectivity; the kit has no LVS deck) | signoff-1 |
+| Antennas | clean | not applicable: the kit has no antenna rules | signoff-1 |
 | MSHR entries | 16 to 48 | 16 | synth-16 |
-| Scan shift | every chain shifts | 16 of 16 chains on the placed database of the trial netlist; not run on a routed one | make check-scan |
-| Static IR drop | at most 3% per rail | not run | - |
-| Global route | no overflow | 0 overflow on M2 to M7, 82,232 nets | grt-2 |
-| Routing layers | signals on M1 to M7 | M2 to M7 at global route; not routed in detail yet | grt-2 |
-| DRC, LVS, antennas | clean | not run | - |
 
 Flat timing across a hierarchy does not apply, because the block is one flat
-level with no hardened partition.
+level with no hardened partition. The SDC sets no clock-path slew limit, so
+the project has no own clock-slew check; the command's `clocks` check holds
+the tree to 60 ps at TT, and passed in signoff-1.
 
 ## Tools
 
@@ -91,12 +107,15 @@ check.
 | `make place` | synthesis, floorplan and placement into build/thames_dhr |
 | `make report-place` | worst paths at placement |
 | `make check-floorplan`, `make check-vt` | floorplan, scan and SLVT checks |
-| `make cts`, `make grt`, `make route`, `make finish` | the later stages, each redone only when its inputs change |
+| `make cts`, `make grt`, `make route`, `make repair`, `make finish` | the later stages, each redone only when its inputs change; `repair` is one scripted timing ECO round on the routed database (port buffers, slew, setup and hold repair, then a full detailed route along the new global route); it feeds `finish` only with REPAIR_IN_FLOW=1, and otherwise writes 5_5_repair.odb beside the routed database |
+| `make defs` | a DEF beside the database of each stage |
+| `make image-final`, `make map-wires` | the layout picture of the final database, and its routed-wire map (share of each 5 um tile's tracks on the fullest layer) |
+| `make map-drop` | maps of the static drop per 5 um tile from the last `signoff run`'s IR check |
 | `make check-clocks` | port register and SRAM clock arrivals (CLOCK_STAGE=cts or finish) |
 | `make check-scan` | shifts a pattern through every scan chain of the final netlist |
 | `make check-xprop` | four-state check of the control outputs after reset |
 | `make bumps` | regenerates the supply feed points of the sign-off configuration |
-| `make signoff` | the flow to GDS, `signoff run signoff/thames_dhr.toml` in full, then the own checks (scan shift, four-state, SLVT share, floorplan and utilization, clock arrivals); RECORD=1 renews runs/signoff.csv |
+| `make signoff` | the flow to GDS, the DEFs, `signoff run signoff/thames_dhr.toml` in full, then the own checks (scan shift, four-state, SLVT share, floorplan and utilization, clock arrivals); RECORD=1 renews runs/signoff.csv |
 
 ## Layout of the repository
 
