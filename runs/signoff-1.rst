@@ -167,3 +167,43 @@ routing: the detailed router, run with the wires of 2,402 changed nets
 removed and the rest kept, reported 6,703 broken nets (checkConnectivity)
 and crashed. The round now removes every signal wire and routes all nets
 again along the incremental global route (``flow/repair_route.tcl``).
+
+That round (run ``repair-2``, the committed scripts of 88c579d) ran on this
+run's routed database in the development build: 9 minutes of repair, then a
+full detailed route of 62 minutes that ended with no violation in the
+router's own count. Its timer read setup -13.29 ps (TNS -76 ps) at SS and
+hold +5.13 ps at FF on the extracted result. Its database was then copied
+into the release build and ``make signoff REPAIR_IN_FLOW=1 RECORD=1`` ran
+the finishing steps, the command and the own checks on it (run
+``signoff-2``):
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 12 wires, vias or pins of the database are missing from the GDS: on M2 at 132.816 88.713 um, ...
+   FAIL  electrical   13 of 15 items passed
+           fail pending/slew/*: nothing fails under the pending row thames_dhr:electrical:slew/*: remove the row
+           fail pending/port_buffers: nothing fails under the pending row thames_dhr:electrical:port_buffers: remove the row
+   FAIL  slack        41 of 44 items passed
+           fail setup/func/SS: -0.013291 ns (at least 0), u_dedupe.compare_macro0[0]$_DFF_P_/QN to u_emitter.credits[3]$_SDFF_PN0_/D; 13 of 27297 endpoints miss, by 0.07597 ns in all
+   OPEN  ir           0 of 2 items passed
+   FAIL  drc          2 of 9 items passed
+           fail rule/M2.S.6: 508 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...; stock blocks have none
+           fail rule/V1.M2.EN.2: 25163 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+   FAIL  routing      4 of 19 items passed
+           fail rules/Min_Area/M2: 18464 in .../routing/violations.txt ...
+           fail rules/Corner_Spacing/M3: 6862 in .../routing/violations.txt ...
+   SIGNOFF FAIL thames_dhr (not signed off): 22 passed; failed: routing, drc, lvs, slack, electrical; open: ir
+
+The round did what it was for: no pin over the slew limit (worst 0.301 ns
+at SS), every port buffered, hold met at every corner in both modes (worst
++8.7 ps at FF), and setup from -58.2 ps over 155 endpoints to -13.3 ps over
+13. But the rerouted database breaks the technology rules in thousands of
+places (minimum area on M2, corner spacing on M2 to M6, via enclosure) that
+the router did not report, and 12 of its wires are missing from the GDS.
+The cause is not yet found; the router's settings were taken from the
+flow's route stage. The stage therefore stays out of the default flow
+(REPAIR_IN_FLOW=0), the release result is this record's signoff-1, and the
+pending rows stand as signoff-1 gives them. The own checks passed on
+signoff-2's database as well (scan shift 16 of 16, four-state 10 of 10,
+SLVT 7.3% of 80,674 cells, floorplan, clock arrivals).

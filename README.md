@@ -37,9 +37,11 @@ scan inputs, 68 pins over the slew limit, 16 scan outputs without a port
 buffer, and a static drop of 4.46% (VDD) and 4.04% (VSS) against 3% at the
 ROB register files in the centre of the die. The own checks all passed on
 the final database. A scripted timing ECO on the routed database
-(`make repair`) is built for the timing and electrical misses; its first
-round lost the routing in the detailed router (runs/signoff-1.rst,
-section 8), and it has not yet been through a sign-off run.
+(`make repair`, runs/signoff-1.rst section 8) cleared the slew, port-buffer
+and hold misses and brought setup to -13.3 ps over 13 endpoints (run
+signoff-2), but its rerouted database broke the routing rules in thousands
+of places and lost 12 wires in the GDS, so it stays out of the default flow
+(REPAIR_IN_FLOW=0) and the release result is signoff-1.
 
 The figures in this README come from the runs named in each row: signoff-1
 (flow and configuration of commit 6ecbba4, RTL of 6bc6194), the clock
@@ -80,6 +82,43 @@ Flat timing across a hierarchy does not apply, because the block is one flat
 level with no hardened partition. The SDC sets no clock-path slew limit, so
 the project has no own clock-slew check; the command's `clocks` check holds
 the tree to 60 ps at TT, and passed in signoff-1.
+
+## Known weaknesses
+
+- The shadow write queue as built (one entry per macro, writes first)
+  differs from the reads-first queue that the pipeline Murphi model checked.
+- No directed case covers a configuration change at a draw boundary while
+  the second lane's binding starts the next draw; its mutant is caught only
+  by the throughput bound.
+- Synthesis removes the header's draw_id and rebind_all bits, which nothing
+  reads yet.
+- The four-state check covers one reset scenario (both resets together from
+  all-X). The scan-shift check simulates shift only, at zero delay.
+- The bump array (43.2 um per rail on the M9 straps) is the project's
+  assumption (integration notes, section 7); against it the drop is over the
+  limit at the ROB register files.
+- The flow's hold repair works before extraction, at a 10 ps margin, and
+  two scan inputs still missed hold by up to 2.3 ps at sign-off; its setup
+  read at global route (+0.03 ps) was 58 ps better than the extracted result.
+- The detailed router, given a routed database with only the changed nets'
+  wires removed, broke 6,703 nets and crashed; the timing ECO round
+  therefore routes every net again (about an hour). That full reroute
+  (run signoff-2) ended clean in the router's own count but broke the
+  command's routing and DRC checks in thousands of places and lost 12
+  wires in the GDS, for a cause not yet found.
+- Until commit 88c579d the clock report timed a routed database
+  without its extracted wires, so its figures in run signoff-1's log are
+  low by a third; runs/signoff-1.rst gives the corrected ones.
+- The command's DRC ran on 100 of the die's 496 windows, and two of the RTL
+  compare points (u_config_cdc.command_held[2] and [3]) rest on 20,000
+  random cycles rather than a proof.
+- Macro power and drop are estimates from the stated macro power, since the
+  macros' views are typical only.
+- `duplicates` reports repeated port lists (tb/xprop and tb against the
+  top), the two SRAM wrappers and models, a clock-root walk in
+  scripts/scan_shift_trace.py like the one in scripts/check_floorplan.py,
+  and the KLayout view set-up in scripts/map_image.py like
+  flow/layout_image.py's; they are left as they are.
 
 ## Tools
 
