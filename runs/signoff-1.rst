@@ -202,7 +202,12 @@ at SS), every port buffered, hold met at every corner in both modes (worst
 places (minimum area on M2, corner spacing on M2 to M6, via enclosure) that
 the router did not report, and 12 of its wires are missing from the GDS.
 The cause is not yet found; the router's settings were taken from the
-flow's route stage. The stage therefore stays out of the default flow
+flow's route stage. One difference was seen after the run, in
+``flow/repair.tcl``: its incremental global route does not read the
+platform's routing-layer settings, which the flow's global route stage
+reads (clock nets on M4 to M7, a 0.25 layer adjustment), so clock nets with
+their double-spacing rule may have been guided onto M2 and M3. That is the
+first thing to test, unverified so far. The stage therefore stays out of the default flow
 (REPAIR_IN_FLOW=0), the release result is this record's signoff-1, and the
 pending rows stand as signoff-1 gives them. The own checks passed on
 signoff-2's database as well (scan shift 16 of 16, four-state 10 of 10,
