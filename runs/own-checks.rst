@@ -93,5 +93,20 @@ with exit status 1:
 
 On the unchanged RTL the target passes in about 1 s with
 ``xprop: 10 control outputs known over 1119 cycles``. The netlist option
-passed on a netlist written from a placed database in 19 s. It has not been
-run on a final netlist.
+passed on a netlist written from a placed database in 19 s, and in run
+signoff-1 on the final netlist in 25 s.
+
+7. Clock arrivals
+=================
+
+``scripts/clock_report.tcl`` (``make check-clocks``) was run at SS on the
+final database of run signoff-2 with the window narrowed to 1% of the period
+(11.8 ps), a bad limit on purpose, and failed with exit status 2:
+
+.. code-block:: text
+
+   clk: 10494 flops, insertion mean 311.5 ps, min 283.1, max 375.0, window 11.8 ps
+     port registers 1055, offset from the mean -25.4 to +57.7 ps, skew 83.1 ps, outside the window 372
+   FAIL: 372 port registers outside the window at slow
+
+With the specification's 5% window the same database passes.
