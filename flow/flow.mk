@@ -91,10 +91,13 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/grt.done
 # 5_3_fillcell.odb, flow/repair.tcl repairs it, keeps the wires of the nets
 # that the repair left alone and routes the rest globally (5_4_repair_grt.odb),
 # and flow/repair_route.tcl routes them in detail, fills and extracts again.
-# With REPAIR_IN_FLOW=1 (the default) the result is 5_route.odb, the
-# finishing steps' input; with 0 the finishing steps take the routed
-# database, and the round writes 5_5_repair.odb beside it.
-REPAIR_IN_FLOW ?= 1
+# With REPAIR_IN_FLOW=1 the result is 5_route.odb, the finishing steps'
+# input; with 0 (the default) the finishing steps take the routed database,
+# and the round writes 5_5_repair.odb beside it. The round is left out of
+# the flow because its plan read setup 40 ps better than its extraction on
+# run signoff-6's database (runs/repair-eco.rst, section 5), while hold,
+# which it was to mend, is now repaired after the global-route port step.
+REPAIR_IN_FLOW ?= 0
 ifeq ($(REPAIR_IN_FLOW),1)
 FLOW_BEFORE_FINISH = repair
 REPAIR_OUTPUT      = 5_route.odb

@@ -184,3 +184,23 @@ proc ::port_clock_repair {limit passes} {
             [::port_clock_offset $gate [expr {$sum / $count}]]]
     }
 }
+
+# The moves make the moved gates' registers launch earlier, after the
+# stage's hold repair has run: in run signoff-7 a gate moved 30 ps earlier
+# (u_miss_tracker.u_capture_gate.u_cell_split1351) left hold at -22.3 ps at
+# FF on 49 endpoints. Hold is therefore repaired once more on global-route
+# parasitics, with the stage's hold margin, and with the setup margin of the
+# stage's repair so that the hold buffers leave the setup paths alone. The
+# new buffers are legalized and their nets routed, as in the stage's own
+# repair.
+proc ::port_clock_hold_repair {hold_margin setup_margin} {
+    report_worst_slack -min
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port_clock.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -min
+    report_worst_slack -max
+}

@@ -252,7 +252,7 @@ check.
 | `make place` | synthesis, floorplan and placement into build/thames_dhr |
 | `make report-place` | worst paths at placement |
 | `make check-floorplan`, `make check-vt` | floorplan, scan and SLVT checks |
-| `make cts`, `make grt`, `make route`, `make repair`, `make finish` | the later stages, each redone only when its inputs change; `repair` is one scripted timing ECO round on the routed database (port buffers, slew, setup and hold repair, then a detailed route of the nets that lost their wires, started again up to REPAIR_ATTEMPTS times when the router stops on DRT-1231, or of every net with REPAIR_REROUTE=1); it feeds `finish` unless REPAIR_IN_FLOW=0, which writes 5_5_repair.odb beside the routed database instead |
+| `make cts`, `make grt`, `make route`, `make repair`, `make finish` | the later stages, each redone only when its inputs change; `repair` is one scripted timing ECO round on the routed database (port buffers, slew, setup and hold repair, then a detailed route of the nets that lost their wires, started again up to REPAIR_ATTEMPTS times when the router stops on DRT-1231, or of every net with REPAIR_REROUTE=1); it writes 5_5_repair.odb beside the routed database, and feeds `finish` only with REPAIR_IN_FLOW=1 |
 | `make defs` | a DEF beside the database of each stage |
 | `make image-final`, `make map-wires` | the layout picture of the final database, and its routed-wire map (share of each 5 um tile's tracks on the fullest layer) |
 | `make map-drop` | maps of the static drop per 5 um tile from the last `signoff run`'s IR check |
