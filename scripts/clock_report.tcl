@@ -91,12 +91,14 @@ dict for {pin port} [port_registers $block] {
 # ----------------------------------------------------------------------------
 
 set failures 0
+set means [dict create]
 puts [format "clock report: %s at %s, %s parasitics, window %.1f%% of the period" \
     [file tail $database] $corner [expr {$routed ? "extracted" : "placement"}] $window_pct]
 
 dict for {clock_name arrivals} $flops {
     set values [dict values $arrivals]
     set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means $clock_name $mean
     set window [expr {$window_pct / 100.0 * [get_property [get_clocks $clock_name] period]}]
     puts [format "\n%s: %d flops, insertion mean %.1f ps, min %.1f, max %.1f, window %.1f ps" \
         $clock_name [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $window]
@@ -149,6 +151,70 @@ dict for {clock_name arrivals} $flops {
             [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
             [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]]
     }
+}
+
+# ----------------------------------------------------------------------------
+# Paths into the SRAMs
+# ----------------------------------------------------------------------------
+
+# An SRAM clocked ahead of the flops captures its address and data that much
+# earlier, and launches its read data that much earlier. Each macro's lead,
+# its worst setup slack out of it and into it, and its worst hold slack into
+# it are listed beside the worst setup slack of the block, and the worst
+# setup path into an SRAM is printed in full. This is a report: it fails
+# nothing.
+puts [format "\nSetup into and out of the SRAMs at %s (worst of the block %s ps)" $corner \
+    [sta::format_time [sta::worst_slack_cmd max] 1]]
+set worst_pin ""
+set worst_slack 1e30
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set lead ""
+    set inst_pin ""
+    set inst_slack 1e30
+    set out_slack 1e30
+    set hold_slack 1e30
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [pin_of $iterm]
+        if {[$iterm isClocked]} {
+            set lead [expr {[dict get $means clk] - [arrival $pin]}]
+        } elseif {[$iterm isInputSignal]} {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $inst_slack} {
+                set inst_slack $slack
+                set inst_pin [get_full_name $pin]
+            }
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack < $hold_slack} {
+                set hold_slack $slack
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $out_slack} {
+                set out_slack $slack
+            }
+        }
+    }
+    if {$inst_pin eq ""} {
+        puts [format "  %-40s no timed input" [$inst getName]]
+        continue
+    }
+    puts [format "  %-40s lead %6s ps, setup out %7s ps, setup in %7.1f ps at %-12s hold in %6.1f ps" \
+        [$inst getName] [expr {$lead eq "" ? "n/a" : [format %.1f $lead]}] \
+        [expr {$out_slack < 1e29 ? [format %.1f $out_slack] : "n/a"}] $inst_slack \
+        [file tail $inst_pin] $hold_slack]
+    if {$inst_slack < $worst_slack} {
+        set worst_slack $inst_slack
+        set worst_pin $inst_pin
+    }
+}
+if {$worst_pin ne ""} {
+    report_checks -path_delay max -to [get_pins $worst_pin] -format full_clock_expanded -digits 1
 }
 
 if {$failures} {
