@@ -92,19 +92,52 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/grt.done
 # that the repair left alone and routes the rest globally (5_4_repair_grt.odb),
 # and flow/repair_route.tcl routes them in detail, fills and extracts again.
 # With REPAIR_IN_FLOW=1 the result is 5_route.odb, the finishing steps'
-# input; with 0 (the default) the finishing steps take the routed database,
-# and the round writes 5_5_repair.odb beside it. The round is left out of
-# the flow because its plan read setup 40 ps better than its extraction on
-# run signoff-6's database (runs/repair-eco.rst, section 5), while hold,
-# which it was to mend, is now repaired after the global-route port step.
+# input; with 0 (the default) the finishing steps take the threshold swaps'
+# database (below), and the round writes 5_5_repair.odb beside it. The round
+# is left out of the flow because its plan read setup 40 ps better than its
+# extraction on run signoff-6's database (runs/repair-eco.rst, section 5),
+# while hold, which it was to mend, is now repaired after the global-route
+# port step.
 REPAIR_IN_FLOW ?= 0
 ifeq ($(REPAIR_IN_FLOW),1)
 FLOW_BEFORE_FINISH = repair
 REPAIR_OUTPUT      = 5_route.odb
 else
-FLOW_BEFORE_FINISH = route
+FLOW_BEFORE_FINISH = vtswap
 REPAIR_OUTPUT      = 5_5_repair.odb
 endif
+
+# The last few misses of the routed database are mended by threshold swaps
+# (flow/vt_swap.tcl), which leave every wire in place: flow/repair_route.tcl
+# extracts the routed and filled 5_3_fillcell.odb, and flow/vt_swap.tcl swaps
+# cells between LVT and SLVT on that SPEF and writes 5_route.odb, the
+# finishing steps' input. Run signoff-8 missed setup by 1.2 ps on one
+# endpoint and hold at FF by 1.4 ps on five, whose data paths were LVT
+# already. The margins are in ps of the flow's own extraction, which read
+# the sign-off command's slack to 0.01 ps on signoff-6's database.
+VTSWAP_SETUP_MARGIN ?= 2
+VTSWAP_HOLD_MARGIN  ?= 2
+VTSWAP_LIMIT        ?= 100
+
+FLOW_INPUTS_vtswap   = $(FLOW_STAMPS)/route.done flow/config.mk flow/vt_swap.tcl flow/repair_route.tcl \
+                       flow/port_registers.tcl $(wildcard constraints/*.sdc)
+FLOW_SETTINGS_vtswap = VTSWAP_SETUP_MARGIN=$(VTSWAP_SETUP_MARGIN) VTSWAP_HOLD_MARGIN=$(VTSWAP_HOLD_MARGIN) \
+	VTSWAP_LIMIT=$(VTSWAP_LIMIT)
+
+$(FLOW_STAMPS)/vtswap.done: $(FLOW_STAMPS)/vtswap.sum $(FLOW_STAMPS)/route.done
+	REPAIR_INPUT=5_3_fillcell.odb REPAIR_INPUT_SDC=5_route.sdc REPAIR_STEP=before \
+		$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_6_vt_swap_extract \
+		> $(FLOW_BUILD)/vt_swap_extract.log 2>&1 \
+		&& grep -q '^repair: extracted' $(FLOW_BUILD)/vt_swap_extract.log \
+		|| (tail -30 $(FLOW_BUILD)/vt_swap_extract.log; exit 1)
+	VTSWAP_INPUT=5_3_fillcell.odb VTSWAP_INPUT_SDC=5_route.sdc VTSWAP_SPEF=5_repair_before.spef \
+	VTSWAP_OUTPUT=5_route.odb $(FLOW_SETTINGS_vtswap) \
+		$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_swap \
+		> $(FLOW_BUILD)/vt_swap.log 2>&1 \
+		&& grep -q '^vt_swap: wrote' $(FLOW_BUILD)/vt_swap.log \
+		|| (tail -30 $(FLOW_BUILD)/vt_swap.log; exit 1)
+	@grep '^vt_swap:' $(FLOW_BUILD)/vt_swap.log | tail -4
+	touch $@
 
 # Nets whose wires are removed beside the changed nets' wires, besides those
 # that a stopped detailed route names (below). On run signoff-1's database
@@ -163,7 +196,7 @@ $(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.sum $(FLOW_STAMPS)/$(FLOW_BEFO
 		|| (tail -30 $(FLOW_BUILD)/finish.log; exit 1)
 	touch $@
 
-.PHONY: synth floorplan place cts grt route repair finish
+.PHONY: synth floorplan place cts grt route repair vtswap finish
 synth:     $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 place:     $(FLOW_STAMPS)/place.done
@@ -171,6 +204,7 @@ cts:       $(FLOW_STAMPS)/cts.done
 grt:       $(FLOW_STAMPS)/grt.done
 route:     $(FLOW_STAMPS)/route.done
 repair:    $(FLOW_STAMPS)/repair.done
+vtswap:    $(FLOW_STAMPS)/vtswap.done
 finish:    $(FLOW_STAMPS)/finish.done
 
 # A DEF beside the database of each stage
