@@ -25,6 +25,22 @@ run place-16 in which one ROB register file was turned R180 and the pin
 The sixth failure is the missing floorplan database beside the copy, which
 the check also reads.
 
+The scan-output part of the check follows any number of buffers from a
+chain's output gate to its port since run signoff-8, whose hold repair
+after global route put a second buffer there on four chains, which the
+check then read as chains without a port. It was run on a copy of
+signoff-8's final database in which the port ``scan_out[4]`` was moved to a
+net of its own, and exited with status 1:
+
+.. code-block:: text
+
+   FAIL  chain 4: ends on [], not scan_out[4]
+   FAIL  10919 of 11681 scan flops are in a chain
+   FAIL check_floorplan: 3 failures
+
+The third failure is again the missing floorplan database beside the copy.
+On the unchanged database the check passed with 0 failures.
+
 2. SLVT share
 =============
 

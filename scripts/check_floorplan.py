@@ -119,6 +119,17 @@ def follow(net):
     return reached
 
 
+def ports_through_buffers(net):
+    """Ports reached from a net through any number of buffers. Hold repair
+    may put buffers of its own ahead of the scan-output port buffer (run
+    signoff-8: two buffers after the gate on four chains)."""
+    names = [bterm.getName() for bterm in net.getBTerms()]
+    for term in loads(net):
+        if re.match(r"^(BUF|HB)", term.getInst().getMaster().getName()):
+            names += ports_through_buffers(term.getInst().findITerm("Y").getNet())
+    return names
+
+
 def trace_chain(block, index):
     port = block.findBTerm(f"scan_in[{index}]")
     if port is None or port.getNet() is None:
@@ -131,11 +142,7 @@ def trace_chain(block, index):
             return flops, f"{len(reached)} scan loads after {len(flops)} flops"
         kind, inst = reached[0]
         if kind == "gate":
-            out = inst.findITerm("Y").getNet()
-            names = [bterm.getName() for bterm in out.getBTerms()]
-            for term in loads(out):
-                if re.match(r"^(BUF|HB)", term.getInst().getMaster().getName()):
-                    names += [b.getName() for b in term.getInst().findITerm("Y").getNet().getBTerms()]
+            names = ports_through_buffers(inst.findITerm("Y").getNet())
             enable = [t.getNet() for t in inst.getITerms() if t.isInputSignal() and t.getNet() != net]
             gated = any(n is not None and _reaches_port(n, "scan_en") for n in enable)
             if f"scan_out[{index}]" not in names:
