@@ -12,8 +12,9 @@
 # - a setup miss: an LVT gate on the path becomes SLVT;
 # - a hold miss: an SLVT gate on the path becomes LVT, or the clock gate or
 #   buffer that clocks the capturing register becomes SLVT, so that it
-#   captures earlier. A clock cell that clocks a port register is left
-#   alone, since the port budgets count from the mean arrival.
+#   captures earlier. A clock cell that also clocks a port register is
+#   swapped only if its arrival moves by at most 10 ps, since the port
+#   budgets count from the mean arrival.
 #
 # A swap is kept only if the endpoint's slack rose and no worst slack of the
 # block (setup at SS and FF, hold at SS and FF) fell below its margin or, if
@@ -44,6 +45,15 @@ foreach corner {slow fast} {
 set setup_margin $::env(VTSWAP_SETUP_MARGIN)
 set hold_margin  $::env(VTSWAP_HOLD_MARGIN)
 set swap_limit   $::env(VTSWAP_LIMIT)
+
+# A clock cell of port registers may move them by this much (ps at SS). The
+# port registers lay within -37.7 to +27.2 ps of the mean at SS in run
+# signoff-8, 21 ps inside the 58.8 ps window. The one such miss there
+# (scan_in[1] into u_miss_tracker.fill_buffer[229] SI, -0.43 ps at FF by
+# the sign-off command, -5.84 ps by the flow's input delay) gains 3.6 ps at
+# FF from its clock gate in SLVT, which moves its 16 registers 9.3 ps
+# earlier at SS. make check-clocks judges the window after the stage.
+set port_clock_limit 10.0
 
 source [file join [file dirname [file normalize [info script]]] port_registers.tcl]
 
@@ -157,8 +167,8 @@ proc path_gates {end} {
     lsort -real -decreasing -index 1 $gates
 }
 
-# the clock gate or buffer that drives the clock pin of the endpoint's
-# register, unless it also clocks a port register
+# The clock gate or buffer that drives the clock pin of the endpoint's
+# register, as {instance register-clock-pin clocks-port-registers}, or "".
 proc capture_clock_cell {end} {
     global port_clock_pins
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $end endpoint]]]
@@ -170,15 +180,16 @@ proc capture_clock_cell {end} {
             continue
         }
         set net [$iterm getNet]
+        set ports 0
         foreach load [$net getITerms] {
             if {[$load isInputSignal] && [dict exists $port_clock_pins \
                     "[[$load getInst] getName]/[[$load getMTerm] getName]"]} {
-                return ""
+                set ports 1
             }
         }
         set driver [$net getFirstOutput]
         if {$driver ne "NULL"} {
-            return [$driver getInst]
+            return [list [$driver getInst] "[$inst getName]/[[$iterm getMTerm] getName]" $ports]
         }
     }
     return ""
@@ -192,20 +203,33 @@ set port_clock_pins [port_registers $block]
 
 set swaps {}
 
-proc try_swap {inst flavor end delay corner} {
+# With a register clock pin and a limit, the swap is also undone if it
+# moves the clock arrival at that pin by more than the limit at SS. (Asked
+# at the swapped cell's own output, the arrival crashed the timer.)
+proc try_swap {inst flavor pin delay corner {clock_pin ""} {clock_limit 0}} {
     global swaps
     set master [twin_master $inst $flavor]
     if {$master eq ""} {
         return 0
     }
-    set pin [get_full_name [get_property $end endpoint]]
     set old_master [$inst getMaster]
     set before [block_slacks]
     set old_slack [endpoint_slack $pin $delay $corner]
+    if {$clock_pin ne ""} {
+        set old_arrival [get_property [get_pins $clock_pin] arrival_max_rise]
+    }
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
     set after [block_slacks]
     set new_slack [endpoint_slack $pin $delay $corner]
-    if {$new_slack > $old_slack + 0.005 && [slacks_kept $before $after]} {
+    set clock_kept 1
+    if {$clock_pin ne ""} {
+        set shift [expr {[get_property [get_pins $clock_pin] arrival_max_rise] - $old_arrival}]
+        set clock_kept [expr {abs($shift) <= $clock_limit}]
+        if {$clock_kept} {
+            puts [format "vt_swap: %s clocks port registers, moved %+.2f ps at SS" [$inst getName] $shift]
+        }
+    }
+    if {$new_slack > $old_slack + 0.005 && $clock_kept && [slacks_kept $before $after]} {
         puts [format "vt_swap: %-50s %s to %s, %s %s %+.2f to %+.2f ps" [$inst getName] \
             [$old_master getName] [$master getName] $pin $delay $old_slack $new_slack]
         lappend swaps [list [$inst getName] [$old_master getName] [$master getName]]
@@ -218,37 +242,40 @@ proc try_swap {inst flavor end delay corner} {
 # One miss at a time, worst first, until none is left under the margin
 # that a swap can mend. Returns 1 if none is left.
 proc mend {delay corner margin} {
-    global swaps swap_limit
+    global swaps swap_limit port_clock_limit
     set stuck {}
     while {[llength $swaps] < $swap_limit} {
         set end [worst_end $delay $corner $margin $stuck]
         if {$end eq ""} {
             return [expr {![llength $stuck]}]
         }
+        # A path end is freed once the timing changes, so all that is needed
+        # of it is read before the first swap.
         set pin [get_full_name [get_property $end endpoint]]
-        set done 0
-        if {$delay eq "max"} {
-            foreach gate [path_gates $end] {
-                if {[try_swap [lindex $gate 0] SL $end $delay $corner]} {
-                    set done 1
-                    break
-                }
-            }
-        } else {
-            foreach gate [path_gates $end] {
-                if {[try_swap [lindex $gate 0] L $end $delay $corner]} {
-                    set done 1
-                    break
-                }
-            }
+        set slack [get_property $end slack]
+        set gates [path_gates $end]
+        set clock_cell ""
+        if {$delay eq "min"} {
             set clock_cell [capture_clock_cell $end]
-            if {!$done && $clock_cell ne ""} {
-                set done [try_swap $clock_cell SL $end $delay $corner]
+        }
+        set done 0
+        set flavor [expr {$delay eq "max" ? "SL" : "L"}]
+        foreach gate $gates {
+            if {[try_swap [lindex $gate 0] $flavor $pin $delay $corner]} {
+                set done 1
+                break
+            }
+        }
+        if {!$done && $clock_cell ne ""} {
+            lassign $clock_cell cell clock_pin ports
+            if {$ports} {
+                set done [try_swap $cell SL $pin $delay $corner $clock_pin $port_clock_limit]
+            } else {
+                set done [try_swap $cell SL $pin $delay $corner]
             }
         }
         if {!$done} {
-            puts [format "vt_swap: no swap mends %s %s at %s (%+.2f ps)" $delay $pin $corner \
-                [get_property $end slack]]
+            puts [format "vt_swap: no swap mends %s %s at %s (%+.2f ps)" $delay $pin $corner $slack]
             lappend stuck $pin
         }
     }

@@ -18,7 +18,12 @@ signoff-6, full route                        7,550    14,654   20,871   35,257
 repair round on signoff-6 (run repair-6)     1,265    2,344    3,226    4,138
 late change, eco-6                           34,410   60,784   88,636   stopped
 late change, kept wires over new cells gone  34,723   stopped  n/a      n/a
+late change, every signal wire removed       35,029   64,053   93,131   126,080
 ===========================================  =======  =======  =======  ===========
+
+The last row is a full route of the ECO placement (section 3), run at 6
+threads where the others ran at 8; its batches are larger, so its first
+count comes later in the pass.
 
 2. Findings
 ===========
@@ -66,24 +71,37 @@ Spreading the added logic (the region grown 40 um south at a density of
 6,399 across the die, and took the added logic's setup at global route
 from -77 ps to -177 and -240 ps. Neither variant was routed.
 
-3. Cause and open points
-========================
+3. Cause
+========
 
-The leading explanation is the routing demand of the packed added logic,
-against a fully routed block that the router may not touch in its first
-three passes. It is not proven: no probe reached the end of the first
-pass, since the probes had to give way to the repair round's routes, so
-there is no router rule report by type and place. The late change has no
-routed database, no sign-off run and no views.
+The full-route probe settles the question that section 2 left open. On
+the ECO database (``5_1_eco_grt.odb``), with every signal wire removed
+(83,458 of 94,904 signal nets had wires; 94,886 have guides), the router
+ran in its normal mode, as in the frozen flow's route stage, and ended its
+first pass with 126,080 violations, 3.6 times the frozen route's 35,257
+(pin access 5 min 19 s, first pass 28 min 54 s, peak 31.4 GB). It was
+stopped at the start of the second pass. The router's rule report is
+written only at the end of a route, so there is none by type and place.
 
-The runs that would settle it, about 30 minutes each with no other route:
+A full route of the frozen placement converges from 35,257; the same
+router, settings and die with the ECO's cells added do not come near it.
+The kept wires of the frozen nets are therefore not the cause. The cause
+is the routing demand of the added logic: 7,211 cells packed into the
+100 x 20 um region at 72% (93% in its southern half), whose guides
+overload 44% of the region's M2 and M3 gcells. Spreading the cells
+(section 2) moved that demand into the neighbouring rows and made the
+global route worse, so the fix lies in the patch's size rather than its
+placement: fewer added cells (the ECO copies every changed register's
+whole fan-in cone from a fresh synthesis of the patched RTL, where the
+change itself is 256 valid bits and their clear and read logic) or more
+kept area in the floorplan.
 
-- the probe with the kept wires over added cells removed, to the end of
-  its first pass;
-- the same database with every signal wire removed, a full route of the
-  ECO placement. If it converges like the frozen route, the kept wires
-  around the region are the cause, and a margin of them must go.
-
+The late change has no routed database, no sign-off run and no views.
 The kept area of the floorplan (100 x 10 um) holds less than the ECO's
 909 um2 at a routable density, which is a floorplan finding for the next
 block of this kind.
+
+The probe's script removed the wires with ``odb::dbWire_destroy`` on each
+signal net and called ``detailed_route`` with the flow's route-stage
+settings and one iteration; it is not part of the repository, since it
+serves no flow step.

@@ -201,8 +201,10 @@ the tree to 60 ps at TT, which signoff-6 and signoff-7 met.
   with 88,636 violations at 80%, and no sign-off run of the ECO database
   exists. The added logic fills the region over the kept area to 72%
   (93% in its southern half), and the guides put more nets than tracks on
-  44% of the region's M2 and M3 gcells (runs/eco-route.rst); the cause is
-  not proven. Its added logic misses setup by 77.3 ps at global route,
+  44% of the region's M2 and M3 gcells (runs/eco-route.rst). A full route
+  of the ECO placement with every signal wire removed ended its first pass
+  with 126,080 violations, 3.6 times the frozen route's 35,257, so the
+  cause is the added logic's routing demand, not the kept wires. Its added logic misses setup by 77.3 ps at global route,
   four high-fanout decode stages in a row remain on the valid bits' set
   and clear paths, its cone repeats frozen logic, the longest scan chain
   grows from 762 flops, and its [frozen] except list names two generated
@@ -219,8 +221,9 @@ the tree to 60 ps at TT, which signoff-6 and signoff-7 met.
   of flow/eco.tcl like flow/cts_pre.tcl's, its fan-out trees' buffer
   creation like its clock buffers' and like the gate clones of
   flow/cts_pre.tcl, the port-register branch buffers of flow/cts.tcl like
-  its macro clock buffers, the clock-root walk of flow/port_clock.tcl like
-  flow/cts.tcl's and its mean flop arrival computed twice, two similar
+  its macro clock buffers, the clock-root walk and the nearest tree-net
+  search of flow/port_clock.tcl like flow/cts.tcl's, its SRAM clock-pin
+  loop like flow/cts_pre.tcl's, two similar
   blocks in flow/views.tcl, and
   repeated rule shapes in the Murphi pipeline model; they are left as they
   are.
