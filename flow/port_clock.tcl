@@ -237,6 +237,8 @@ proc ::port_clock_macro_leads {} {
 }
 
 proc ::port_clock_bound_macros {limit target} {
+    # the leads first: their mean times the graph that the arrivals need
+    set leads [::port_clock_macro_leads]
     set tree_nets {}
     foreach candidate [::port_clock_tree_nets] {
         if {![string match macro_clk_* [[lindex $candidate 0] getName]]} {
@@ -245,7 +247,7 @@ proc ::port_clock_bound_macros {limit target} {
     }
     set moves {}
     set moved {}
-    foreach entry [::port_clock_macro_leads] {
+    foreach entry $leads {
         lassign $entry inst buffer lead
         if {$lead <= $limit} {
             continue

@@ -53,6 +53,7 @@ set swap_limit   $::env(VTSWAP_LIMIT)
 # the sign-off command, -5.84 ps by the flow's input delay) gains 3.6 ps at
 # FF from its clock gate in SLVT, which moves its 16 registers 9.3 ps
 # earlier at SS. make check-clocks judges the window after the stage.
+# (Figures of signoff-8's database, which had no SRAM lead step.)
 set port_clock_limit 10.0
 
 source [file join [file dirname [file normalize [info script]]] port_registers.tcl]
