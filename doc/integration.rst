@@ -255,31 +255,30 @@ clock report (``make check-clocks``) are listed below.
 ==================================  =====================  ====================
 Figure (clk, func mode)             SS                     FF
 ==================================  =====================  ====================
-insertion at the flops, mean        338.6 ps               204.3 ps
-insertion at the flops, range       289.8 to 422.7 ps      172.2 to 271.0 ps
-port registers from the mean        -48.8 to +68.4 ps      -32.1 to +49.9 ps
-SRAM clock pins ahead of the mean   -30.3 to 81.6 ps       -26.3 to 52.7 ps
+insertion at the flops, mean        331.1 ps               198.5 ps
+insertion at the flops, range       289.4 to 406.0 ps      170.6 to 255.7 ps
+port registers from the mean        -33.4 to +23.6 ps      -22.4 to +15.7 ps
+SRAM clock pins ahead of the mean   13.1 to 70.9 ps        2.5 to 38.7 ps
 ==================================  =====================  ====================
 
-These figures were measured on the final database of run signoff-6. At SS
-nine of the emitter's update_slot and update_stage registers lie 68.4 ps
-after the mean, outside the 58.8 ps, and the top must allow for that until
-the block's tree is corrected. One SRAM clock pin comes 30.3 ps after the
-mean at SS.
+These figures were measured on the final database of run signoff-9, whose
+port registers all lie within the 58.8 ps. Two shadow-set SRAMs lead the
+mean by 70.9 and 70.4 ps at SS, more than the plan's ~50 ps; the paths into
+them keep +53.6 and +22.9 ps of setup.
 
 The Liberty views carry the same timing as arcs of the block's pins. The
 read-back step of ``make views`` prints, for each corner, the earliest and
 latest clock arrival at the block's registers and SRAM clock pins, the
 clock-to-output at the 4 fF load of the SDC, and the largest setup and hold
-over the inputs of each clock. Those of signoff-6's final database are
+over the inputs of each clock. Those of signoff-9's final database are
 listed below (clk).
 
 =======  =================  ==================  ==================  ===============
 Corner   Clock arrival      Clock to output     Setup               Hold
 =======  =================  ==================  ==================  ===============
-SS       214.8 to 420.5 ps  382.5 to 629.7 ps   -246.3 to 126.6 ps  92.0 to 238.2 ps
-TT       165.2 to 332.5 ps  287.4 to 480.1 ps   -188.1 to 86.5 ps   84.5 to 188.5 ps
-FF       136.7 to 280.9 ps  231.7 to 392.8 ps   -156.5 to 69.9 ps   72.0 to 161.6 ps
+SS       219.1 to 400.6 ps  393.3 to 647.3 ps   -264.4 to 111.6 ps  27.2 to 227.6 ps
+TT       172.3 to 312.2 ps  291.8 to 485.5 ps   -202.2 to 87.1 ps   41.1 to 175.4 ps
+FF       144.9 to 261.8 ps  232.9 to 390.8 ps   -168.2 to 81.4 ps   48.2 to 144.6 ps
 =======  =================  ==================  ==================  ===============
 
 The Liberty views leave the derates out, while the clock report applies the
@@ -303,11 +302,13 @@ Database and grid                   VDD                          VSS
 signoff-1, grid of that run         4.46% (31.2 mV)              4.04% (28.3 mV)
 signoff-1, present grid (probe)     2.64% (18.5 mV)              2.13% (14.9 mV)
 signoff-6, present grid             2.33% (16.3 mV)              2.07% (14.5 mV)
+signoff-9, present grid             2.33% (16.3 mV)              2.07% (14.5 mV)
 ==================================  ===========================  ==============
 
 The probe row is the signoff-1 database with the present grid rebuilt on
-it (run drop-probe-1). The limit is 3% per rail. In signoff-6 the worst
-drop sits at the cache tag macros of ways 0 and 1 in the south-west.
+it (run drop-probe-1). The limit is 3% per rail. In signoff-6 and
+signoff-9 the worst drop sits at the cache tag macros of ways 0 and 1 in
+the south-west.
 
 9.4 Late change
 ---------------
@@ -342,8 +343,10 @@ which raises the core utilization from 52.8% to about 54.0%. On the final
 database of run signoff-6 the ECO added 7,211 instances and 909 µm² up to
 its global route, 418 µm² of it in the kept area, removed 2 and rewired 354
 frozen cells, and its added logic missed setup at SS by 77.3 ps there (run
-eco-6). Its detailed route has not yet converged and it has no sign-off
-run, so its views are not yet available.
+eco-6). Its detailed route does not converge: a full route of its
+placement ended the first pass with 3.6 times the frozen route's
+violations, since the added logic packs the kept area. It has no sign-off
+run and no views, and it has not been built on signoff-9's database.
 ``make eco-instances`` writes the list of every instance that the ECO added,
 removed or changed.
 

@@ -11,9 +11,9 @@ under credits. Configuration and counters sit on a register ring with its own
 clock. The block is one flat level, `thames_dhr`, in ASAP7 at 850 MHz, with
 20 SRAM macros.
 
-![Final layout of run signoff-7, coloured by unit](runs/signoff-7-layout.png)
+![Final layout of run signoff-9, coloured by unit](runs/signoff-9-layout.png)
 
-The picture is the final database of run signoff-7, fill and taps left out:
+The picture is the final database of run signoff-9, fill and taps left out:
 cache data and tag macros in the south-west, the ROB register files in the
 centre, the shadow sets in the north, the miss tracker (red) and hazard
 table (orange) under the L2 pins in the south-east (part of the miss
@@ -33,35 +33,34 @@ scan-netlist cells and 14,673 um2 of macros at 53% give a 1:2 core of
 151.2 x 302.4 um (52.8%) in a die of 153.36 x 306.72 um (47,040 um2), and
 the locked limits now hold the die area to 47,035 to 47,040 um2.
 
-The last full run is signoff-7 (a clean clone of main at commit 9c609c5,
-finished without the routed timing ECO round to fit the session), SIGNOFF
-FAIL on `slack` (hold only), on `electrical` and `clocks`, whose only
-failures are pending rows that now cover nothing and are removed, and on
-`record`, whose recorded setup slack was signoff-6's (runs/signoff-7.rst).
-A second run on the same database with the pending rows rewritten and
-`--record` ended SIGNOFF OPEN on slack alone (the hold rows), with 27
-checks passing.
-Against signoff-6:
+The frozen block is signed off: run signoff-9 ended **SIGNOFF PASS**
+(29 checks passed; frozen, antenna, rebuilt, levels and faults not
+applicable), with every own check passing (runs/signoff-9.rst). Its stages
+up to detailed route ran at commit 20b2e6a; the threshold swaps, the
+finishing steps, the command's run and the own checks ran at commit
+f2d3b83, whose flow files are 20b2e6a's for every earlier stage, so a
+clean `make signoff` at f2d3b83 redoes the same steps. Against signoff-7:
 
-- Setup at SS: met, +2.1 ps (signoff-6: -21.8 ps on 6 endpoints).
-- Port buffers: met. The scan-output buffers are dont_touch from scan
-  stitching on, and are released only around repair_design, which stopped
-  on them otherwise (RSZ-3006).
-- Port registers: met, -37.5 to +28.2 ps from the mean at SS and -25.3 to
-  +20.4 ps at FF (window 58.8 ps; signoff-6: +68.4 ps). Port-register
-  clock gates are now moved after global route on global-route
-  parasitics, which read within 8 ps of the extraction.
-- Hold: -10.1 ps at SS (4 endpoints), -13.8 ps at TT (20) and -22.3 ps at
-  FF (49), all behind one miss-tracker capture gate that the port-register
-  step moved 30 ps earlier after global route's hold repair. The routed
-  round that `make finish` now runs repairs what such moves cost; it was
-  not run here.
-- Static drop (VDD and VSS under 3%), routing, DRC (100 of 496 windows),
-  LVS, the RTL and netlist equivalence, the gate-level bench, power and
-  every own check pass.
+- Setup at SS: +15.6 ps (signoff-7: +2.1 ps). SRAM clock buffers whose
+  lead on the flops exceeds 60 ps on global-route parasitics are now moved
+  back towards 50 ps after global route's repairs; the block's worst path
+  of signoff-7 and -8 ended on a register file read address 71.6 ps ahead.
+- Hold: met at SS, TT and FF, +0.3 ps at FF (signoff-7: -22.3 ps on 49
+  endpoints). Hold is repaired again on global-route parasitics after the
+  clock gates and SRAM buffers move, and the last misses (-2.4 ps by the
+  flow's extraction) were mended by the new threshold swap stage, which
+  put five fill-buffer clock gates and one leaf buffer in SLVT with no
+  wire changed.
+- Port registers, port buffers, static drop (VDD 2.33%, VSS 2.07%),
+  routing, DRC (100 of 496 windows in the run; 283 with seeds 2 and 3),
+  LVS, equivalence, the gate-level bench and power pass as before.
 
-The routed-database timing ECO round (`make repair`, now part of
-`make finish`) ran on signoff-6's routed database (run repair-6,
+Run signoff-8 (runs/signoff-8.rst), the same flow without the SRAM lead
+step, missed setup by 1.2 ps and hold at FF by 1.4 ps before the swaps,
+and by 0.43 ps of hold on one scan input after them.
+
+The routed-database timing ECO round (`make repair`, left out of
+`make finish` unless REPAIR_IN_FLOW=1) ran on signoff-6's routed database (run repair-6,
 runs/repair-eco.rst). It buffered the 16 scan outputs and repaired hold at
 every corner, and the command's routing, drc and lvs checks pass on its
 result, but setup came out at -33.4 ps on 183 endpoints against a plan of
@@ -83,50 +82,54 @@ Its detailed route on that database was stopped in its first iteration
 with 88,636 violations at 80%, more than the frozen flow's full route
 counts there. The added logic fills its region over the kept area to 72%
 and puts more nets than tracks on 44% of the region's M2 and M3 gcells
-(runs/eco-route.rst); the cause is not proven, and the command's run on
-the ECO database and the release have not been run. The hand-off views
-of signoff-6's final database are built and read back by `make views`
-(integration notes, section 9); those of signoff-7 have not been built.
+(runs/eco-route.rst). A full route of that placement with every wire
+removed ended its first pass at 126,080 violations, 3.6 times the frozen
+route's 35,257: the added logic's routing demand, not the kept wires, is
+the cause. The late change therefore has no routed database, the
+command's run on it and the release have not been made, and
+thames_dhr_eco is not signed off. The hand-off views of signoff-9's final
+database are built and read back by `make views` (integration notes,
+section 9).
 
-The figures in this README come from run signoff-7 (commit 9c609c5, a
-clean clone of main, finished without the routed timing ECO round) unless
-a row names another run; the RTL is that of 6bc6194 with d8f8d09. Runs are
+The figures in this README come from run signoff-9 (stages to detailed
+route at commit 20b2e6a, the rest at f2d3b83) unless a row names another
+run; the RTL is that of 6bc6194 with d8f8d09. Runs are
 recorded in [runs/](runs/README.rst); runs/signoff.csv holds the recorded
 figures of the last run made with `--record`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1176 ps, setup at SS with 5% OCV | met, WNS +2.1 ps | signoff-7 |
-| Ring clock | 5 ns | met | signoff-7 |
-| Hold at SS, TT and FF | met | -10.1 ps at SS (4 endpoints), -13.8 ps at TT (20), -22.3 ps at FF (49), behind one moved capture gate (pending); met at every corner after the routed round on signoff-6 | signoff-7, repair-6 |
-| Shift mode | 10 ns, setup and hold | setup met; hold as func (pending) | signoff-7 |
-| Port registers | within 58.8 ps of the mean clock arrival | -37.5 to +28.2 ps at SS, -25.3 to +20.4 ps at FF | signoff-7, make check-clocks |
-| SRAM clock pins | ahead of the flops | 3.8 to 94.8 ps ahead at SS (mean 51.1), -3.8 to 51.3 ps at FF | make check-clocks on signoff-7 |
-| Slew and capacitance | Liberty's limits | met | signoff-7 |
-| Port buffers | every port | met | signoff-7 |
-| 64-binding all-hit draw | at most 32 cycles | 32 cycles | signoff-7 goals |
-| Hit latency, intake to first update | at most 8 cycles | 7 cycles | signoff-7 goals |
-| Testbench | every run passes on the RTL and both netlists | 15 of 15 bench items on the RTL, 22 of 22 gate-level items | signoff-7 |
-| Mutants | 85% of 30, 70% of 20 in control logic | pass (2 of 2 items) | signoff-7 |
-| Coverage | 90% of lines and branches | pass (3 of 3 items) | signoff-7 |
-| Equivalence | final netlist equals synthesis and RTL | pass (equiv 6 of 6, rtl 6 of 6) | signoff-7 |
-| Control outputs after reset | never unknown | 10 of 10 known over 1,119 cycles | make check-xprop in signoff-7 |
-| Scan shift | every chain shifts | 16 of 16 chains on the final netlist | make check-scan in signoff-7 |
-| SLVT share | at most 32% of cells | 7.7% of 69,434 | make check-vt in signoff-7 |
+| Core clock | 1176 ps, setup at SS with 5% OCV | met, WNS +15.6 ps | signoff-9 |
+| Ring clock | 5 ns | met | signoff-9 |
+| Hold at SS, TT and FF | met | met at every corner, +0.3 ps at FF after six threshold swaps (-2.4 ps before, by the flow's extraction) | signoff-9 |
+| Shift mode | 10 ns, setup and hold | met | signoff-9 |
+| Port registers | within 58.8 ps of the mean clock arrival | -33.4 to +23.6 ps at SS, -22.4 to +15.7 ps at FF | signoff-9, make check-clocks |
+| SRAM clock pins | ahead of the flops, about 50 ps at SS and 30 at FF in the plan | 13.1 to 70.9 ps ahead at SS (mean 31.3), 2.5 to 38.7 ps at FF (mean 15.7); the two leads over 60 ps (shadow sets 1 and 3) are not on the worst paths (setup into them +53.6 and +22.9 ps) | make check-clocks on signoff-9 |
+| Slew and capacitance | Liberty's limits | met | signoff-9 |
+| Port buffers | every port | met | signoff-9 |
+| 64-binding all-hit draw | at most 32 cycles | 32 cycles | signoff-9 goals |
+| Hit latency, intake to first update | at most 8 cycles | 7 cycles | signoff-9 goals |
+| Testbench | every run passes on the RTL and both netlists | 15 of 15 bench items on the RTL, 22 of 22 gate-level items | signoff-9 |
+| Mutants | 85% of 30, 70% of 20 in control logic | pass (2 of 2 items) | signoff-9 |
+| Coverage | 90% of lines and branches | pass (3 of 3 items) | signoff-9 |
+| Equivalence | final netlist equals synthesis and RTL | pass (equiv 6 of 6, rtl 6 of 6) | signoff-9 |
+| Control outputs after reset | never unknown | 10 of 10 known over 1,119 cycles | make check-xprop in signoff-9 |
+| Scan shift | every chain shifts | 16 of 16 chains on the final netlist | make check-scan in signoff-9 |
+| SLVT share | at most 32% of cells | 7.9% of 84,601 | make check-vt in signoff-9 |
 | Outline | 1:2 at 53% utilization | core 151.2 x 302.4 um, 52.8% | place-16c |
-| Size | about 50,000 cells | 65,632 synthesized, 11,664 um2 of cells | signoff-7 |
-| Power | reported | 125.1 mW at TT on the workload | signoff-7 |
-| Static IR drop | at most 3% per rail | VDD 2.33%, VSS 2.07% | signoff-7 |
-| Global route | no overflow | 0 overflow on M2 to M7 | signoff-7 |
-| Routing | signals on M1 to M7, no open or short | pass (5 of 5 items) | signoff-7 |
-| DRC, LVS | clean | DRC pass (100 of 496 windows), LVS pass (connectivity; the kit has no LVS deck) | signoff-7 |
-| Antennas | clean | not applicable: the kit has no antenna rules | signoff-7 |
+| Size | about 50,000 cells | 65,632 synthesized, 11,719 um2 of cells | signoff-9 |
+| Power | reported | 125.2 mW at TT on the workload | signoff-9 |
+| Static IR drop | at most 3% per rail | VDD 2.33%, VSS 2.07% | signoff-9 |
+| Global route | no overflow | 0 overflow on M2 to M7 | signoff-9 |
+| Routing | signals on M1 to M7, no open or short | pass (5 of 5 items) | signoff-9 |
+| DRC, LVS | clean | DRC pass (100 of 496 windows in the run, about 283 with seeds 2 and 3), LVS pass (connectivity; the kit has no LVS deck) | signoff-9 |
+| Antennas | clean | not applicable: the kit has no antenna rules | signoff-9 |
 | MSHR entries | 16 to 48 | 16 | synth-16 |
 
 Flat timing across a hierarchy does not apply, because the block is one flat
 level with no hardened partition. The SDC sets no clock-path slew limit, so
 the project has no own clock-slew check; the command's `clocks` check holds
-the tree to 60 ps at TT, which signoff-6 and signoff-7 met.
+the tree to 60 ps at TT, which signoff-6 to signoff-9 met.
 
 ## Known weaknesses
 
@@ -144,17 +147,30 @@ the tree to 60 ps at TT, which signoff-6 and signoff-7 met.
   took back; the flag gives no such guarantee. Global route's hold repair
   still held on one SRAM address pin for about 460 passes before it ended,
   and the 2% bound on its buffers was not reached, so the bound is untried.
-- The tree stage's port-register branches are judged on placement
-  parasitics, which read the emitter's registers 45 ps early in signoff-6;
-  in signoff-7 one of its branches ended 37.9 ps off the mean, worse than
-  before it. The step after global route corrects such gates, but it runs
-  after global route's hold repair (repair_design stopped with EST-0104
-  when it ran before), so the hold its moves cost is left to the routed
-  round; signoff-7, made without that round, misses hold by up to 22.3 ps.
-- The routed timing ECO round is now part of `make finish`, but it has
-  not run on a database built with the flow's other changes, and on
-  signoff-6's it lost 40 ps of setup while repairing hold.
-- `make views` has run on signoff-6's routed database; its Liberty views
+- The tree stage's port-register branches and SRAM clock buffers are
+  judged on placement parasitics, which read the emitter's registers 45 ps
+  early in signoff-6 and the SRAM leads up to 65 ps short. The steps after
+  global route correct both on global-route parasitics, and hold is
+  repaired again after them. The SRAM step moves a buffer by rehooking it
+  to another tree net, which reroutes the tree nets it leaves and joins and
+  shifts other SRAMs by up to 20 ps: after its two passes two shadow sets
+  still lead by 70.9 and 70.4 ps at SS, above the plan's ~50 ps, though
+  not on the worst paths. The tree stage itself still targets 30 ps.
+- Hold at FF is met by 0.3 ps only, after the threshold swaps. The swaps
+  time func mode with the flow's SDC, which puts the scan inputs' input
+  delay where the command uses its own port budget: one scan-input path
+  read -5.84 ps in the flow against -0.43 ps in the command on signoff-8's
+  database. A swap is judged by the block's worst and total slacks at SS
+  and FF only (TT is not loaded). The stage may put a clock gate of port
+  registers in SLVT if that moves them by at most 10 ps, which
+  make check-clocks then judges; in signoff-9 it swapped none such. It
+  uses no RVT cell, since the flow has no RVT layout, so a hold miss on an
+  all-LVT path with no swappable clock cell stays.
+- The routed timing ECO round is no longer part of `make finish`
+  (REPAIR_IN_FLOW=1 puts it back); it has not run on a database built with
+  the flow's other changes, and on signoff-6's it lost 40 ps of setup
+  while repairing hold.
+- `make views` has run on signoff-9's final database; its Liberty views
   carry no derates, since write_timing_model sets them aside, and its SDC
   port delays refer to an internal register clock pin, so they serve flat
   timing of the block only.
@@ -188,8 +204,9 @@ the tree to 60 ps at TT, which signoff-6 and signoff-7 met.
   without its extracted wires, so its figures in run signoff-1's log are
   low by a third; runs/signoff-1.rst gives the corrected ones.
 - The command's DRC draws 100 of the die's 496 windows a run. The three
-  draws made on signoff-6 (the run's and seeds 2 and 3) cover about 299 of
-  them, every one clean.
+  draws made on signoff-9 (the run's and seeds 2 and 3) cover about 283 of
+  them, every one clean; about 213 windows of the signed-off database were
+  not checked.
 - Macro power and drop are estimates from the stated macro power, since the
   macros' views are typical only.
 - The ECO configuration's paths name build/eco/tree, so the ECO targets
@@ -255,7 +272,7 @@ check.
 | `make place` | synthesis, floorplan and placement into build/thames_dhr |
 | `make report-place` | worst paths at placement |
 | `make check-floorplan`, `make check-vt` | floorplan, scan and SLVT checks |
-| `make cts`, `make grt`, `make route`, `make repair`, `make finish` | the later stages, each redone only when its inputs change; `repair` is one scripted timing ECO round on the routed database (port buffers, slew, setup and hold repair, then a detailed route of the nets that lost their wires, started again up to REPAIR_ATTEMPTS times when the router stops on DRT-1231, or of every net with REPAIR_REROUTE=1); it writes 5_5_repair.odb beside the routed database, and feeds `finish` only with REPAIR_IN_FLOW=1 |
+| `make cts`, `make grt`, `make route`, `make vtswap`, `make repair`, `make finish` | the later stages, each redone only when its inputs change; `grt` ends with the SRAM clock-lead step, the port-register clock step and a second hold repair (flow/grt_post.tcl); `vtswap` extracts the routed database and mends the last setup and hold misses by LVT/SLVT swaps that change no wire (flow/vt_swap.tcl, VTSWAP_SETUP_MARGIN and VTSWAP_HOLD_MARGIN, 2 ps) and feeds `finish`; `repair` is one scripted timing ECO round on the routed database (port buffers, slew, setup and hold repair, then a detailed route of the nets that lost their wires, started again up to REPAIR_ATTEMPTS times when the router stops on DRT-1231, or of every net with REPAIR_REROUTE=1); it writes 5_5_repair.odb beside the routed database, and feeds `finish` only with REPAIR_IN_FLOW=1 |
 | `make defs` | a DEF beside the database of each stage |
 | `make image-final`, `make map-wires` | the layout picture of the final database, and its routed-wire map (share of each 5 um tile's tracks on the fullest layer) |
 | `make map-drop` | maps of the static drop per 5 um tile from the last `signoff run`'s IR check |
