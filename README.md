@@ -38,8 +38,10 @@ The frozen block is signed off: run signoff-9 ended **SIGNOFF PASS**
 applicable), with every own check passing (runs/signoff-9.rst). Its stages
 up to detailed route ran at commit 20b2e6a; the threshold swaps, the
 finishing steps, the command's run and the own checks ran at commit
-f2d3b83, whose flow files are 20b2e6a's for every earlier stage, so a
-clean `make signoff` at f2d3b83 redoes the same steps. Against signoff-7:
+f2d3b83, whose flow files are 20b2e6a's for every earlier stage; make
+reused those stages by checksum. One `make signoff` from a clean checkout
+of f2d3b83, which would rebuild every stage at the same thread count, has
+not been run (about 4 hours). Against signoff-7:
 
 - Setup at SS: +15.6 ps (signoff-7: +2.1 ps). SRAM clock buffers whose
   lead on the flops exceeds 60 ps on global-route parasitics are now moved
