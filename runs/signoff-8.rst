@@ -60,8 +60,9 @@ same outline and pins, so that no wire changes. On this database it took
 setup at SS from -1.25 to +2.05 ps with six OA211x2 gates of the failing
 path in SLVT, and hold at FF on the fill buffer by putting three of its
 clock gates (u_miss_tracker.u_buffer_gate.u_cell_split1313 to 1315) in
-SLVT. The second run of the command (commit 5fc6402 on 3dae30f, with the
-stage) then read:
+SLVT. The second run of the command, on 3dae30f with the stage of b480abe
+and the check fix of 6f3664c applied (a clone's own branch, not in main's
+history), then read:
 
 .. code-block:: text
 
