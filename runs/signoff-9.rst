@@ -107,7 +107,8 @@ modes), each corner in a session of its own. Its read-back timed func mode
 at SS from the views at +15.6 ps of setup.
 
 The command was run a second time on the same database with ``--record``
-to renew runs/signoff.csv (section 6).
+(its own --out) to renew runs/signoff.csv. It ended SIGNOFF PASS, 28
+passed, with ``record`` not applicable to a recording run.
 
 The layout picture is runs/signoff-9-layout.png (``make image-final``).
 
