@@ -176,21 +176,23 @@ The block is handed over as the views below, which ``make views`` writes
 from the final database into build/views/thames_dhr. SS is 0.63 V and 100 C,
 TT is 0.7 V and 25 C, and FF is 0.77 V and 0 C.
 
-==============  ===========================  ==========  ======================
-View            File                         Corner      Parasitics
-==============  ===========================  ==========  ======================
-GDS             thames_dhr.gds               none        none
-LEF abstract    thames_dhr.lef               none        none
-netlist         thames_dhr.v                 none        none
-SPEF            thames_dhr_ss.spef,          SS, TT, FF  one extraction
-                thames_dhr_tt.spef,
-                thames_dhr_ff.spef
-Liberty         thames_dhr_ss.lib            SS          extracted
-Liberty         thames_dhr_tt.lib            TT          extracted
-Liberty         thames_dhr_ff.lib            FF          extracted
-SDC             thames_dhr_func.sdc,         SS and FF   extracted
-                thames_dhr_shift.sdc
-==============  ===========================  ==========  ======================
+================  =================================  ==========  ==============
+View              File                               Corner      Parasitics
+================  =================================  ==========  ==============
+GDS               thames_dhr.gds                     none        none
+LEF abstract      thames_dhr.lef                     none        none
+netlist           thames_dhr.v                       none        none
+SPEF              thames_dhr_ss.spef,                SS, TT, FF  one extraction
+                  thames_dhr_tt.spef,
+                  thames_dhr_ff.spef
+Liberty           thames_dhr_ss.lib                  SS          extracted
+Liberty           thames_dhr_tt.lib                  TT          extracted
+Liberty           thames_dhr_ff.lib                  FF          extracted
+SDC, hand-off     thames_dhr_func.sdc,               none        none
+                  thames_dhr_shift.sdc
+SDC, own netlist  thames_dhr_func_netlist_spef.sdc,  SS and FF   extracted
+                  thames_dhr_shift_netlist_spef.sdc
+================  =================================  ==========  ==============
 
 The GDS is the final database's stream, in which the 20 SRAM macros are
 empty cells that the chip's stream must fill with the macros' own layout.
@@ -210,10 +212,24 @@ macros. In func mode ``test_mode`` and ``scan_en`` are held at 0, so the scan
 ports have pins but no arcs. Shift mode is timed from the netlist, the SPEF
 and thames_dhr_shift.sdc.
 
-The two SDC files are the block's mode files read on the final database and
-written out flat. Their port delays refer to the register clock pin at the
-mean arrival, so they serve flat timing of the block's netlist with its
-SPEF, not the top's own constraints.
+The hand-off SDC of each mode holds the block's own constraints: the clocks
+clk and ring_clk on their ports, the port budgets of Thames-DHR Interface,
+section 2, the driving cell and load of every port, the derates, the mode's
+case analysis and the exceptions of the clock crossings and reset pins. It is
+the mode file read on the final database while the clocks are still ideal,
+and written out flat, so every port delay counts from the edge at the
+block's own clock port and names no internal pin. A top budgets its paths to
+the block's ports against these delays. Thames-DHR Interface counts them from
+the mean clock arrival at the block's registers, so the top's registers on
+these interfaces must be clocked at the pin's arrival plus the mean insertion
+of section 9.2. The exceptions name the block's registers and apply only
+where the block's netlist is timed.
+
+The two files whose names end in ``_netlist_spef.sdc`` hold the same
+constraints with every port delay set against the register clock pin nearest
+the mean arrival at SS and FF, as the sign-off command times the block. They
+serve timing of the block's own netlist with its SPEF only, because no top
+has that pin.
 
 The target is controlled by the variables below.
 
@@ -233,13 +249,50 @@ build/views/thames_dhr_eco, with the late change's constraints. A stem of an
 earlier database (4_cts or 5_1_grt) gives early views without GDS and SPEF,
 whose Liberty rests on the flow's parasitics estimate.
 
-The last step reads every view back and fails the target on any error. It
-links the netlist against the kit's LEF, reads the SS SPEF and both SDC files
-on it and times func mode at SS, and checks that the LEF abstract and each
+The read-back is the last step of ``make views``, and ``make views-check``
+runs it alone on the views in VIEWS_OUT, without the database. It times each
+mode at SS, TT and FF from the views only: the netlist linked against the
+kit's LEF, the corner's SPEF and the mode's hand-off SDC. At each corner every
+port delay of the hand-off SDC is first set against the register nearest the
+mean clock arrival, as Thames-DHR Interface counts it. A mode fails when a
+view is missing or empty, when clk or ring_clk is missing or not on its own
+port, when the hand-off SDC names a reference pin, when ``check_setup`` lists
+an unconstrained endpoint or a port without a delay other than the two reset
+pins, or when no path is timed. The slack is printed, and the sign-off
+command judges it. The read-back then checks that the LEF abstract and each
 Liberty view carry every port, with clock-to-output, setup and hold arcs on
 both clocks. The latest clock-to-output on clk must fall from SS to TT to FF,
-which a view written with several corners loaded would not show. A view that
-is missing or empty also fails the target.
+which a view written with several corners loaded would not show. Every step
+runs before the target fails, so each mode's figures are printed.
+
+The kit's clock gates have a falling CLK to GCLK arc with the condition
+ENA+(!ENA*SE) beside an unconditional arc. With ``scan_en`` held at 1 that
+condition is true, and OpenSTA then disables the unconditional arc, so no
+rising edge would pass a clock gate in shift mode. On the views of run
+signoff-9, shift mode read with the kit's Liberty as installed left 15,307
+endpoints unconstrained at SS. Every session that times a mode therefore
+reads a copy of the sequential libraries without that condition, made under
+VIEWS_OUT/work at run time, and a top that times shift mode in OpenSTA needs
+the same. Early views have no SPEF and are timed without parasitics.
+
+The read-back of the final database of run signoff-9 gave the figures
+below. Setup and hold are the worst slack of the mode, and the mean clock
+arrival is the reference of the port delays.
+
+=====  ======  ==========  ========  ========  =============
+Mode   Corner  Setup       Hold      clk mean  ring_clk mean
+=====  ======  ==========  ========  ========  =============
+func   SS      +15.6 ps    +21.9 ps  331.1 ps  150.0 ps
+func   TT      +161.6 ps   +11.4 ps  245.5 ps  108.6 ps
+func   FF      +205.7 ps   +0.3 ps   198.5 ps  86.2 ps
+shift  SS      +5468.9 ps  +21.9 ps  331.1 ps  150.0 ps
+shift  TT      +5591.8 ps  +11.4 ps  245.5 ps  108.6 ps
+shift  FF      +5651.1 ps  +0.3 ps   198.5 ps  86.2 ps
+=====  ======  ==========  ========  ========  =============
+
+Both modes are fully constrained at every corner, with no negative slack,
+and every setup and hold figure equals the sign-off command's slack of that
+run.
 
 9.2 Clock and port timing
 -------------------------

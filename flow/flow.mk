@@ -308,38 +308,81 @@ check-scan: $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(SCAN_DB)),$(FLOW_STAMPS)
 # GDS, LEF abstract, netlist, SPEF and Liberty at SS, TT and FF, and the SDC
 # of each mode, from the database VIEWS_SOURCE in VIEWS_RESULTS with the
 # constraints in VIEWS_CONSTRAINTS. Each step is an openroad session of its
-# own, every view is written again on each call, and the last step reads
-# them all back. views-eco does the same for the late change.
+# own, and every view is written again on each call. views-check reads the
+# views in VIEWS_OUT back, and views runs it last. views-eco does the same
+# for the late change.
 VIEWS_RESULTS     ?= $(FLOW_RESULTS)
 VIEWS_SOURCE      ?= 6_final
 VIEWS_OUT         ?= $(BUILD)/views/thames_dhr
 VIEWS_CONSTRAINTS ?= constraints
 VIEWS_THREADS     ?= 4
 
+# The mode SDC handed over counts its port delays from the clock ports; the
+# _netlist_spef copy counts them from a register clock pin at the mean
+# arrival, and serves the block's own netlist and SPEF only.
+VIEWS_MODES        = func shift
 VIEWS_CORNER_FILES = $(foreach corner,ss tt ff,thames_dhr_$(corner).lib $(VIEWS_SPEF_$(corner)))
 VIEWS_FILES        = $(VIEWS_GDS) thames_dhr.lef thames_dhr.v $(VIEWS_CORNER_FILES) \
-                     thames_dhr_func.sdc thames_dhr_shift.sdc
+                     $(foreach mode,$(VIEWS_MODES),thames_dhr_$(mode).sdc thames_dhr_$(mode)_netlist_spef.sdc)
 
 # An earlier database (4_cts, 5_1_grt) gives early views without GDS and
 # SPEF, timed on the flow's parasitics estimate.
 ifeq ($(VIEWS_SOURCE),6_final)
-VIEWS_STEPS   = abstract parasitics ss tt ff func shift check
+VIEWS_STEPS   = abstract parasitics ss tt ff $(VIEWS_MODES)
 VIEWS_GDS     = thames_dhr.gds
 VIEWS_SPEF_ss = thames_dhr_ss.spef
 VIEWS_SPEF_tt = thames_dhr_tt.spef
 VIEWS_SPEF_ff = thames_dhr_ff.spef
 else
-VIEWS_STEPS   = abstract ss tt ff func shift check
+VIEWS_STEPS   = abstract ss tt ff $(VIEWS_MODES)
 endif
+
+# Read-back: each mode timed at each corner from the views alone, then the
+# abstract and the timing models
+VIEWS_CHECK_STEPS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,ss tt ff,$(mode)_$(corner))) check
 
 VIEWS_DB        = $(abspath $(VIEWS_RESULTS))/$(VIEWS_SOURCE).odb
 VIEWS_MODEL_SDC = $(abspath $(VIEWS_OUT))/model/thames_dhr_func.sdc
 VIEWS_ENV       = VIEWS_DB=$(VIEWS_DB) VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
 	VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS) VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC)
 
-.PHONY: views views-eco
+# views steps: each step named in $(1) in its own session. The read-back
+# runs every step before it fails, so that each mode's figures are printed.
+VIEWS_SESSION = $(VIEWS_ENV) VIEWS_STEP=$$step $(FLOW_ORFS) NUM_CORES=$(VIEWS_THREADS) \
+	WORK_HOME=$(abspath $(VIEWS_OUT))/work LOG_DIR=$(abspath $(VIEWS_OUT))/logs \
+	run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=$$step > /dev/null
+
+define VIEWS_RUN
+	@for step in $(1); do \
+		echo "views: $$step"; \
+		$(VIEWS_SESSION) \
+			&& grep -q '^views: wrote' $(VIEWS_OUT)/logs/$$step.log \
+			|| { tail -30 $(VIEWS_OUT)/logs/$$step.log; echo "make views: step $$step failed"; exit 1; }; \
+	done
+endef
+
+define VIEWS_READ_BACK
+	@for file in $(VIEWS_FILES); do \
+		test -s $(VIEWS_OUT)/$$file || { echo "make views: $$file is missing or empty"; exit 1; }; \
+	done
+	mkdir -p $(VIEWS_OUT)/logs
+	rm -f $(foreach step,$(VIEWS_CHECK_STEPS),$(VIEWS_OUT)/logs/$(step).log)
+	@failed=""; \
+	for step in $(VIEWS_CHECK_STEPS); do \
+		echo "views: $$step"; \
+		$(VIEWS_SESSION); \
+		grep -Eq '^views: (timed|checked)' $(VIEWS_OUT)/logs/$$step.log \
+			|| { grep -E '^Error' $(VIEWS_OUT)/logs/$$step.log; failed="$$failed $$step"; }; \
+	done; \
+	grep -hs '^views: ' $(foreach step,$(VIEWS_CHECK_STEPS),$(VIEWS_OUT)/logs/$(step).log); \
+	test -z "$$failed" || { echo "make views: the read-back failed in$$failed"; exit 1; }
+	@cd $(VIEWS_OUT) && ls -l $(VIEWS_FILES)
+endef
+
+.PHONY: views views-check views-eco
 views: $(if $(filter $(abspath $(FLOW_RESULTS))/6_final.odb,$(VIEWS_DB)),$(FLOW_STAMPS)/finish.done)
-	@for file in $(VIEWS_DB) $(if $(VIEWS_GDS),$(VIEWS_RESULTS)/6_final.gds) $(VIEWS_CONSTRAINTS)/thames_dhr_func.sdc; do \
+	@for file in $(VIEWS_DB) $(if $(VIEWS_GDS),$(VIEWS_RESULTS)/6_final.gds) \
+			$(foreach mode,$(VIEWS_MODES),$(VIEWS_CONSTRAINTS)/thames_dhr_$(mode).sdc); do \
 		test -s $$file || { echo "make views: $$file does not exist"; exit 1; }; \
 	done
 	rm -rf $(VIEWS_OUT)/model $(VIEWS_OUT)/logs $(VIEWS_OUT)/work $(VIEWS_OUT)/thames_dhr*
@@ -358,19 +401,12 @@ views: $(if $(filter $(abspath $(FLOW_RESULTS))/6_final.odb,$(VIEWS_DB)),$(FLOW_
 		&& ! grep -q set_driving_cell $(VIEWS_OUT)/model/thames_dhr_modes.sdc \
 		|| { echo "make views: the model SDC still reads the driving cell"; exit 1; }
 
-	@for step in $(VIEWS_STEPS); do \
-		echo "views: $$step"; \
-		$(VIEWS_ENV) VIEWS_STEP=$$step $(FLOW_ORFS) NUM_CORES=$(VIEWS_THREADS) \
-			WORK_HOME=$(abspath $(VIEWS_OUT))/work LOG_DIR=$(abspath $(VIEWS_OUT))/logs \
-			run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=$$step > /dev/null \
-			&& grep -Eq '^views: (wrote|checked)' $(VIEWS_OUT)/logs/$$step.log \
-			|| { tail -30 $(VIEWS_OUT)/logs/$$step.log; echo "make views: step $$step failed"; exit 1; }; \
-	done
-	@for file in $(VIEWS_FILES); do \
-		test -s $(VIEWS_OUT)/$$file || { echo "make views: $$file is missing or empty"; exit 1; }; \
-	done
-	@grep '^views: ' $(VIEWS_OUT)/logs/check.log
-	@cd $(VIEWS_OUT) && ls -l $(VIEWS_FILES)
+	$(call VIEWS_RUN,$(VIEWS_STEPS))
+	$(VIEWS_READ_BACK)
+
+# Reads back the views already in VIEWS_OUT, and needs no database.
+views-check:
+	$(VIEWS_READ_BACK)
 
 # The patched constraints name build/eco/tree, so this target needs the
 # default build folder.

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # VIEWS_STEP is abstract, parasitics, a corner (ss, tt, ff), a mode (func,
-# shift) or check. Each step runs in an openroad session of its own.
+# shift), a mode and corner to time (func_ss ... shift_ff) or check. Each
+# step runs in an openroad session of its own.
 set step   $::env(VIEWS_STEP)
 set out    [file normalize $::env(VIEWS_OUT)]
 set design $::env(DESIGN_NAME)
@@ -20,19 +21,57 @@ set corner_libs [dict create \
     tt [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] \
     ff $::env(FAST_LIB_FILES)]
 
+# The SDC drives the inputs from an RVT buffer, so each timed corner also
+# reads the RVT views. The slow and fast lists hold them already.
+set timing_libs [dict create \
+    ss $::env(SLOW_LIB_FILES) \
+    tt [concat $::env(TC_NLDM_LIB_FILES) [string map {PLACEHOLDER R} $::env(TC_NLDM_LIB_FILES_T)] \
+        $::env(ADDITIONAL_LIBS)] \
+    ff $::env(FAST_LIB_FILES)]
+
+# The kit's clock gates carry a falling CLK to GCLK arc with the condition
+# ENA+(!ENA*SE) beside an unconditional arc. With scan_en held at 1 the
+# condition is true, and OpenSTA then disables the unconditional arc, so no
+# rising edge passes a clock gate in shift mode. A session that times a mode
+# reads a copy of each sequential library without that condition.
+proc mode_liberty {lib} {
+    global out
+    if {![string match *_SEQ_* [file tail $lib]]} {
+        return $lib
+    }
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set count [regsub -all {(timing_type : combinational_fall;)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+        $text {\1} text]
+    if {$count == 0 && [string first clock_gating_integrated_cell $text] >= 0} {
+        error "views: [file tail $lib] has clock gates but no conditional CLK to GCLK arc"
+    }
+    file mkdir $out/work/liberty
+    set copy $out/work/liberty/[file tail $lib]
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    return $copy
+}
+
 # A timing model is written with its own corner alone. With several corners
 # loaded, write_timing_model gives every view the slow clock-to-output.
 if {[dict exists $corner_libs $step]} {
     foreach lib [dict get $corner_libs $step] {
         read_liberty $lib
     }
+} elseif {[regexp {^(func|shift)_(ss|tt|ff)$} $step -> mode corner]} {
+    foreach lib [dict get $timing_libs $corner] {
+        read_liberty [mode_liberty $lib]
+    }
 } elseif {$step in {func shift}} {
     define_corners slow fast
     foreach lib [dict get $corner_libs ss] {
-        read_liberty -corner slow $lib
+        read_liberty -corner slow [mode_liberty $lib]
     }
     foreach lib [dict get $corner_libs ff] {
-        read_liberty -corner fast $lib
+        read_liberty -corner fast [mode_liberty $lib]
     }
 } elseif {$step in {abstract parasitics check}} {
     foreach lib [dict get $corner_libs ss] {
@@ -101,12 +140,163 @@ proc liberty_figures {file} {
 }
 
 # ----------------------------------------------------------------------------
+# Port delays against the mean register arrival
+# ----------------------------------------------------------------------------
+
+# The hand-off SDC counts each port delay from the clock at the block's clock
+# port, and Thames-DHR Interface counts it from the mean clock arrival at the
+# block's registers. To time the block's own netlist, every port delay of the
+# hand-off SDC is set again against the register nearest that mean, as the
+# mode files do. Returns the reference words of each clock.
+proc rebase_port_delays {sdc} {
+    source /opt/signoff/sdc.tcl
+    set ::clock_tree_built 1
+
+    set delays {}
+    set channel [open $sdc]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^(set_(?:input|output)_delay \S+) -clock \[get_clocks \{([^\}]+)\}\] (.*)$} $line -> head clock tail]} {
+            lappend delays $head $clock $tail
+        }
+    }
+    close $channel
+    if {[llength $delays] == 0} {
+        error "views: [file tail $sdc] sets no port delay"
+    }
+
+    set reference [dict create]
+    foreach {head clock tail} $delays {
+        if {![dict exists $reference $clock]} {
+            dict set reference $clock [at_mean_arrival $clock]
+        }
+    }
+    foreach clock [dict keys $reference] {
+        unset_input_delay -clock $clock [all_inputs]
+        unset_output_delay -clock $clock [all_outputs]
+    }
+    foreach {head clock tail} $delays {
+        eval $head [dict get $reference $clock] $tail
+    }
+    return $reference
+}
+
+# ----------------------------------------------------------------------------
+# Read-back timing
+# ----------------------------------------------------------------------------
+
+# Each mode is timed at each corner from the netlist, the corner's SPEF and
+# the mode's hand-off SDC alone. The session fails on a missing or empty
+# view, a clock that is not on its own port, a port delay with a reference
+# pin, a port or endpoint left unconstrained, or a mode with no timed path.
+# The slack is printed and judged by the sign-off command, not here.
+if {[info exists mode]} {
+    set sdc ${design}_$mode.sdc
+    set views [list $design.v $sdc]
+    if {$routed} {
+        lappend views ${design}_$corner.spef
+    }
+    foreach view $views {
+        if {![file exists $out/$view] || [file size $out/$view] == 0} {
+            error "views: $view is missing or empty"
+        }
+    }
+
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
+    read_verilog $out/$design.v
+    link_design $design
+
+    # parasitics
+    if {$routed} {
+        read_spef $out/${design}_$corner.spef
+        report_parasitic_annotation
+        set parasitics "SPEF"
+    } else {
+        set parasitics "no parasitics"
+    }
+
+    # hand-off constraints
+    set channel [open $out/$sdc]
+    set text [read $channel]
+    close $channel
+    if {[string first -reference_pin $text] >= 0} {
+        error "views: $sdc sets a port delay against a reference pin"
+    }
+    read_sdc $out/$sdc
+    foreach clock {clk ring_clk} {
+        set found [get_clocks -quiet $clock]
+        if {[llength $found] != 1} {
+            error "views: $sdc defines no clock $clock"
+        }
+        set sources [lmap source [get_property $found sources] {get_full_name $source}]
+        if {$sources ne $clock || [llength [get_ports -quiet $clock]] != 1} {
+            error "views: clock $clock of $sdc is on $sources, not on the port $clock"
+        }
+    }
+    if {[llength [all_clocks]] != 2} {
+        error "views: $sdc defines [llength [all_clocks]] clocks, not clk and ring_clk alone"
+    }
+
+    set reference [rebase_port_delays $out/$sdc]
+
+    # slack
+    set setup [sta::worst_slack -max]
+    set hold  [sta::worst_slack -min]
+    if {abs($setup) > 1e9 || abs($hold) > 1e9} {
+        error "views: $mode has no timed path at [string toupper $corner]"
+    }
+    set line [format "views: %-5s %s  setup %.1f ps, TNS %.1f ps  hold %.1f ps, TNS %.1f ps" $mode \
+        [string toupper $corner] $setup [total_negative_slack -max] $hold [total_negative_slack -min]]
+    foreach clock {clk ring_clk} {
+        append line [format "  %s mean %.1f ps" $clock [mean_clock_arrival $clock]]
+    }
+    puts "$line, $parasitics"
+    dict for {clock words} $reference {
+        puts "views: $mode [string toupper $corner] port delays of $clock from [get_full_name [lindex $words 3]]"
+    }
+
+    # constrained
+    # The reset pins are bounded by set_max_delay from the pin and have no
+    # input delay, so they alone may be listed without one.
+    with_output_to_variable setup_report {check_setup -verbose}
+    set warnings [dict create]
+    foreach line [split $setup_report \n] {
+        if {[regexp {^Warning: (.*)$} $line -> warning]} {
+            dict set warnings $warning {}
+        } elseif {[info exists warning] && [regexp {^\s+(\S+)} $line -> name]} {
+            dict lappend warnings $warning $name
+        }
+    }
+    set faults {}
+    dict for {warning names} $warnings {
+        set others {}
+        foreach name $names {
+            if {$name ni {rst_n ring_rst_n}} {
+                lappend others $name
+            }
+        }
+        if {![string match "*missing set_input_delay*" $warning] || [llength $others] > 0} {
+            puts "views: $mode [string toupper $corner] [string trimright $warning .], first [lrange $others 0 2]"
+            lappend faults $warning
+        }
+    }
+    if {[llength $faults] > 0} {
+        error "views: $mode does not time at [string toupper $corner]: [join $faults { }]"
+    }
+    puts "views: timed $mode at [string toupper $corner]"
+    exit
+}
+
+# ----------------------------------------------------------------------------
 # Read-back check
 # ----------------------------------------------------------------------------
 
-# The netlist is linked against the kit's LEF, the SPEF and both SDC files are
-# read on it, and the LEF abstract and the three Liberty views must each carry
-# every port of the netlist. Any failure stops the session with an error.
+# The netlist is linked against the kit's LEF, and the LEF abstract and the
+# three Liberty views must each carry every port of the netlist. Any failure
+# stops the session with an error.
 if {$step eq "check"} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(SC_LEF)
@@ -124,23 +314,6 @@ if {$step eq "check"} {
         }
     }
     puts "views: netlist links with [llength [$block getInsts]] instances and [llength $ports] ports"
-
-    if {$routed} {
-        read_spef $out/${design}_ss.spef
-        report_parasitic_annotation
-    }
-
-    # The shift SDC is read on top of the func one, only to prove that it
-    # reads, so the slack is reported for func alone.
-    foreach mode {func shift} {
-        set ::clock_tree_built 1
-        read_sdc $out/${design}_$mode.sdc
-        puts "views: $mode SDC reads with [llength [all_clocks]] clocks"
-        if {$routed && $mode eq "func"} {
-            puts [format "views: func at SS from the views, setup slack %.1f ps, hold slack %.1f ps" \
-                [sta::worst_slack -max] [sta::worst_slack -min]]
-        }
-    }
 
     # abstract
     read_lef -library $out/$design.lef
@@ -278,9 +451,11 @@ proc annotate {corner} {
 # Mode constraints
 # ----------------------------------------------------------------------------
 
-# The mode's SDC is read on the final database and written out flat, so the
-# view needs neither the signoff procedures nor the sourced mode file. Port
-# delays keep their reference pin at the mean register clock arrival.
+# The mode's SDC is read on the final database with the clocks still ideal,
+# so that every port delay counts from its clock port, and written out flat as
+# the hand-off SDC. Its port delays are then set against the register nearest
+# the mean clock arrival, as sign-off times them, and written again for timing
+# the block's own netlist and SPEF.
 if {$step in {func shift}} {
     if {$routed} {
         annotate slow
@@ -289,12 +464,14 @@ if {$step in {func shift}} {
         annotate ""
     }
 
-    set ::clock_tree_built 1
+    set ::clock_tree_built 0
     read_sdc $::env(VIEWS_CONSTRAINTS)/${design}_$step.sdc
     set_propagated_clock [all_clocks]
-
     write_sdc -no_timestamp $out/${design}_$step.sdc
-    puts "views: wrote ${design}_$step.sdc"
+
+    rebase_port_delays $out/${design}_$step.sdc
+    write_sdc -no_timestamp $out/${design}_${step}_netlist_spef.sdc
+    puts "views: wrote ${design}_$step.sdc ${design}_${step}_netlist_spef.sdc"
     exit
 }
 

@@ -173,9 +173,10 @@ the tree to 60 ps at TT, which signoff-6 to signoff-9 met.
   the flow's other changes, and on signoff-6's it lost 40 ps of setup
   while repairing hold.
 - `make views` has run on signoff-9's final database; its Liberty views
-  carry no derates, since write_timing_model sets them aside, and its SDC
-  port delays refer to an internal register clock pin, so they serve flat
-  timing of the block only.
+  carry no derates, since write_timing_model sets them aside. The hand-off
+  SDC counts its port delays from the clock ports, so a top must clock its
+  interface registers at the pin's arrival plus the mean insertion
+  (integration notes, sections 9.1 and 9.2).
 - The bench's configuration change at a draw boundary (run `order`, four
   trials) puts the second draw's header about 280 cycles after the image
   reads clear in every trial and alternates only the lane of its first
@@ -286,7 +287,8 @@ check.
 | `make rc-fit` | refits the estimate's layer capacitance (flow/layer_rc.tcl) from a run's global-routed database, SPEF and timing table (RC_FIT_DB, RC_FIT_SDC, RC_FIT_SPEF, RC_FIT_PATHS) |
 | `make eco-tree` | copies the frozen sources to build/eco/tree and applies eco/*.patch (the late change) |
 | `make eco-lint`, `make eco-bench`, `make eco-mutants` | lint, bench and mutants of the late change through signoff/thames_dhr_eco.toml |
-| `make views`, `make views-eco` | hand-off views of a final database (GDS, LEF abstract, netlist, SPEF per corner, Liberty at SS, TT and FF, SDC per mode) under build/views, read back and checked; VIEWS_RESULTS, VIEWS_OUT, VIEWS_CONSTRAINTS and VIEWS_SOURCE select the database (integration notes, section 9) |
+| `make views`, `make views-eco` | hand-off views of a final database (GDS, LEF abstract, netlist, SPEF per corner, Liberty at SS, TT and FF, hand-off SDC per mode with the clocks on the ports, and an SDC per mode for the block's own netlist and SPEF) under build/views, read back and checked; VIEWS_RESULTS, VIEWS_OUT, VIEWS_CONSTRAINTS and VIEWS_SOURCE select the database (integration notes, section 9) |
+| `make views-check` | the read-back alone on the views in VIEWS_OUT: each mode timed at SS, TT and FF from the netlist, SPEF and hand-off SDC, then the abstract and the Liberty views |
 | `make eco` | the late change's database: `eco-synth` (patched synthesis), `eco-db` (netlist difference, added logic placed and repaired in a copy of the frozen database from ECO_START_RESULTS, global route), `eco-route` (detailed route and fill, 8 threads), `eco-finish` (extraction, netlist, GDS) and `eco-instances` |
 | `make eco-instances` | writes build/eco/instances.csv, every instance that the ECO added, removed, resized or rewired, with counts by unit and the area used in the kept area (scripts/eco_instances.py) |
 | `make signoff` | the flow to GDS, the DEFs, `signoff run signoff/thames_dhr.toml` in full, then the own checks (scan shift, four-state, SLVT share, floorplan and utilization, clock arrivals); then the late change's level: `make eco`, `signoff run signoff/thames_dhr_eco.toml` and the same own checks on its final database (SIGNOFF_ECO=0 leaves it out; not yet run end to end); RECORD=1 renews runs/signoff.csv |
