@@ -1394,7 +1394,7 @@ covers the case. It starts a write on X 0 to 15 cycles after X returns with
 
 Each rule below was confirmed by removing it from the passing model. The
 rules are stated in the sections given, and the covering run is named. The
-counterexamples of cases L1 to L7 and D1 to D4 are testbench cases.
+counterexample of every case is a testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -1459,41 +1459,51 @@ counterexamples of cases L1 to L7 and D1 to D4 are testbench cases.
      - A binding whose macro holds a queued write to another row does not
        leave in that cycle.
      - 10.2
-     - order, nonconforming
+     - order, case D5: binding 1 of a draw changes slot 0 of stage 0, and
+       binding 2, unchanged on slot 0 of stage 1, meets its queued write
    * - D6
      - A queued write goes to its macro in the next cycle, whatever waits to
        read it. A write that waits for the reads deadlocks against a read
        that waits for the write.
      - 10.2
-     - nonconforming
+     - nonconforming, case D6: sixteen bindings on shadow macro 0 in
+       sixteen rows, each read waiting for the write before it
    * - D7
      - An update that waits for a credit holds the port registers, and no
        pair is taken while it waits.
      - 10.3
-     - credits
+     - credits, case D7: every binding changes slot 9, with two credits and
+       with one, and a table latency of six cycles
    * - D8
      - The younger update is sent with the older only when two credits are
        available.
      - 10.3
-     - credits
+     - credits, case D8: pairs of changed bindings with three credits and a
+       table latency of six cycles
    * - E1
      - A marker's clear comes before its own binding's set.
      - 17.4, rule 4
-     - late_pairs, a flagged draw that binds slot 7 alone
+     - late, case model_rules: a flagged draw that binds slot 7 alone, then
+       slot 7 unchanged
    * - E2
      - The younger reads its valid bit after the older's clear.
      - 17.4, rule 4
-     - late_pairs, the marker in the older position
+     - late, case model_rules: the marker the older of its pair, and the
+       younger unchanged on slot 8
    * - E3
      - The younger of a same-slot pair reads its valid bit after the older's
        set.
      - 17.4, rule 4
-     - late_pairs, slot 7 bound twice after a clear
+     - late, case model_rules: slot 7 twice in one pair after a clear, with
+       one value from lines in both banks
 
-Cases D5 to D8 and E1 to E3 were found on the queue as built and on the late
-change. The runs named exercise them, but their counterexamples are not yet
-separate testbench cases. The check of the dedupe half that each removal
-trips is listed below, with the length of its counterexample in rule firings.
+Cases D5 to D8 were found on the queue as built and E1 to E3 on the late
+change. Each is a directed case of the run named, whose expected updates come
+from the reference model like those of the rest of the run. Cases E1 to E3
+are vectors of the late run, generated with the model's late_change option
+and played by the late change's testbench after a core reset. The check of
+the dedupe half that each removal trips is listed below, with the length of
+its counterexample in rule firings.
 
 =====  ======================================================  =====
 Case   Check that fails                                        Steps
@@ -1514,6 +1524,26 @@ E3     send decision differs from the table and the valid bit  4
 With detection of stuck states only, the break of D6 is found instead by the
 liveness check that every binding leaves, after the whole space of 6,005,088
 states is explored in 287 s.
+
+Each of the cases D5 to E3, run alone, fails on a copy of the RTL from which
+its rule is removed, with the result at the ports listed below.
+
+=====  ================================================  =========================================
+Case   Rule removed in the RTL                           Testbench result
+=====  ================================================  =========================================
+D5     the older leaves over a queued write to another   binding 2 sent with its unchanged value,
+       row of its macro                                  compared with the macro's previous read
+D6     a queued write waits while the older binding      no update after the first binding, the
+       waits for its macro                               case stalls
+D7     a pair is taken while an update waits for a       the waiting update is replaced by the
+       credit                                            next pair, and updates are lost
+D8     the younger is sent with one credit               two updates with two of three credits out
+E1     a marker's clear follows its own binding's set    slot 7 sent again by the unflagged draw
+E2     the younger reads its bit before the older's      slot 8 not sent after the flag
+       clear
+E3     the younger reads its bit before the older's      the younger of the pair on slot 7 sent
+       set
+=====  ================================================  =========================================
 
 The RTL settles some rules of the lookup half differently, as listed below.
 The differences are safe by the arguments given in sections 8 and 9, but the

@@ -1,6 +1,6 @@
 diff -ruN a/tb/dhr_tb_core.svh b/tb/dhr_tb_core.svh
---- a/tb/dhr_tb_core.svh	2026-12-25 01:26:01.065312831 +0000
-+++ b/tb/dhr_tb_core.svh	2026-12-25 07:12:12.215938994 +0000
+--- a/tb/dhr_tb_core.svh	2026-12-26 01:09:30.600638007 +0000
++++ b/tb/dhr_tb_core.svh	2026-12-26 01:09:30.604652100 +0000
 @@ -102,6 +102,9 @@
  longint last_response  [longint];
  longint ar_count_line  [longint];
@@ -19,7 +19,7 @@ diff -ruN a/tb/dhr_tb_core.svh b/tb/dhr_tb_core.svh
  bit expect_open;
  int expect_next;
  int expect_limit;
-@@ -280,6 +284,10 @@
+@@ -307,6 +311,10 @@
      int e;
      int b;
      logic [255:0] expected;
@@ -30,7 +30,7 @@ diff -ruN a/tb/dhr_tb_core.svh b/tb/dhr_tb_core.svh
      if (!expect_open) begin
          error($sformatf("update %0d (stage %0d slot %0d) with nothing expected", port, stage, slot));
          return;
-@@ -416,6 +424,8 @@
+@@ -447,6 +455,8 @@
              ar_line[l2_arid]        = longint'(l2_araddr >> 5);
              ar_time[l2_arid]        = now;
              ar_ready_at[l2_arid]    = now + $urandom_range(l2_latency_min, l2_latency_max);
@@ -41,8 +41,8 @@ diff -ruN a/tb/dhr_tb_core.svh b/tb/dhr_tb_core.svh
                  ar_count_line[longint'(l2_araddr >> 5)]++;
 diff -ruN a/tb/dhr_tb_late.svh b/tb/dhr_tb_late.svh
 --- a/tb/dhr_tb_late.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/dhr_tb_late.svh	2026-12-25 07:12:12.216345455 +0000
-@@ -0,0 +1,1012 @@
++++ b/tb/dhr_tb_late.svh	2026-12-26 01:09:30.604835934 +0000
+@@ -0,0 +1,1033 @@
 +// ----------------------------------------------------------------------------
 +// dhr_tb_late.svh : shadow-set invalidation cases and workload
 +// ----------------------------------------------------------------------------
@@ -1023,6 +1023,26 @@ diff -ruN a/tb/dhr_tb_late.svh b/tb/dhr_tb_late.svh
 +endtask
 +
 +// ----------------------------------------------------------------------------
++// Counterexamples of the pipeline model
++// ----------------------------------------------------------------------------
++
++// Cases E1 to E3 as the reference model gives them in the run's vectors.
++// A core reset sets every valid bit and zeroes the shadow and the table,
++// which is where the model starts, and a second one leaves the state that
++// the bench's own reference expects. The bench's own draws follow the
++// loaded ones in the beat memory.
++task automatic late_model_cases();
++    late_case_begin("model_rules");
++    late_core_reset();
++    late_mode = 0;
++    run_segments(0, segment_count - 1);
++    check_counters("late model cases");
++    late_core_reset();
++    late_mode = 1;
++    late_case_end("model_rules");
++endtask
++
++// ----------------------------------------------------------------------------
 +// Run
 +// ----------------------------------------------------------------------------
 +
@@ -1052,30 +1072,13 @@ diff -ruN a/tb/dhr_tb_late.svh b/tb/dhr_tb_late.svh
 +    if (late_selected("reset_core"))    late_reset_core();
 +    if (late_selected("backlog"))       late_backlog();
 +    if (late_selected("workload"))      late_workload();
++    if (late_selected("model_rules"))   late_model_cases();
 +    late_quiesce();
 +    check_counters("end of late");
 +endtask
-diff -ruN a/tb/dhr_tb_vectors.svh b/tb/dhr_tb_vectors.svh
---- a/tb/dhr_tb_vectors.svh	2026-12-25 01:26:01.065646396 +0000
-+++ b/tb/dhr_tb_vectors.svh	2026-12-25 07:07:21.045553639 +0000
-@@ -86,6 +86,14 @@
-     int    number;
-     prefix = {"tests/cases/", name};
-     $readmemh("tests/cases/heap.mem", heap_image);
-+
-+    // The late-change run builds its draws as it goes
-+    if (name == "late") begin
-+        segment_count = 1;
-+        beat_count    = 0;
-+        draw_total    = 0;
-+        return;
-+    end
-     $readmemh({prefix, "_index.mem"}, index_mem);
-     segment_count = int'(index_mem[0]);
-     beat_count    = int'(index_mem[1]);
 diff -ruN a/tb/thames_dhr_tb.sv b/tb/thames_dhr_tb.sv
---- a/tb/thames_dhr_tb.sv	2026-12-25 01:26:01.065646396 +0000
-+++ b/tb/thames_dhr_tb.sv	2026-12-25 07:07:21.045747212 +0000
+--- a/tb/thames_dhr_tb.sv	2026-12-26 01:09:30.600761137 +0000
++++ b/tb/thames_dhr_tb.sv	2026-12-26 01:09:30.605266721 +0000
 @@ -102,6 +102,7 @@
      `include "dhr_tb_ring.svh"
      `include "dhr_tb_core.svh"
@@ -1092,7 +1095,7 @@ diff -ruN a/tb/thames_dhr_tb.sv b/tb/thames_dhr_tb.sv
          expect_next = 0;
          expect_limit = 0;
          bind_next = 0;
-@@ -259,6 +261,7 @@
+@@ -262,6 +264,7 @@
              "reset_core":    run_reset_core();
              "reset_ring":    run_reset_ring();
              "reset_both":    run_reset_both();

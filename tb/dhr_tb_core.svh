@@ -250,6 +250,33 @@ int bind_next;
 int bind_limit;
 int suppressed_seen;
 
+// A draw that may take one of several images has one block of expected
+// updates per image. Its first update picks the block, and the others are
+// skipped.
+localparam int MAX_CHOICES = 8;
+
+bit choice_open;
+int choice_count;
+int choice_taken;
+int choice_first [0:MAX_CHOICES-1];
+int choice_end   [0:MAX_CHOICES-1];
+
+function automatic logic [255:0] expect_data(int e);
+    return expect_zero(e) ? '0 : heap_data(expect_line(e), 0);
+endfunction
+
+function automatic void choose_image(int stage, int slot, logic [255:0] data);
+    int e;
+    choice_open  = 0;
+    choice_taken = 0;
+    for (int i = choice_count - 1; i >= 0; i--) begin
+        e = choice_first[i];
+        if (stage == expect_stage(e) && slot == expect_slot(e) && data === expect_data(e))
+            choice_taken = i;
+    end
+    expect_next = choice_first[choice_taken];
+endfunction
+
 function automatic bit binding_allows(int b, logic [255:0] data);
     longint line;
     longint header;
@@ -290,14 +317,18 @@ function automatic void accept_update(int port, int stage, int slot, logic [255:
                             port, stage, slot, data[31:0]));
             return;
         end
+        if (choice_open && expect_next == choice_first[0])
+            choose_image(stage, slot, data);
         e = expect_next;
-        expected = expect_zero(e) ? '0 : heap_data(expect_line(e), 0);
+        expected = expect_data(e);
         if (stage != expect_stage(e) || slot != expect_slot(e) || data !== expected)
             error($sformatf("update %0d is stage %0d slot %0d data %h..., expected binding %0d: stage %0d slot %0d data %h... (line %h)",
                             port, stage, slot, data[63:0], expect_binding(e), expect_stage(e),
                             expect_slot(e), expected[63:0], expect_line(e)));
         expect_time[e] = cycle + 1;
         expect_next++;
+        if (!choice_open && choice_count > 0 && expect_next == choice_end[choice_taken])
+            expect_next = choice_end[choice_count - 1];
         table_data[stage * 64 + slot] = data;
         return;
     end

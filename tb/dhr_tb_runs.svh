@@ -10,7 +10,7 @@ localparam logic [31:0] ID_VALUE = 32'h4448_5201;
 
 task automatic set_knobs(int s);
     int knob;
-    knob = seg_knob(s);
+    knob = seg_knob(s) & 15;
     l2_latency_min        = 2;
     l2_latency_max        = 24;
     arready_stall_percent = 10;
@@ -49,6 +49,12 @@ task automatic set_knobs(int s);
             end else if (knob == KNOB_LONG_FIXED) begin
                 table_latency_min = 6;
                 table_latency_max = 6;
+            end
+        end
+        "order": begin
+            if (knob == KNOB_SLOW_TABLE) begin
+                table_latency_min = 10;
+                table_latency_max = 14;
             end
         end
         "axi": begin
@@ -526,8 +532,13 @@ task automatic run_credits();
 endtask
 
 task automatic run_order();
-    run_segments(0, segment_count - 1);
+    int first;
+    first = 0;
+    while (first < segment_count && (seg_flags(first) & FLAG_BOUNDARY) == 0)
+        first++;
+    run_segments(0, first - 1);
     check_counters("end of order vectors");
+    boundary_image_trials(first);
     order_config_boundary();
 endtask
 
@@ -712,6 +723,124 @@ task automatic order_config_boundary();
     check_counters("end of order");
 endtask
 
+// Draw B sent across an image change, from the vectors. A has run under the
+// old image. B's header is offered a set number of cycles after the first
+// register write and may take any image from the old to the new one, each
+// with its own block of expected updates, but only the new one once
+// config_busy has read clear. C follows under the new image. The trial
+// kind is in the upper bits of the segment knob.
+task automatic boundary_image_trial(int s, output int next, output int taken, output int images,
+                                    output longint offset);
+    int     choice;
+    int     last;
+    int     c;
+    int     draw_b;
+    longint write_edge;
+    longint clear_edge;
+    bit     ok;
+    choice = s + 1;
+    last   = choice;
+    while (last + 1 < segment_count && (seg_flags(last + 1) & FLAG_ALTERNATIVE) != 0)
+        last++;
+    c    = last + 1;
+    next = c + 1;
+    if ((seg_flags(choice) & FLAG_CHOICE) == 0 || last - choice + 1 > MAX_CHOICES || c >= segment_count) begin
+        error($sformatf("bench: segment %0d does not start a boundary trial", s));
+        next = segment_count;
+        return;
+    end
+
+    prepare_segment(s);
+    send_draws(seg_first_draw(s), seg_draws(s), ok);
+    choice_count = last - choice + 1;
+    for (int i = 0; i < choice_count; i++) begin
+        choice_first[i] = seg_first_expect(choice + i);
+        choice_end[i]   = seg_first_expect(choice + i) + seg_expects(choice + i);
+    end
+    choice_open  = 1;
+    choice_taken = 0;
+    expect_limit = choice_end[choice_count - 1];
+
+    draw_b     = seg_first_draw(choice);
+    write_edge = -1;
+    clear_edge = NEVER;
+    fork
+        begin
+            @(negedge ring_clk);
+            write_edge = cycle;
+            write_config(c);
+            wait_status_clear(STATUS_CONFIG_BUSY, "config_busy", 1, CONFIG_BUSY_LIMIT);
+            clear_edge = cycle;
+        end
+        begin
+            wait (write_edge >= 0);
+            send_draw(draw_b, ok);
+        end
+    join
+
+    prepare_segment(c);
+    send_draws(seg_first_draw(c), seg_draws(c), ok);
+    wait_quiesce();
+    if (choice_open)
+        error($sformatf("boundary segment %0d: no update of draw B", s));
+    taken  = choice_taken;
+    images = choice_count;
+    offset = header_time[draw_b] - write_edge;
+    if (header_time[draw_b] > clear_edge && taken != images - 1)
+        error($sformatf("boundary segment %0d: draw B took image %0d of %0d with its header at edge %0d, after config_busy read clear at edge %0d",
+                        s, taken, images, header_time[draw_b], clear_edge));
+    $display("boundary segment %0d: B at %0d cycles after the write, image %0d of %0d, read clear %0d cycles after the write",
+             s, offset, taken, images, clear_edge - write_edge);
+endtask
+
+task automatic boundary_image_trials(int first);
+    int     s;
+    int     next;
+    int     kind;
+    int     taken;
+    int     images;
+    longint offset;
+    int     trials    [1:3];
+    int     old_taken [1:3];
+    int     new_taken [1:3];
+    longint last_old  [1:3];
+    longint first_new [1:3];
+    for (int k = 1; k <= 3; k++) begin
+        trials[k]    = 0;
+        old_taken[k] = 0;
+        new_taken[k] = 0;
+        last_old[k]  = -1;
+        first_new[k] = NEVER;
+    end
+    s = first;
+    while (s < segment_count) begin
+        kind = seg_knob(s) >> 4;
+        boundary_image_trial(s, next, taken, images, offset);
+        s = next;
+        if (kind < 1 || kind > 3)
+            continue;
+        trials[kind]++;
+        if (taken == 0) begin
+            old_taken[kind]++;
+            last_old[kind] = offset > last_old[kind] ? offset : last_old[kind];
+        end else if (taken == images - 1) begin
+            new_taken[kind]++;
+            first_new[kind] = offset < first_new[kind] ? offset : first_new[kind];
+        end
+    end
+    choice_count = 0;
+
+    // Each kind sweeps B's header across the image load, so some trials
+    // must take the old image and some the new one
+    for (int k = 1; k <= 3; k++) begin
+        $display("boundary kind %0d: %0d trials, old image in %0d (latest header %0d cycles after the write), new image in %0d (earliest %0d cycles)",
+                 k, trials[k], old_taken[k], last_old[k], new_taken[k], first_new[k]);
+        if (trials[k] == 0 || old_taken[k] == 0 || new_taken[k] == 0)
+            error($sformatf("boundary kind %0d: the trials do not straddle the image load", k));
+    end
+    check_counters("end of boundary trials");
+endtask
+
 // ----------------------------------------------------------------------------
 // Non-conforming draw
 // ----------------------------------------------------------------------------
@@ -773,6 +902,8 @@ task automatic run_nonconforming();
     $display("non-conforming draw: %0d cycles per draw, %0d bank conflict cycles per draw, %0d pairs on one bank, %0d pairs on one shadow macro",
              draw_cycles, (int'(counter_value[11]) - responses_before) / count, bank, shadow);
     $display("FIGURE nonconforming_draw_cycles %0d", draw_cycles);
+    run_segments(2, segment_count - 1);
+    check_counters("end of one-macro draws");
 endtask
 
 // ----------------------------------------------------------------------------

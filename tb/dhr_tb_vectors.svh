@@ -9,9 +9,12 @@ localparam int MAX_BINDINGS = 8192;
 localparam int MAX_EXPECTS  = 8192;
 localparam int MAX_NOTIFIES = 256;
 
-localparam int  FLAG_DYNAMIC = 1;
-localparam int  FLAG_OVERLAP = 2;
-localparam int  FLAG_MEASURE = 4;
+localparam int  FLAG_DYNAMIC     = 1;
+localparam int  FLAG_OVERLAP     = 2;
+localparam int  FLAG_MEASURE     = 4;
+localparam int  FLAG_BOUNDARY    = 8;
+localparam int  FLAG_CHOICE      = 16;
+localparam int  FLAG_ALTERNATIVE = 32;
 
 localparam int  KNOB_RANDOM     = 0;
 localparam int  KNOB_FIXED      = 1;

@@ -140,8 +140,7 @@ the tree to 60 ps at TT, which signoff-6 to signoff-9 met.
   and the RTL needs; the kit's black-box view cannot confirm it. The late
   run of that model holds every value at 0 and clears stage 0 only, and it
   carries each mask with its binding instead of the per-lane arrays
-  (specification 18). Seven of the model's counterexamples (D5 to D8, E1 to
-  E3) are not yet testbench cases.
+  (specification 18).
 - The hold repairs after the tree and after global route run with
   `-allow_setup_violations`, since without it they stalled. In run
   signoff-6 the tree stage's 9,796 hold buffers took setup from -26.7 to
@@ -177,11 +176,13 @@ the tree to 60 ps at TT, which signoff-6 to signoff-9 met.
   SDC counts its port delays from the clock ports, so a top must clock its
   interface registers at the pin's arrival plus the mean insertion
   (integration notes, sections 9.1 and 9.2).
-- The bench's configuration change at a draw boundary (run `order`, four
-  trials) puts the second draw's header about 280 cycles after the image
-  reads clear in every trial and alternates only the lane of its first
-  binding; it changes one root-signature entry and neither the heap base
-  nor dedupe_enable, and sweeps no credit stall at the boundary.
+- The bench's configuration change at a draw boundary (run `order`) sweeps
+  the next draw's header from 0 to 90 cycles after the first register write
+  in 54 trials, 2 to 6 cycles apart up to 60 cycles. The image load falls
+  20 to 22 cycles after the write, so the nearest trials on either side of
+  it are 2 cycles apart; the phase of the ring clock is not swept on its
+  own. A lowered CREDITS value is not part of these trials, and the credits
+  run lowers it with updates out only between its segments.
 - Synthesis removes the header's draw_id and rebind_all bits and the
   command's stage bits, which nothing reads; the late change takes its
   masks from the intake's beat registers instead (specification 17.2).
