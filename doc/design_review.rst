@@ -235,10 +235,10 @@ passes on the patched RTL.
        A valid bit forwarded like the value suppresses the younger of a
        same-slot pair. A set at the macro write meets the next pair's clear.
      - fault
-     - Valid bits are read in the pair-selection cycle into compare_send_all
-       and set and cleared at the edge at which the binding leaves, in the
-       order older clear, older set, younger clear, younger set. The
-       specification gives the equations.
+     - Valid bits are read in the compare cycle, where pair_changed ORs
+       not-valid with compare_send_all, and set and cleared at the edge that
+       releases the compare register, in the order older clear, older set,
+       younger clear, younger set. The specification gives the equations.
      - late_pairs, with the marker in each pair position and the compare
        register held by a credit stall
    * - LC-4
@@ -326,16 +326,25 @@ passes on the patched RTL.
        soft blockage admits frozen cells, and the queue's logic came to about
        350 µm².
      - remark
-     - Recomputed for the arrays at about 518 µm², against 330 to 530 µm² of
-       room in the kept area at 53%. The ECO's placement must show the fit.
+     - Recomputed from a synthesis of the added modules alone. With the
+       valid reads in the compare cycle, dhr_rebind comes to about
+       587 µm², above the 330 to 530 µm² of room in the kept area at 53%,
+       so its cells need rows around the kept area. The ECO's placement
+       must show the fit.
      - placement and sign-off of the ECO configuration
    * - LC-13
      - The valid read falls in the pair-selection cycle, where go_older and
        head_leave were already cut for timing.
      - remark
-     - The reads come from flops and enter only D inputs. go_older reaches
-       only the D inputs of the valid bits and the head copies, and the mask
-       write is registered once beside expand. No stage is added.
+     - The valid reads moved from the pair-selection cycle to the compare
+       cycle. In the frozen netlist older_row and older_slot settle about
+       1,135 ps after the clock edge, so a 256-to-1 read behind them cannot
+       fit. The reads are now indexed by one-hot entry registers that load
+       with the compare register, and enter pair_changed through one OR, and
+       the bits change when the compare register is released. go_older and
+       go_younger reach only the D inputs of two 4-bit clears loaded with
+       the compare register, head_leave those of the head copies, and the
+       mask write is registered once beside expand. No stage is added.
      - timing at SS and FF of the ECO configuration, and hit_latency_cycles
        of the workload run on the ECO netlist
    * - LC-14

@@ -381,9 +381,12 @@ mask_head, two lanes                12     clk       kept area
 mask_write_valid, mask_write_index  22     clk       beside expand
 and mask_write_bits, two lanes
 pending_clear                       4      clk       beside expand
+update_older/younger_clear          8      clk       kept area
+older/younger stage, high and low   40     clk       kept area
+selects
 cmd_stage                           2      clk       dhr_config_cdc
 command_held[5:4]                   2      ring_clk  dhr_config_cdc
-total                               810
+total                               858
 ==================================  =====  ========  ========================
 
 The ECO also adds 132 dhr_clock_gate cells, four for shadow_valid and one for
@@ -391,15 +394,16 @@ each rebind_mask entry, and the logic that reads, sets and clears the bits.
 All new flops are scan flops, stitched into the chains of their own clock,
 so the block keeps 16 chains. The new cells are placed in and around the
 kept area of 1,000 µm² at the south mouth of the shadow channel. Thames-DHR
-Specification, section 17.9, estimates them at 518 µm² from hand counts,
-which raises the core utilization from 52.8% to about 54.0%. On the final
-database of run signoff-6 the ECO added 7,211 instances and 909 µm² up to
-its global route, 418 µm² of it in the kept area, removed 2 and rewired 354
-frozen cells, and its added logic missed setup at SS by 77.3 ps there (run
-eco-6). Its detailed route does not converge: a full route of its
-placement ended the first pass with 3.6 times the frozen route's
-violations, since the added logic packs the kept area. It has no sign-off
-run and no views, and it has not been built on signoff-9's database.
+Specification, section 17.9, estimates them at 606 µm² from a synthesis of
+the added modules alone, which raises the core utilization from 52.8% to
+about 54.1%. On the final database of run signoff-6 the ECO added 7,211
+instances and 909 µm² up to its global route, 418 µm² of it in the kept
+area, removed 2 and rewired 354 frozen cells, and its added logic missed
+setup at SS by 77.3 ps there (run eco-6). Its detailed route does not
+converge: a full route of its placement ended the first pass with 3.6 times
+the frozen route's violations, since the added logic packs the kept area.
+It has no sign-off run and no views, and it has not been built on
+signoff-9's database.
 ``make eco-instances`` writes the list of every instance that the ECO added,
 removed or changed.
 

@@ -940,14 +940,87 @@ following, which the netlist keeps.
 * Bits [23:20] of the intake's port and skid beat registers, which later
   beats use for index fields.
 * cmd_valid and cmd_code in clk, and command_held[3:0] in ring_clk.
-* compare_send_all in the compare register of dedupe.
+* The compare register of dedupe (compare_valid, compare_stage,
+  compare_slot and compare_send_all).
 * The soft placement blockage of 100 x 10 µm (1,000 µm²) at the south mouth
   of the shadow channel, held at 20% density.
+
+The logic that the ECO adds is held in two modules of its own, so that the ECO
+can synthesize it with its hierarchy kept and leave every frozen gate as it
+is. dhr_rebind (instance u_rebind in dhr_dedupe) holds the rebind masks, the
+clears and entries of the compare pair, the valid bits, the reads and the
+send-all OR. It takes compare_valid and compare_send_all from the compare
+register, which stays as frozen, and its output (rebind_send_all in dedupe)
+replaces compare_send_all in the two pair_changed terms, its only readers.
+It does not read compare_stage or compare_slot, whose flops already drive
+frozen logic through hold buffers and long wires. The entries are taken from
+the head fields at the same edge instead (section 17.4). dhr_mask_write (instance u_mask_write in
+dhr_expand) holds pending_clear and the mask write registers. Every input of
+the two instances is a signal that the frozen RTL already has, as a name or a
+bit or part select, never an expression or a constant, so each carries a
+function that the frozen netlist computes. The ports of dhr_rebind are listed
+below. The signals are those of dhr_dedupe.
+
+==================  =====  ===  ==============================================
+Port                Width  Dir  Signal in dhr_dedupe
+==================  =====  ===  ==============================================
+clk                 1      in   clk
+reset_n             1      in   reset_n (the internal core reset)
+scan_en             1      in   scan_en
+mask_write_valid    2      in   mask_write_valid (port, from expand)
+mask_write_index    12     in   mask_write_index (port, from expand)
+mask_write_bits     8      in   mask_write_bits (port, from expand)
+next_lane           1      in   next_lane
+head_leave          2      in   head_leave
+room                1      in   room
+go_older            1      in   go_older
+go_younger          1      in   go_younger
+older_marker        1      in   older_marker
+younger_marker      1      in   younger_marker
+older_stage         2      in   older_stage
+older_slot          6      in   older_slot
+younger_stage       2      in   younger_stage
+younger_slot        6      in   younger_slot
+compare_valid       2      in   compare_valid
+compare_send_all    2      in   compare_send_all
+send_all            2      out  rebind_send_all, read by pair_changed
+==================  =====  ===  ==============================================
+
+The ports of dhr_mask_write are listed below. The signals are those of
+dhr_expand. The module selects the lane of each marker from binding[0] as
+the lane registers do, so it needs no signal of the per-lane generate
+block.
+
+==================  =====  ===  ==============================================
+Port                Width  Dir  Signal in dhr_expand
+==================  =====  ===  ==============================================
+clk                 1      in   clk
+reset_n             1      in   reset_n (the internal core reset)
+emit0, emit1        1, 1   in   emit0, emit1
+first0, first1      1, 1   in   first0, first1
+binding             7      in   binding
+rob_index1          6      in   rob_index1
+head_rebind_all     4      in   head_rebind_all (port, head_beat[23:20] of
+                                intake)
+port_rebind_all     4      in   port_rebind_all (port, port_beat[23:20] of
+                                intake)
+cmd_valid           1      in   cmd_valid (port)
+cmd_code            4      in   cmd_code (port)
+cmd_stage           2      in   cmd_stage (port)
+mask_write_valid    2      out  mask_write_valid (port, to dedupe)
+mask_write_index    12     out  mask_write_index (port, to dedupe)
+mask_write_bits     8      out  mask_write_bits (port, to dedupe)
+==================  =====  ===  ==============================================
+
+The new wires between units (the mask write, head_rebind_all and
+port_rebind_all) pass through the top level, which also connects cmd_valid,
+cmd_code and cmd_stage to expand.
 
 The registers that the ECO adds are listed below. All are scan flops. The
 header register's bits are not added back, because that register loads when
 argument 0 of a draw is consumed, not when the draw's marker is emitted
-(section 17.3).
+(section 17.3). The cells of dhr_rebind are placed in and around the kept
+area, and those of dhr_mask_write beside expand.
 
 .. list-table::
    :header-rows: 1
@@ -958,46 +1031,64 @@ argument 0 of a draw is consumed, not when the draw's marker is emitted
      - Clock
      - Reset
      - Load and gating
-     - Placed
+     - Module
    * - shadow_valid
      - 4 x 64
      - clk
      - all 1
-     - one dhr_clock_gate per stage, enabled when the compare register can
-       load (room) or by the internal reset, like the compare register
-     - kept area
+     - one dhr_clock_gate per stage, enabled by room or the internal reset
+     - dhr_rebind
+   * - update_older_clear, update_younger_clear
+     - 2 x 4
+     - clk
+     - 0
+     - with the compare register (room), through a hold multiplexer
+     - dhr_rebind
+   * - older_stage_select, younger_stage_select
+     - 2 x 4
+     - clk
+     - 0
+     - with the compare register (room), through a hold multiplexer
+     - dhr_rebind
+   * - older_high_select, older_low_select, younger_high_select,
+       younger_low_select
+     - 4 x 8
+     - clk
+     - 0
+     - with the compare register (room), through a hold multiplexer
+     - dhr_rebind
    * - rebind_mask, per lane
      - 2 x 64 x 4
      - clk
      - all 0
      - one dhr_clock_gate per entry, enabled by the entry's write or the
        internal reset
-     - kept area
+     - dhr_rebind
    * - mask_head, per lane
      - 2 x 6
      - clk
      - 0
      - advances when the lane's head leaves (head_leave), through a hold
        multiplexer like the ROB's head copies
-     - kept area
+     - dhr_rebind
    * - mask_write_valid, per lane
      - 2 x 1
      - clk
      - 0
      - every edge, not gated
-     - beside expand
+     - dhr_mask_write
    * - mask_write_index and mask_write_bits, per lane
      - 2 x 10
      - clk
      - none
      - every edge, not gated
-     - beside expand
+     - dhr_mask_write
    * - pending_clear
      - 4
      - clk
      - 0
      - every edge, not gated
-     - beside expand
+     - dhr_mask_write
    * - command_held[5:4]
      - 2
      - ring_clk
@@ -1012,7 +1103,8 @@ argument 0 of a draw is consumed, not when the draw's marker is emitted
      - dhr_config_cdc
 
 Each reset in the table is that of the register's clock domain. The ECO adds
-810 flops and 132 clock gates in all.
+858 flops and 132 clock gates in all. command_held[5:4] and cmd_stage stay in
+the frozen module, where the frozen RTL already has them.
 
 17.3 Rebind masks
 -----------------
@@ -1081,54 +1173,116 @@ waits for the next marker however long that takes.
 17.4 Valid bits
 ---------------
 
-The 256 valid bits (shadow_valid) are indexed like the shadow entries by stage
-and slot. They are read, set and cleared only by the pair selection of dedupe
-(section 10.2), in the cycle that ends at the edge E at which a pair, or an
-older binding alone, leaves the head. On the schedule of section 7, E is
-edge 5 for the first binding of a draw. The rules are listed below.
+The 256 valid bits are indexed like the shadow entries by stage and slot. A
+pair, or an older binding alone, leaves the head at the edge E at which it
+loads the compare register of dedupe (section 10.2). On the schedule of
+section 7, E is edge 5 for the first binding of a draw. The pair is compared
+in the cycles that follow E, one cycle or more when credits hold it, and it
+is released at the next edge at which the compare register has room (room).
+The rules are listed below.
 
-1. Both bindings at the heads read the valid bits of their entries in the
-   pair-selection cycle. Each result is registered at E with the compare
-   register, as not-valid ORed into the D input of compare_send_all, so
-   pair_changed, the credit check and the emitter are unchanged.
-2. A marker's mask is read from its lane's rebind_mask in the same cycle. It
-   clears the stages that it names at E, the edge at which the marker leaves,
-   and clears nothing in a cycle in which the marker does not leave.
-3. A binding sets the valid bit of its entry at E, the edge at which it
-   leaves.
+1. A marker's mask is read from its lane's rebind_mask in the cycle that ends
+   at E. At E the clears update_older_clear and update_younger_clear load
+   with the compare register and take the mask of the older and of the
+   younger, or zero for a binding without a marker or one that does not
+   leave. The entry registers load at E as well and take the older's and the
+   younger's stage and slot from the head fields, the values that the
+   compare register takes.
+2. In the compare cycle each binding of the pair reads the valid bit of its
+   entry from shadow_valid, the clears and the entry registers. Not-valid is
+   ORed with compare_send_all where pair_changed reads it, so the compare
+   register, the credit check and the emitter are unchanged.
+3. At the edge that releases the pair, shadow_valid takes the pair's clears
+   and the sets of its bindings (compare_valid), and the compare register
+   and the clears load the next pair.
 4. Within a pair the older's clear comes first, then the older's set, then
    the younger's clear and then the younger's set. Each binding reads the
    bits after the clears and sets that precede it, so the younger of a
    same-slot pair reads 0 when its own mask clears its stage.
 
-The rules give the values below. V is an entry's bit before E. Mo and My are
-the bits of the older's and the younger's mask for the entry's stage, zero
-for a binding without a marker. So and Sy are 1 for the entry of the older
-and of the younger binding.
+The rules give the values below. V is an entry's bit before the pair. Mo and
+My are the bits of the older's and the younger's mask for the entry's stage,
+zero for a binding without a marker. So and Sy are 1 for the entry of the
+older and of the younger binding.
 
-=============================  ==============================================
-Quantity                       Value
-=============================  ==============================================
-bit read by the older          V and not Mo
-bit read by the younger        ((V and not Mo) or So) and not My
-V after E, older alone leaves  (V and not Mo) or So
-V after E, pair leaves         (((V and not Mo) or So) and not My) or Sy
-V after E, nothing leaves      V
-=============================  ==============================================
+===============================  ==============================================
+Quantity                         Value
+===============================  ==============================================
+bit read by the older            V and not Mo
+bit read by the younger          ((V and not Mo) or So) and not My
+V after release, older alone     (V and not Mo) or So
+V after release, pair            (((V and not Mo) or So) and not My) or Sy
+V, compare register empty        V
+===============================  ==============================================
 
 These values are the rule of section 17.1 applied binding by binding. The
-reads need only the head fields, next_lane, the same-slot compare, mask_head
-and the arrays, which settle early in the cycle. The leave decisions
-(go_older and go_younger), which arrive late, reach only the D inputs of
-shadow_valid and mask_head.
+entry registers hold each binding's entry as three one-hot decodes, listed
+below for the older. The younger's registers are the same, loaded from
+younger_stage and younger_slot.
 
-A bit is set at the edge at which its binding leaves, not when the shadow
-write queue writes the value to its macro, so a clear at the next edge wins
-over the set of the pair before. The shadow write queue and the old-value
-sources of section 10.2 are unchanged, and the younger of a same-slot pair
-still compares with the older's value. A compare register held by a credit
-stall keeps its send-all bits, since the reads and the clears were settled
-at E.
+==================  =====  =================================
+Register            Bits   Value loaded at E
+==================  =====  =================================
+older_stage_select  4      one-hot of older_stage
+older_high_select   8      one-hot of older_slot[5:3]
+older_low_select    8      one-hot of older_slot[2:0]
+==================  =====  =================================
+
+With So, Ho and Lo for the older's decodes and Sy, Hy and Ly for the
+younger's, and V[s][h][l] for shadow_valid of stage s and slot 8h + l, the
+reads are made as below. The OR over entries is a one-hot AND-OR, so no
+part of the read decodes a binary index.
+
+==================  ==========================================================
+Signal              Value
+==================  ==========================================================
+older hit           OR over s, h, l of V[s][h][l] and So[s] and Ho[h] and
+                    Lo[l]
+younger hit         the same with Sy, Hy and Ly
+same entry          OR(So and Sy) and OR(Ho and Hy) and OR(Lo and Ly)
+older bit           older hit and not OR(update_older_clear and So)
+younger bit         ((younger hit and not OR(update_older_clear and Sy)) or
+                    same entry) and not OR(update_younger_clear and Sy)
+send_all            compare_send_all OR {not younger bit, not older bit}
+==================  ==========================================================
+
+At the release, the older sets bit [s][h][l] when compare_valid[0] and So[s]
+and Ho[h] and Lo[l] are all 1, and the younger likewise with
+compare_valid[1] and its own decodes. A clear of stage s takes every bit of
+that stage.
+
+shadow_valid has one dhr_clock_gate per stage, enabled by room or the internal
+reset, and the clears and the entry registers hold through a multiplexer
+selected by room. Every edge at which the compare register loads therefore
+applies the update of the pair that it held, and the entry registers always
+describe the pair in the compare register. When it held none, compare_valid
+and the clears are zero, so nothing is set or cleared and the gates need no
+other enable term. Until the release, shadow_valid still holds the state
+before the pair, because nothing else changes it, so the reads need no
+forwarding. The reads, the set decodes and the 256 D inputs start at
+compare_valid, compare_send_all, the clears, the entry registers and
+shadow_valid, which are all flops. The leave decisions (go_older and
+go_younger) reach only the D inputs of the 8 clears and, through head_leave,
+of mask_head. The head fields reach only the 40 D inputs of the entry
+registers.
+
+The entry registers reset to zero, which reads as no entry. They are read
+only where compare_valid qualifies the result, because send_all enters
+pair_changed behind compare_valid and the sets are ANDed with it. After a
+reset, compare_valid is zero until go_older, which implies room, so the
+entry registers have loaded by the first cycle in which they are used.
+
+A compare register held by a credit stall keeps its send-all bits. room is
+low, so the compare register, the clears, the entry registers and
+shadow_valid all hold, and the reads see the same registers in every cycle
+of the stall.
+
+A bit, as the reads see it, is set when its pair is released, not when the
+shadow write queue writes the value to its macro. The next pair is read only
+after that release, with its own clears applied, so a clear of the next pair
+wins over the set of the pair before. The shadow write queue and the
+old-value sources of section 10.2 are unchanged, and the younger of a
+same-slot pair still compares with the older's value.
 
 A binding sent for an invalid entry is counted in updates_sent. The draws
 counter still counts markers at the compare register.
@@ -1194,32 +1348,36 @@ and replace the action of code 2 in section 6.3.
 The registers of the late change reset as listed below, in addition to the
 table of section 2.3.
 
-=================================  =============================  =============
-Register                           rst_n alone                    ring_rst_n
-                                                                  alone
-=================================  =============================  =============
-shadow_valid                       all set                        unchanged
-rebind_mask                        all zero                       unchanged
-mask_head                          0, with the ROB heads          unchanged
-mask_write_valid, pending_clear    0, a pending command dropped   unchanged
-cmd_stage                          0                              unchanged
-command_held[5:4]                  unchanged                      no reset
-=================================  =============================  =============
+========================================  =============================  =============
+Register                                  rst_n alone                    ring_rst_n
+                                                                         alone
+========================================  =============================  =============
+shadow_valid                              all set                        unchanged
+rebind_mask                               all zero                       unchanged
+mask_head                                 0, with the ROB heads          unchanged
+mask_write_valid, pending_clear           0, a pending command dropped   unchanged
+update_older_clear, update_younger_clear  0, with compare_valid          unchanged
+stage, high and low selects               0, with compare_valid          unchanged
+cmd_stage                                 0                              unchanged
+command_held[5:4]                         unchanged                      no reset
+========================================  =============================  =============
 
-Setting every valid bit keeps the frozen behaviour after a core reset, because
-the walker leaves the shadow at zero and the same reset clears the table. It
-also leaves no unknown bit for the four-state check, and the arrays are
-cleared for the same reason, through their write path, since every entry's
-gate is open during the reset and its data is forced to zero. No mask of a
-lost draw survives, because the ROBs, the binding count and mask_head restart
-together. The walker and a clear never meet, since no binding leaves while
-the walker runs and a pending command waits for the first marker. The
-minimum reset lengths of section 2.4 cover these registers like the rest.
+Setting every valid bit keeps the frozen behaviour after a core reset,
+because the walker leaves the shadow at zero and the same reset clears the
+table. It also leaves no unknown bit for the four-state check, and the arrays
+are cleared for the same reason, through their write path, since every
+entry's gate is open during the reset and its data is forced to zero. No mask
+of a lost draw survives, because the ROBs, the binding count and mask_head
+restart together. The clears and entry registers of a pair in the compare
+register are dropped with the pair, since the same reset sets every valid
+bit. The walker and a clear never meet, since no binding leaves while the
+walker runs and a pending command waits for the first marker. The minimum
+reset lengths of section 2.4 cover these registers like the rest.
 
 17.8 Scan and clock gating
 --------------------------
 
-All 810 new flops are scan flops. The ECO stitches the 808 clk flops into the
+All 858 new flops are scan flops. The ECO stitches the 856 clk flops into the
 clk chains that pass nearest and the two ring_clk flops into a ring_clk
 chain, so the block keeps 16 chains, 14 on clk and 2 on ring_clk. The 132 new
 clock gates are dhr_clock_gate cells with ``scan_en`` as their test enable.
@@ -1229,36 +1387,98 @@ the new chain lengths.
 17.9 Area and timing
 --------------------
 
-The added cells are estimated below from the areas of the RVT TT Liberty
-(SDFHx1 0.3645, ICGx1 0.262, AO22x1 0.131 and NAND2xp33 0.058 µm²) and from
-hand counts of the logic.
+The added cells are estimated below by module, before fan-out buffers and
+hold repair. Each module was synthesized alone with Yosys (synth -flatten,
+every flop mapped to SDFHx1 through the scan flop map of synthesis, then abc
+-D 1176 on the ASAP7 LVT SS Liberty without the cells that the flow does not
+use), and the area is that of the stat pass on the same Liberty. Cells are
+counted without the scope markers of the kept hierarchy. The row of
+dhr_config_cdc is the difference between two such runs of that module, with
+and without command_held[5:4] and cmd_stage.
 
-=================================  =====  ==========  ===========  ==========
-Group                              Flops  Flops       Other cells  Total
-                                          (µm²)       (µm²)        (µm²)
-=================================  =====  ==========  ===========  ==========
-shadow_valid, reads, set, clear    256    93          131          224
-rebind_mask, mask_head             524    191         87           278
-beside expand, dhr_config_cdc      30     11          5            16
-total                              810    295         223          518
-=================================  =====  ==========  ===========  ==========
+==============  =====  ===========  =====  ===========  ==========
+Module          Flops  Clock gates  Cells  Flops and    Total
+                                           gates (µm²)  (µm²)
+==============  =====  ===========  =====  ===========  ==========
+dhr_rebind      828    132          3,212  336.4        587.0
+dhr_mask_write  26     0            122    9.5          16.9
+dhr_config_cdc  4      0            16     1.5          2.5
+total           858    132          3,350  347.4        606.4
+==============  =====  ===========  =====  ===========  ==========
 
-The two groups in the kept area come to about 500 µm². At 53% the kept area
-of 1,000 µm² holds 530 µm² of cells, and the soft blockage admits frozen
-cells up to its 20% density (200 µm²), so it has room for 330 to 530 µm².
-The ECO's cells may therefore need rows around the kept area, and its
-placement alone shows the fit. Over the whole core the ECO raises
-utilization from 52.8% to about 54.0%. A queue of 144 masks with two pushes
-and two pops would have needed an estimated 180 µm² more than the arrays.
-The hand counts can be off by a third either way.
+With the plain flop map of dfflibmap and no cell left out, the two new
+modules come to 513.8 and 14.2 µm². At 53% the kept area of 1,000 µm² holds
+530 µm² of cells, and the soft blockage admits frozen cells up to its 20%
+density (200 µm²), so it has room for 330 to 530 µm². The cells of
+dhr_rebind will therefore need rows around the kept area, and its placement
+alone shows the fit. Over the core of 151.2 x 302.4 µm the ECO raises
+utilization from 52.8% to about 54.1%. A queue of 144 masks with two pushes
+and two pops would have needed an estimated 180 µm² more than the arrays, by
+hand count.
 
-The valid and mask reads fall in the pair-selection cycle, which ends at edge
-5 and already carries the late leave decisions. Their inputs are flops, and
-their results enter only D inputs (compare_send_all and shadow_valid), so no
-clock-gate enable and no macro pin is added to that cycle. No pipeline stage is added, so the hit latency of 7 cycles and the
-32-cycle draw are unchanged. A flagged draw sends at most every binding,
-which the 32-cycle figure already assumes. The ECO's own sign-off checks its
-timing at SS and FF.
+The clears and the entry registers are flops with a synchronous reset that
+hold through a multiplexer selected by room. Without the reset, the entry
+registers brought dhr_rebind to 588.2 µm², so the reset costs no area in
+this estimate. One clock gate of their own, enabled by room or the internal
+reset, brought it to 585.3 µm². That gate is not used, because the saving of
+1.7 µm² is within the spread of the estimate and the gate would add a branch
+to the frozen clock tree.
+
+The mask reads stay in the pair-selection cycle, which ends at edge 5 and
+carries the late leave decisions. Their inputs are flops (mask_head and the
+arrays), and their results reach only the 8 D inputs of the clears, ANDed
+with go_older or go_younger. A valid read in that cycle would be indexed by
+the head fields. In the frozen netlist older_row and older_slot, the shadow
+read address and the critical path of the block, settle about 1,135 ps
+after the clock edge, so a 256-to-1 read behind them cannot fit in the
+1,176 ps period. The valid reads are therefore made in the compare cycle,
+and their result enters pair_changed through one OR beside the old-value
+compare. They are not indexed by compare_stage and compare_slot, whose flops
+already drive frozen logic through hold buffers on their nets and reach the
+kept area only over a long wire. The entry registers of section 17.4 load
+from the head fields at the same edge as the compare register, and their D
+inputs add a decode and a multiplexer behind older_stage, older_slot,
+younger_stage and younger_slot, which have 228 to 600 ps of setup slack at
+the compare register's D inputs in the frozen netlist. The set decodes,
+the 256 D inputs of shadow_valid and the four stage gate enables (room or
+the internal reset) also start at flops. An earlier structure that applied
+the update at E, from the leave decisions and the head fields, missed setup at
+SS by 77.3 ps at global route (Run record: signoff-6, first full run since the
+fixes, section 8), so no part of the update is made in the pair-selection
+cycle.
+
+The module's own netlist from the estimate above was timed with OpenSTA at
+SS, with ideal clocks, no wires, no buffering and its inputs at the clock
+edge, as listed below. The figures of the compare cycle start at the
+module's own flops and leave out only the clock-to-output delay of
+compare_valid and compare_send_all and the wires from them. All figures are
+estimates.
+
+================================================================  ============
+Path                                                              Arrival (ps)
+================================================================  ============
+entry registers to send_all                                       626
+shadow_valid to send_all                                          375
+clears to send_all                                                379
+compare_valid or compare_send_all to send_all                     44
+entry registers to a D input of shadow_valid                      384
+clears to a D input of shadow_valid                               549
+head fields to a D input of the entry registers                   58
+go_older, go_younger or room to a D input of a clear or an entry  123
+mask_head, through the mask read, to a D input of the clears      994
+================================================================  ============
+
+In this netlist no flop output is buffered. The entry register on the worst
+path drives 66 loads, which gives 321 ps of its 626 ps to send_all, and the AND-OR read
+after it takes 305 ps in eight cells. A clear drives the 64 bits of its
+stage through one inverter (392 ps). mask_head drives 98 loads and its
+inverter 59, on the path of the masks, which the earlier structure had as
+well. The flow's fan-out repair will split these nets.
+
+No pipeline stage is added to the path of a binding, so the hit latency of 7
+cycles and the 32-cycle draw are unchanged. A flagged draw sends at most
+every binding, which the 32-cycle figure already assumes. The ECO's own
+sign-off checks its timing at SS and FF.
 
 18. Protocol models
 ===================

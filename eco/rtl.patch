@@ -12,10 +12,237 @@ diff -ruN a/rtl/dhr_dedupe.v b/rtl/dhr_dedupe.v
      output reg          shadow_clear_busy,
  
      output wire [1:0]   pair_valid,
-@@ -99,6 +103,104 @@
+@@ -269,8 +273,36 @@
+         end
+     end
+ 
+-    assign pair_changed[0] = compare_valid[0] && (compare_send_all[0] || (old_value0 != new_value0));
+-    assign pair_changed[1] = compare_valid[1] && (compare_send_all[1] || (old_value1 != new_value1));
++    // ------------------------------------------------------------------------
++    // Rebind masks and valid bits
++    // ------------------------------------------------------------------------
++    wire [1:0] rebind_send_all;
++
++    dhr_rebind u_rebind (
++        .clk              (clk),
++        .reset_n          (reset_n),
++        .scan_en          (scan_en),
++        .mask_write_valid (mask_write_valid),
++        .mask_write_index (mask_write_index),
++        .mask_write_bits  (mask_write_bits),
++        .next_lane        (next_lane),
++        .head_leave       (head_leave),
++        .room             (room),
++        .go_older         (go_older),
++        .go_younger       (go_younger),
++        .older_marker     (older_marker),
++        .younger_marker   (younger_marker),
++        .older_stage      (older_stage),
++        .older_slot       (older_slot),
++        .younger_stage    (younger_stage),
++        .younger_slot     (younger_slot),
++        .compare_valid    (compare_valid),
++        .compare_send_all (compare_send_all),
++        .send_all         (rebind_send_all)
++    );
++
++    assign pair_changed[0] = compare_valid[0] && (rebind_send_all[0] || (old_value0 != new_value0));
++    assign pair_changed[1] = compare_valid[1] && (rebind_send_all[1] || (old_value1 != new_value1));
+     assign pair_valid      = compare_valid;
+     assign pair_stage      = compare_stage;
+     assign pair_slot       = compare_slot;
+diff -ruN a/rtl/dhr_expand.v b/rtl/dhr_expand.v
+--- a/rtl/dhr_expand.v
++++ b/rtl/dhr_expand.v
+@@ -31,7 +31,16 @@
+     output wire [1:0]   table_marker,
+     output wire [1:0]   table_send_all,
+ 
+-    input  wire [13:0]  rob_count
++    input  wire [13:0]  rob_count,
++
++    input  wire [3:0]   head_rebind_all,
++    input  wire [3:0]   port_rebind_all,
++    input  wire         cmd_valid,
++    input  wire [3:0]   cmd_code,
++    input  wire [1:0]   cmd_stage,
++    output wire [1:0]   mask_write_valid,
++    output wire [11:0]  mask_write_index,
++    output wire [7:0]   mask_write_bits
+ );
+ 
+     // ------------------------------------------------------------------------
+@@ -126,6 +135,28 @@
      end
  
      // ------------------------------------------------------------------------
++    // Rebind masks
++    // ------------------------------------------------------------------------
++    dhr_mask_write u_mask_write (
++        .clk              (clk),
++        .reset_n          (reset_n),
++        .emit0            (emit0),
++        .emit1            (emit1),
++        .first0           (first0),
++        .first1           (first1),
++        .binding          (binding),
++        .rob_index1       (rob_index1),
++        .head_rebind_all  (head_rebind_all),
++        .port_rebind_all  (port_rebind_all),
++        .cmd_valid        (cmd_valid),
++        .cmd_code         (cmd_code),
++        .cmd_stage        (cmd_stage),
++        .mask_write_valid (mask_write_valid),
++        .mask_write_index (mask_write_index),
++        .mask_write_bits  (mask_write_bits)
++    );
++
++    // ------------------------------------------------------------------------
+     // Lane registers
+     // ------------------------------------------------------------------------
+     // Fields: send_all, marker, stage, slot, ROB index, line.
+diff -ruN a/rtl/dhr_intake.v b/rtl/dhr_intake.v
+--- a/rtl/dhr_intake.v
++++ b/rtl/dhr_intake.v
+@@ -22,6 +22,8 @@
+     output wire [3:0]   arg1_position,
+     output wire         arg1_last,
+     input  wire [1:0]   arg_pop,
++    output wire [3:0]   head_rebind_all,
++    output wire [3:0]   port_rebind_all,
+ 
+     output reg  [15:0]  header_draw_id,
+     output reg  [3:0]   header_arg_count_minus_one,
+@@ -84,6 +86,9 @@
+     assign arg1_position = last0 ? 4'd0 : position_after;
+     assign arg1_last     = last0 ? (port_beat[19:16] == 4'd0) : (position_after == count_minus_one);
+ 
++    assign head_rebind_all = head_beat[23:20];
++    assign port_rebind_all = port_beat[23:20];
++
+     // ------------------------------------------------------------------------
+     // Consumption
+     // ------------------------------------------------------------------------
+diff -ruN a/rtl/dhr_mask_write.v b/rtl/dhr_mask_write.v
+--- a/rtl/dhr_mask_write.v
++++ b/rtl/dhr_mask_write.v
+@@ -0,0 +1,80 @@
++// ----------------------------------------------------------------------------
++// dhr_mask_write.v : rebind mask capture and write registers
++// ----------------------------------------------------------------------------
++
++module dhr_mask_write (
++    input  wire         clk,
++    input  wire         reset_n,
++
++    input  wire         emit0,
++    input  wire         emit1,
++    input  wire         first0,
++    input  wire         first1,
++    input  wire [6:0]   binding,
++    input  wire [5:0]   rob_index1,
++
++    input  wire [3:0]   head_rebind_all,
++    input  wire [3:0]   port_rebind_all,
++    input  wire         cmd_valid,
++    input  wire [3:0]   cmd_code,
++    input  wire [1:0]   cmd_stage,
++
++    output reg  [1:0]   mask_write_valid,
++    output reg  [11:0]  mask_write_index,
++    output reg  [7:0]   mask_write_bits
++);
++
++    localparam [3:0] CODE_INVALIDATE = 4'd2;
++
++    // ------------------------------------------------------------------------
++    // Mask of each marker
++    // ------------------------------------------------------------------------
++    // A marker takes its mask from the header beat that the window reads as
++    // the marker is emitted. The header register is not used, because it
++    // loads when argument 0 is consumed, which can be cycles later. A ring
++    // clear waits in pending_clear until a marker is emitted. The older
++    // marker of that cycle takes it, and a clear captured on the same edge
++    // stays for the next marker.
++    reg  [3:0] pending_clear;
++
++    wire       marker_emitted = (emit0 && first0) || (emit1 && first1);
++    wire [3:0] clear_captured = {4{cmd_valid && (cmd_code == CODE_INVALIDATE)}} & (4'b0001 << cmd_stage);
++    wire [3:0] mask0          = head_rebind_all | pending_clear;
++    wire [3:0] mask1          = port_rebind_all | ({4{!first0}} & pending_clear);
++
++    always @(posedge clk) begin
++        if (!reset_n) begin
++            pending_clear <= 4'd0;
++        end else begin
++            pending_clear <= ({4{!marker_emitted}} & pending_clear) | clear_captured;
++        end
++    end
++
++    // ------------------------------------------------------------------------
++    // Mask write registers
++    // ------------------------------------------------------------------------
++    // The write is registered beside expand, so that its wires to the arrays
++    // in dedupe get a cycle of their own. Lane selection follows the lane
++    // registers of expand.
++    genvar lane;
++    generate
++        for (lane = 0; lane < 2; lane = lane + 1) begin : lane_write
++            wire takes_b0 = binding[0] == lane;
++            wire load     = takes_b0 ? emit0 : emit1;
++
++            always @(posedge clk) begin
++                if (!reset_n) begin
++                    mask_write_valid[lane] <= 1'b0;
++                end else begin
++                    mask_write_valid[lane] <= load && (takes_b0 ? first0 : first1);
++                end
++            end
++
++            always @(posedge clk) begin
++                mask_write_index[6*lane +: 6] <= takes_b0 ? binding[6:1] : rob_index1;
++                mask_write_bits[4*lane +: 4]  <= takes_b0 ? mask0 : mask1;
++            end
++        end
++    endgenerate
++
++endmodule
+diff -ruN a/rtl/dhr_rebind.v b/rtl/dhr_rebind.v
+--- a/rtl/dhr_rebind.v
++++ b/rtl/dhr_rebind.v
+@@ -0,0 +1,182 @@
++// ----------------------------------------------------------------------------
++// dhr_rebind.v : rebind masks and shadow valid bits
++// ----------------------------------------------------------------------------
++
++module dhr_rebind (
++    input  wire         clk,
++    input  wire         reset_n,
++    input  wire         scan_en,
++
++    input  wire [1:0]   mask_write_valid,
++    input  wire [11:0]  mask_write_index,
++    input  wire [7:0]   mask_write_bits,
++
++    input  wire         next_lane,
++    input  wire [1:0]   head_leave,
++    input  wire         room,
++    input  wire         go_older,
++    input  wire         go_younger,
++    input  wire         older_marker,
++    input  wire         younger_marker,
++    input  wire [1:0]   older_stage,
++    input  wire [5:0]   older_slot,
++    input  wire [1:0]   younger_stage,
++    input  wire [5:0]   younger_slot,
++
++    input  wire [1:0]   compare_valid,
++    input  wire [1:0]   compare_send_all,
++
++    output wire [1:0]   send_all
++);
++
++    // ------------------------------------------------------------------------
 +    // Rebind masks
 +    // ------------------------------------------------------------------------
 +    // Each lane keeps the mask of every marker in its ROB, indexed by ROB
@@ -65,32 +292,76 @@ diff -ruN a/rtl/dhr_dedupe.v b/rtl/dhr_dedupe.v
 +        end
 +    endgenerate
 +
-+    // ------------------------------------------------------------------------
-+    // Shadow valid bits
-+    // ------------------------------------------------------------------------
-+    // The bits are read in the pair-selection cycle and change at the edge at
-+    // which the bindings leave, in the order older clear, older set, younger
-+    // clear and younger set. The late leave decisions reach only the D
-+    // inputs, as the hold select.
-+    wire [255:0] valid_bits;
-+
 +    wire [3:0] older_mask   = {4{older_marker}} & (next_lane ? head_mask[7:4] : head_mask[3:0]);
 +    wire [3:0] younger_mask = {4{younger_marker}} & (next_lane ? head_mask[3:0] : head_mask[7:4]);
 +
-+    // The younger reads its bit as the older's clear and set leave it.
-+    wire younger_after_older  = (valid_bits[{younger_stage, younger_slot}] && !older_mask[younger_stage]) || same_slot;
-+    wire older_shadow_valid   = valid_bits[{older_stage, older_slot}] && !older_mask[older_stage];
-+    wire younger_shadow_valid = younger_after_older && !younger_mask[younger_stage];
++    // ------------------------------------------------------------------------
++    // Clears and entries of the compare pair
++    // ------------------------------------------------------------------------
++    // Both load with the compare register, so they always belong to the pair
++    // that it holds. The entries are kept here as one-hot stage, slot[5:3]
++    // and slot[2:0] decodes, because the compare register's own outputs
++    // reach this logic too late to read 256 bits in the compare cycle.
++    reg  [3:0] update_older_clear;
++    reg  [3:0] update_younger_clear;
++    reg  [3:0] older_stage_select;
++    reg  [7:0] older_high_select;
++    reg  [7:0] older_low_select;
++    reg  [3:0] younger_stage_select;
++    reg  [7:0] younger_high_select;
++    reg  [7:0] younger_low_select;
++
++    always @(posedge clk) begin
++        if (!reset_n) begin
++            update_older_clear   <= 4'd0;
++            update_younger_clear <= 4'd0;
++            older_stage_select   <= 4'd0;
++            older_high_select    <= 8'd0;
++            older_low_select     <= 8'd0;
++            younger_stage_select <= 4'd0;
++            younger_high_select  <= 8'd0;
++            younger_low_select   <= 8'd0;
++        end else if (room) begin
++            update_older_clear   <= {4{go_older}} & older_mask;
++            update_younger_clear <= {4{go_younger}} & younger_mask;
++            older_stage_select   <= 4'b0001 << older_stage;
++            older_high_select    <= 8'b00000001 << older_slot[5:3];
++            older_low_select     <= 8'b00000001 << older_slot[2:0];
++            younger_stage_select <= 4'b0001 << younger_stage;
++            younger_high_select  <= 8'b00000001 << younger_slot[5:3];
++            younger_low_select   <= 8'b00000001 << younger_slot[2:0];
++        end
++    end
++
++    // ------------------------------------------------------------------------
++    // Shadow valid bits
++    // ------------------------------------------------------------------------
++    // The bits take the update of the compare pair when the compare register
++    // is released, in the order older clear, older set, younger clear and
++    // younger set. Until then they hold the state before the pair.
++    wire [255:0] older_hit;
++    wire [255:0] younger_hit;
 +
 +    genvar s;
++    genvar h;
 +    generate
 +        for (s = 0; s < 4; s = s + 1) begin : valid_stage
 +            wire        valid_clk;
 +            reg  [63:0] shadow_valid;
-+            wire [63:0] older_set     = {64{older_stage == s}} & (64'd1 << older_slot);
-+            wire [63:0] younger_set   = {64{younger_stage == s}} & (64'd1 << younger_slot);
-+            wire [63:0] after_older   = ({64{!older_mask[s]}} & shadow_valid) | older_set;
-+            wire [63:0] after_younger = ({64{!younger_mask[s]}} & after_older) | younger_set;
++            wire [63:0] older_decode;
++            wire [63:0] younger_decode;
++            wire [63:0] after_older;
++            wire [63:0] after_younger;
++
++            for (h = 0; h < 8; h = h + 1) begin : row
++                assign older_decode[8*h +: 8]   = {8{compare_valid[0] && older_stage_select[s] && older_high_select[h]}} & older_low_select;
++                assign younger_decode[8*h +: 8] = {8{compare_valid[1] && younger_stage_select[s] && younger_high_select[h]}} & younger_low_select;
++                assign older_hit[64*s + 8*h +: 8]   = {8{older_stage_select[s] && older_high_select[h]}} & older_low_select & shadow_valid[8*h +: 8];
++                assign younger_hit[64*s + 8*h +: 8] = {8{younger_stage_select[s] && younger_high_select[h]}} & younger_low_select & shadow_valid[8*h +: 8];
++            end
++
++            assign after_older   = ({64{!update_older_clear[s]}} & shadow_valid) | older_decode;
++            assign after_younger = ({64{!update_younger_clear[s]}} & after_older) | younger_decode;
 +
 +            dhr_clock_gate u_gate (
 +                .clk         (clk),
@@ -102,130 +373,26 @@ diff -ruN a/rtl/dhr_dedupe.v b/rtl/dhr_dedupe.v
 +            always @(posedge valid_clk) begin
 +                if (!reset_n) begin
 +                    shadow_valid <= {64{1'b1}};
-+                end else if (go_younger) begin
++                end else begin
 +                    shadow_valid <= after_younger;
-+                end else if (go_older) begin
-+                    shadow_valid <= after_older;
 +                end
 +            end
-+
-+            assign valid_bits[64*s +: 64] = shadow_valid;
 +        end
 +    endgenerate
 +
 +    // ------------------------------------------------------------------------
-     // Clear walker
-     // ------------------------------------------------------------------------
-     reg [5:0] clear_row;
-@@ -204,7 +306,7 @@
-         compare_stage    <= {younger_stage, older_stage};
-         compare_slot     <= {younger_slot, older_slot};
-         compare_marker   <= {younger_marker, older_marker};
--        compare_send_all <= {younger_send_all, older_send_all};
-+        compare_send_all <= {younger_send_all || !younger_shadow_valid, older_send_all || !older_shadow_valid};
-     end
- 
-     // Each 64-bit slice of the values keeps its own one-hot copy of the
-diff -ruN a/rtl/dhr_expand.v b/rtl/dhr_expand.v
---- a/rtl/dhr_expand.v
-+++ b/rtl/dhr_expand.v
-@@ -31,9 +31,20 @@
-     output wire [1:0]   table_marker,
-     output wire [1:0]   table_send_all,
- 
--    input  wire [13:0]  rob_count
-+    input  wire [13:0]  rob_count,
-+
-+    input  wire [3:0]   head_rebind_all,
-+    input  wire [3:0]   port_rebind_all,
-+    input  wire         cmd_valid,
-+    input  wire [3:0]   cmd_code,
-+    input  wire [1:0]   cmd_stage,
-+    output reg  [1:0]   mask_write_valid,
-+    output reg  [11:0]  mask_write_index,
-+    output reg  [7:0]   mask_write_bits
- );
- 
-+    localparam [3:0] CODE_INVALIDATE = 4'd2;
-+
-     // ------------------------------------------------------------------------
-     // Binding counter and argument cursor
-     // ------------------------------------------------------------------------
-@@ -126,6 +137,30 @@
-     end
- 
-     // ------------------------------------------------------------------------
-+    // Rebind masks
++    // Reads
 +    // ------------------------------------------------------------------------
-+    // A marker takes its mask from the header beat that the window reads as
-+    // the marker is emitted. The header register is not used, because it
-+    // loads when argument 0 is consumed, which can be cycles later. A ring
-+    // clear waits in pending_clear until a marker is emitted. The older
-+    // marker of that cycle takes it, and a clear captured on the same edge
-+    // stays for the next marker.
-+    reg  [3:0] pending_clear;
++    // The younger reads its bit after the older's clear and set.
++    wire same_entry  = |(older_stage_select & younger_stage_select) && |(older_high_select & younger_high_select)
++                         && |(older_low_select & younger_low_select);
++    wire older_bit   = |older_hit && !(|(update_older_clear & older_stage_select));
++    wire younger_bit = ((|younger_hit && !(|(update_older_clear & younger_stage_select))) || same_entry)
++                         && !(|(update_younger_clear & younger_stage_select));
 +
-+    wire       marker_emitted = (emit0 && first0) || (emit1 && first1);
-+    wire [3:0] clear_captured = {4{cmd_valid && (cmd_code == CODE_INVALIDATE)}} & (4'b0001 << cmd_stage);
-+    wire [3:0] mask0          = head_rebind_all | pending_clear;
-+    wire [3:0] mask1          = port_rebind_all | ({4{!first0}} & pending_clear);
++    assign send_all = compare_send_all | {!younger_bit, !older_bit};
 +
-+    always @(posedge clk) begin
-+        if (!reset_n) begin
-+            pending_clear <= 4'd0;
-+        end else begin
-+            pending_clear <= ({4{!marker_emitted}} & pending_clear) | clear_captured;
-+        end
-+    end
-+
-+    // ------------------------------------------------------------------------
-     // Lane registers
-     // ------------------------------------------------------------------------
-     // Fields: send_all, marker, stage, slot, ROB index, line.
-@@ -159,6 +194,21 @@
-                 end
-             end
- 
-+            // The mask write is registered beside expand, so that its wires to
-+            // the arrays in dedupe get a cycle of their own.
-+            always @(posedge clk) begin
-+                if (!reset_n) begin
-+                    mask_write_valid[lane] <= 1'b0;
-+                end else begin
-+                    mask_write_valid[lane] <= load && (takes_b0 ? first0 : first1);
-+                end
-+            end
-+
-+            always @(posedge clk) begin
-+                mask_write_index[6*lane +: 6] <= takes_b0 ? binding[6:1] : rob_index1;
-+                mask_write_bits[4*lane +: 4]  <= takes_b0 ? mask0 : mask1;
-+            end
-+
-             assign bind_line[35*lane +: 35]     = fields[34:0];
-             assign bind_rob_index[6*lane +: 6]  = fields[40:35];
-             assign table_slot[6*lane +: 6]      = fields[46:41];
-diff -ruN a/rtl/dhr_intake.v b/rtl/dhr_intake.v
---- a/rtl/dhr_intake.v
-+++ b/rtl/dhr_intake.v
-@@ -22,6 +22,8 @@
-     output wire [3:0]   arg1_position,
-     output wire         arg1_last,
-     input  wire [1:0]   arg_pop,
-+    output wire [3:0]   head_rebind_all,
-+    output wire [3:0]   port_rebind_all,
- 
-     output reg  [15:0]  header_draw_id,
-     output reg  [3:0]   header_arg_count_minus_one,
-@@ -84,6 +86,9 @@
-     assign arg1_position = last0 ? 4'd0 : position_after;
-     assign arg1_last     = last0 ? (port_beat[19:16] == 4'd0) : (position_after == count_minus_one);
- 
-+    assign head_rebind_all = head_beat[23:20];
-+    assign port_rebind_all = port_beat[23:20];
-+
-     // ------------------------------------------------------------------------
-     // Consumption
-     // ------------------------------------------------------------------------
++endmodule
 diff -ruN a/rtl/thames_dhr.v b/rtl/thames_dhr.v
 --- a/rtl/thames_dhr.v
 +++ b/rtl/thames_dhr.v
