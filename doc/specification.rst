@@ -1497,32 +1497,50 @@ more than 5 million states.
 
 The dedupe half models the shadow write queue as the RTL builds it (section
 10.2) and the emitter of section 10.3. It runs twice from one source, once as
-the frozen design and once with the valid bits, rebind masks and
-pending_clear of section 17. ``make model`` runs all four with Rumur outside
-CI. Each verifier is compiled with -O2 -mcx16, runs on four threads, and fails
-on an error, a crash or a time over 300 s. The runs are listed below.
+the frozen design and once with the late change of section 17. The late run
+keeps the change's storage as built. Each lane has its mask write register
+and a rebind_mask array indexed by ROB entry and read through mask_head, and
+pending_clear collects the ring clears. At E the clears update_older_clear
+and update_younger_clear load with the compare register. In the compare
+cycle each binding reads its valid bit from shadow_valid and the clears, and
+shadow_valid takes the pair's clears and sets at the edge with room that
+releases the pair. The model reads the pair's entries and compare_valid from
+its compare register, which loads the same values as the RTL's own entry
+registers. A binding is in its ROB entry from the edge after its emission,
+which is the edge that writes its mask.
+
+The frozen runs are built from the same source without the lines of the late
+change, so their states are 246 bits wide against 324 bits in the late run.
+
+``make model`` runs all four with Rumur outside CI. Each verifier is compiled
+with -O2 -mcx16, runs on four threads, and fails on an error, a crash or a
+time over 300 s. The runs are listed below.
 
 ================  ==========================================  ==========  ============
 Run               Size                                        States      Time
 ================  ==========================================  ==========  ============
-miss_protocol     2 MSHR entries, 2 lines in one set, 2       3,307,608   86 to 95 s
+miss_protocol     2 MSHR entries, 2 lines in one set, 2       3,307,608   81 to 83 s
                   write ids, 2 lanes with 2 ROB entries, up
                   to 2 starts, L2 errors
-pipeline, lookup  2 entries, 2 lines in two banks, 1 write    1,470,610   122 to 125 s
+pipeline, lookup  2 entries, 2 lines in two banks, 1 write    1,470,610   110 to 120 s
                   id, 2 ROB entries and an issue queue of 1
                   per lane, AR register with arready stalls,
                   one fill buffer
-pipeline, dedupe  3 shadow slots in 2 stages (two rows of     3,678,048   114 to 132 s
+pipeline, dedupe  3 shadow slots in 2 stages (two rows of     3,678,048   130 to 145 s
                   one macro and one row of another), values
                   0 and 1, one write entry per macro, 2
                   credits
-pipeline, late    as the dedupe run, with a valid bit per     712,596     26 to 27 s
-                  slot and clears of stage 0 by rebind bit
-                  or ring command, values held at 0
+pipeline, late    as the dedupe run, with a valid bit per     3,021,744   148 to 165 s
+                  slot and the pair's clear registers, clears
+                  of stage 0 by rebind bit or ring command,
+                  values held at 0, one ROB entry and one
+                  rebind_mask entry per lane
 ================  ==========================================  ==========  ============
 
-All four passed, in 6 min 29 s together with their compilation. About two
-thirds of the dedupe run's time goes to the liveness check.
+All four passed in every run. Two full runs of ``make model`` took 8 min 9 s
+and 9 min 8 s with their compilation. About 70% of the dedupe and late runs'
+time goes to the liveness check. The times were taken on a shared machine
+with a load average of 12 to 15 on 15 cores.
 
 18.2 Checks
 -----------
@@ -1549,9 +1567,16 @@ Both models check ownership, data, order and deadlock.
   always enabled, so an edge that changes nothing while bindings wait is
   reported as a deadlock.
 * The late run applies each clear in the sequential reference, binding by
-  binding in draw order. It also checks that the valid bits equal the clears
-  since each slot's last binding, and that after a clear of a stage the first
-  binding of each slot of that stage to leave is sent.
+  binding in draw order, with the mask that the marker took at its emission.
+  The pipeline takes the mask from its lane's array instead. The run checks
+  that the valid bits, with the update of the pair in the compare register
+  applied, equal the clears since each slot's last binding, that after a
+  clear of a stage the first binding of each slot of that stage to leave is
+  sent, and that mask_head equals the ROB head. The send decision is checked
+  at the edge that releases the pair, after any cycles of a credit stall. A
+  mask is written only to an entry that no waiting marker holds. The model
+  leaves an entry undefined from reset and from its read until the next
+  write, so a marker that reads an entry that no marker wrote fails.
 
 18.3 What the models leave out
 ------------------------------
@@ -1570,16 +1595,38 @@ The models leave out the following.
 * Fairness. Arbitration order is free in the message model, and the cycle
   model issues in lowest-index order. Liveness is checked as reachability.
 * The tag write apart from the fill buffer, which the message model joins.
-* In the late run, a second value and clears of stage 1. With either, the run
-  passed 16 million states within 200 s and was stopped. Its sends therefore
+* In the late run, a second value and clears of stage 1. Its sends therefore
   come from clear valid bits alone, and the frozen run checks the values with
   every bit set. Commands for two stages that accumulate in pending_clear are
-  not checked.
-* The rebind_mask arrays, mask_head and the command crossing. A marker's mask
-  travels with its binding to the head, which rests on the argument of section
-  17.3 and the late_lane_slip case. Markers are emitted one at a time, so two
-  markers of one emission cycle are taken as the older followed by the
-  younger, which is the order of section 17.3.
+  not checked. The sizes tried and stopped are listed below.
+* In the late run, a second ROB entry per lane. Its ROB and its rebind_mask
+  arrays have one entry per lane, the size at which the dedupe half reads the
+  heads. mask_head therefore stays at 0, and no write meets a second entry
+  that a waiting marker holds. The write index and the advance of mask_head
+  rest on the argument of section 17.3 and the late_lane_slip case. With two
+  entries the model finds the removals of cases E6 and E7 (section 18.5), but
+  its full run was stopped, with no error in the states that it reached.
+* The time from emission to the head. The model lets a binding leave from
+  the second edge after its emission, and the RTL's first binding of a draw
+  leaves at edge 5 at the earliest.
+* The command crossing. Markers are emitted one at a time, so two markers of
+  one emission cycle are taken as the older followed by the younger, which is
+  the order of section 17.3.
+* The entry registers of the valid bits. The model reads the pair's entries
+  and compare_valid from its compare register, so a load of those registers
+  that differs from the compare register's is not checked.
+
+The late run sizes below were tried on the model with the storage as built
+and stopped at 150 s, each still growing.
+
+====================================================  ===========  =======
+Late run size tried                                   States seen  Time
+====================================================  ===========  =======
+clears of stages 0 and 1                              12,900,000   150 s
+values 0 and 1                                        15,280,000   150 s
+values 0 and 1, clears of stages 0 and 1              16,060,000   150 s
+two ROB entries per lane                              16,070,000   150 s
+====================================================  ===========  =======
 
 The model takes the read data of a shadow macro to hold from a read until the
 next read of that macro, through writes and idle cycles, as the project's
@@ -1716,14 +1763,36 @@ counterexample of every case is a testbench case.
      - 17.4, rule 4
      - late, case model_rules: slot 7 twice in one pair after a clear, with
        one value from lines in both banks
+   * - E4
+     - shadow_valid takes the pair's update only at the edge that releases
+       the pair, so a credit stall holds the bits that the compare cycle
+       reads.
+     - 17.4, rule 3
+     - late_pairs, the random draws with 1 and 2 credits
+   * - E5
+     - A marker's mask is written before the marker reaches the head.
+     - 17.3
+     - the schedule of section 7 (edge 2 against edge 5)
+   * - E6
+     - mask_head advances at each head_leave of its lane.
+     - 17.3
+     - late_lane_slip
+   * - E7
+     - A mask is written to its own binding's ROB entry.
+     - 17.3
+     - late_lane_slip
 
-Cases D5 to D8 were found on the queue as built and E1 to E3 on the late
-change. Each is a directed case of the run named, whose expected updates come
-from the reference model like those of the rest of the run. Cases E1 to E3
-are vectors of the late run, generated with the model's late_change option
-and played by the late change's testbench after a core reset. The check of
-the dedupe half that each removal trips is listed below, with the length of
-its counterexample in rule firings.
+Cases D5 to D8 were found on the queue as built and E1 to E7 on the late
+change. Cases D5 to D8 and E1 to E3 are directed cases of the run named,
+whose expected updates come from the reference model like those of the rest
+of the run. Cases E1 to E3 are vectors of the late run, generated with the
+model's late_change option and played by the late change's testbench after a
+core reset. Cases E4 to E7 are exercised by the runs named but are not
+separate testbench cases. Cases E6 and E7 need a second ROB entry per lane.
+Their removals were run with two entries, which gives their counterexamples
+within seconds, although the full run at that size was stopped at 150 s,
+still growing. The check of the dedupe half that each removal trips is
+listed below, with the length of its counterexample in rule firings.
 
 =====  ======================================================  =====
 Case   Check that fails                                        Steps
@@ -1736,10 +1805,22 @@ D5     shadow macro read and written in one cycle              4
 D6     deadlock                                                7
 D7     resource table holds the last sent value                9
 D8     credits respected                                       6
-E1     valid bits follow the clears                            2
-E2     first binding of a cleared slot dropped                 4
-E3     send decision differs from the table and the valid bit  4
+E1     valid bits follow the clears                            4
+E2     first binding of a cleared slot dropped                 5
+E3     send decision differs from the table and the valid bit  5
+E4     first binding of a cleared slot dropped                 12
+E5     marker mask read before its write                       2
+E6     mask_head follows the ROB head                          3
+E7     marker mask read before its write                       7
 =====  ======================================================  =====
+
+The removals of cases E1 to E7 were run on one thread, so their
+counterexamples are the shortest. The break of E4 needs a credit stall. Three
+markers that clear stage 0 are sent and take both credits, and slot 1 of stage
+0 then enters the compare register alone while the third marker's update
+waits in the port registers. With shadow_valid enabled at every edge, the
+slot's own set lands during the stall, and its first binding after the clear
+reads a set bit and is dropped at the release.
 
 With detection of stuck states only, the break of D6 is found instead by the
 liveness check that every binding leaves, after the whole space of 6,005,088

@@ -26,14 +26,20 @@ $(BUILD)/miss_protocol.m: $(HERE)/miss_protocol.m | $(BUILD)
 # The halves and designs are one source with its constants set by sed, so a
 # line that no longer matches fails the target instead of running the default.
 PIPELINE_SED = sed -e 's/^  HALF          : .*;/  HALF          : $(1);/' \
-                   -e 's/^  DESIGN        : .*;/  DESIGN        : $(2);/' $< > $@ && \
+                   -e 's/^  DESIGN        : .*;/  DESIGN        : $(2);/' $(3) $< > $@ && \
                grep -q '^  HALF          : $(1);' $@ && grep -q '^  DESIGN        : $(2);' $@
 
+# The frozen runs drop the late change's lines, which keeps their states
+# small. Labels that do not pair up fail the target.
+LATE_LINES  = -e '/^ *-- Late change$$/,/^ *-- End of late change$$/d'
+LATE_LEFT   = ! grep -qi 'late change$$' $@ && \
+              [ $$(grep -c '^ *-- Late change$$' $<) = $$(grep -c '^ *-- End of late change$$' $<) ]
+
 $(BUILD)/pipeline_lookup.m: $(HERE)/pipeline.m | $(BUILD)
-	$(call PIPELINE_SED,LOOKUP_HALF,FROZEN_DESIGN)
+	$(call PIPELINE_SED,LOOKUP_HALF,FROZEN_DESIGN,$(LATE_LINES)) && $(LATE_LEFT)
 
 $(BUILD)/pipeline_dedupe.m: $(HERE)/pipeline.m | $(BUILD)
-	$(call PIPELINE_SED,DEDUPE_HALF,FROZEN_DESIGN)
+	$(call PIPELINE_SED,DEDUPE_HALF,FROZEN_DESIGN,$(LATE_LINES)) && $(LATE_LEFT)
 
 $(BUILD)/pipeline_late.m: $(HERE)/pipeline.m | $(BUILD)
 	$(call PIPELINE_SED,DEDUPE_HALF,ECO_DESIGN)

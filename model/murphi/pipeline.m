@@ -11,6 +11,15 @@
 -- model runs far past five minutes. HALF selects the half, and DESIGN selects
 -- the frozen dedupe or the one with the late change's valid bits.
 --
+-- The dedupe half reads only the head of each lane. The late change's run
+-- keeps LATE_ROB_DEPTH ROB entries per lane and a rebind_mask array of as many
+-- entries, holds every value at 0 and clears stage 0 only. With two entries,
+-- a second value or clears of stage 1 it was still growing past 12 million
+-- states after 150 s. Its sends come from clear valid bits alone, and the
+-- frozen run checks the values with every bit set. The lines between the late
+-- change's labels are left out of the frozen runs, which keeps their states
+-- small.
+--
 -- Line l sits alone in bank l, so two lanes meet only on one line, and its set
 -- is one valid bit, because a second copy of a line is caught at the fill
 -- writer whichever way it would take. Key 0 is slot 0 of stage 0, key 1 slot 0
@@ -34,9 +43,14 @@ const
   MACROS        : 2;
   CREDITS       : 2;
 
+  LATE_ROB_DEPTH : 1;
+  LATE_VALUES    : 1;
+  LATE_STAGES    : 1;
+
 type
   LaneId      : 0..LANES-1;
   RobIndex    : 0..ROB_DEPTH-1;
+  RobSlot     : 0..LATE_ROB_DEPTH-1;
   RobCount    : 0..ROB_DEPTH;
   LineId      : 0..LINES-1;
   EntryId     : 0..ENTRIES-1;
@@ -52,12 +66,13 @@ type
   PairIndex   : 0..1;
 
   BindCode    : 0..LINES*KEYS;
+  RebindBits  : 0..(1 << STAGES) - 1;
   ReturnCode  : 0..ENTRIES;
   NoteCode    : 0..4;
 
   StageKind   : enum { Lookup, Drain };
   EntryState  : enum { Free, Allocated, Issued, Filled };
-  RobState    : enum { Empty, Waiting, Ready };
+  RobState    : enum { Empty, Waiting, Ready, Emitted };
 
   IssueSlot : record
     valid : boolean;
@@ -73,6 +88,10 @@ type
     entry : EntryId;
   end;
 
+  MaskBits : array[StageId] of boolean;
+
+  -- mask is the marker's mask as emitted, kept for the sequential reference.
+  -- The late change's pipeline reads the rebind_mask arrays instead.
   RobEntry : record
     state   : RobState;
     line    : LineId;
@@ -80,7 +99,10 @@ type
     value   : Value;
     pending : boolean;
     entry   : EntryId;
-    mask    : array[StageId] of boolean;
+    -- Late change
+    marker  : boolean;
+    mask    : MaskBits;
+    -- End of late change
   end;
 
   MissEntry : record
@@ -121,9 +143,10 @@ type
     value    : Value;
     queued   : boolean;
     held     : Value;
-    send_all : boolean;
     expected : Value;
+    -- Late change
     first    : boolean;
+    -- End of late change
   end;
 
   WriteEntry : record
@@ -136,6 +159,12 @@ type
     pending : boolean;
     key     : KeyId;
     value   : Value;
+  end;
+
+  MaskWrite : record
+    valid : boolean;
+    index : RobSlot;
+    bits  : MaskBits;
   end;
 
   Machine : record
@@ -155,15 +184,22 @@ type
     entry         : array[MacroId] of WriteEntry;
     memory        : array[KeyId] of Value;
     read_data     : array[MacroId] of Value;
-    shadow_valid  : array[KeyId] of boolean;
-    pending_clear : array[StageId] of boolean;
     port          : array[PairIndex] of PortRegister;
     credits       : CreditCount;
     outstanding   : Outstanding;
     table         : array[KeyId] of Value;
     reference     : array[KeyId] of Value;
-    cleared       : array[KeyId] of boolean;
     order         : LaneId;
+    -- Late change
+    shadow_valid  : array[KeyId] of boolean;
+    update_clear  : array[PairIndex] of MaskBits;
+    rob_head      : array[LaneId] of RobSlot;
+    mask_head     : array[LaneId] of RobSlot;
+    rebind_mask   : array[LaneId] of array[RobSlot] of MaskBits;
+    mask_write    : array[LaneId] of MaskWrite;
+    pending_clear : array[StageId] of boolean;
+    cleared       : array[KeyId] of boolean;
+    -- End of late change
   end;
 
 var
@@ -211,14 +247,46 @@ begin
   return n;
 end;
 
--- The lane that takes the next binding, which keeps the heads in binding order
+function DedupeDepth() : RobCount;
+begin
+  if DESIGN = ECO_DESIGN then
+    return LATE_ROB_DEPTH;
+  end;
+  return 1;
+end;
+
+-- Binding n goes to lane n mod 2, and the ROBs hold the bindings from the
+-- next to leave, in lane next_lane, onwards
 function EmitLane() : LaneId;
 begin
-  if m.rob[m.next_lane][0].state = Empty then
-    return m.next_lane;
-  end;
-  return 1 - m.next_lane;
+  return (m.next_lane + RobUsed(0) + RobUsed(1)) % LANES;
 end;
+
+-- A lane takes one binding per cycle
+function CanEmit() : boolean;
+var lane : LaneId;
+begin
+  lane := EmitLane();
+  return RobUsed(lane) < DedupeDepth() &
+         !exists i : RobIndex do m.rob[lane][i].state = Emitted end;
+end;
+
+-- Late change
+-- A valid bit after the release of the pair in the compare register
+function ValidAfterPair(key : KeyId) : boolean;
+var v : boolean;
+begin
+  v := m.shadow_valid[key] & !m.update_clear[0][StageOf(key)];
+  if m.compare[0].valid then
+    v := v | m.compare[0].key = key;
+  end;
+  v := v & !m.update_clear[1][StageOf(key)];
+  if m.compare[1].valid then
+    v := v | m.compare[1].key = key;
+  end;
+  return v;
+end;
+-- End of late change
 
 function EffectiveShadow(key : KeyId) : Value;
 begin
@@ -279,7 +347,10 @@ begin
   undefine entry.value;
   undefine entry.pending;
   undefine entry.entry;
+  -- Late change
+  undefine entry.marker;
   undefine entry.mask;
+  -- End of late change
 end;
 
 procedure ClearEntry(var entry : MissEntry);
@@ -300,9 +371,10 @@ begin
   undefine slot.value;
   undefine slot.queued;
   undefine slot.held;
-  undefine slot.send_all;
   undefine slot.expected;
+  -- Late change
   undefine slot.first;
+  -- End of late change
 end;
 
 procedure ClearWrite(var entry : WriteEntry);
@@ -318,6 +390,15 @@ begin
   undefine port.key;
   undefine port.value;
 end;
+
+-- Late change
+procedure ClearMaskWrite(var write : MaskWrite);
+begin
+  write.valid := false;
+  undefine write.index;
+  undefine write.bits;
+end;
+-- End of late change
 
 procedure RetireHead(var s : Machine; lane : LaneId);
 begin
@@ -384,14 +465,31 @@ begin
   end;
   for key : KeyId do
     m.memory[key] := 0;
-    m.shadow_valid[key] := true;
     m.reference[key] := 0;
     m.table[key] := 0;
+  end;
+
+  -- Late change
+  for key : KeyId do
+    m.shadow_valid[key] := true;
     m.cleared[key] := false;
+  end;
+  for p : PairIndex do
+    for stage : StageId do
+      m.update_clear[p][stage] := false;
+    end;
+  end;
+  for lane : LaneId do
+    m.rob_head[lane] := 0;
+    m.mask_head[lane] := 0;
+    undefine m.rebind_mask[lane];
+    ClearMaskWrite(m.mask_write[lane]);
   end;
   for stage : StageId do
     m.pending_clear[stage] := false;
   end;
+  -- End of late change
+
   m.credits := CREDITS;
   m.outstanding := 0;
   m.order := 0;
@@ -757,8 +855,9 @@ var
   go            : array[PairIndex] of boolean;
   reads         : array[PairIndex] of boolean;
   valid_read    : array[PairIndex] of boolean;
-  after         : array[KeyId] of boolean;
+  mask          : array[PairIndex] of MaskBits;
   key           : KeyId;
+  bit           : boolean;
 begin
   n := m;
 
@@ -769,6 +868,26 @@ begin
   accept := !m.port[0].pending & !m.port[1].pending;
   load := accept & m.compare[0].valid;
   for p : PairIndex do
+    valid_read[p] := true;
+  end;
+
+  -- Late change
+  -- Valid bits of the pair in compare, from the state before the pair and
+  -- the pair's own clears
+  if DESIGN = ECO_DESIGN then
+    if m.compare[0].valid then
+      key := m.compare[0].key;
+      valid_read[0] := m.shadow_valid[key] & !m.update_clear[0][StageOf(key)];
+    end;
+    if m.compare[1].valid then
+      key := m.compare[1].key;
+      valid_read[1] := ((m.shadow_valid[key] & !m.update_clear[0][StageOf(key)]) |
+                        m.compare[0].key = key) & !m.update_clear[1][StageOf(key)];
+    end;
+  end;
+  -- End of late change
+
+  for p : PairIndex do
     changed[p] := false;
     if m.compare[p].valid then
       if m.compare[p].queued then
@@ -777,13 +896,15 @@ begin
         old := m.read_data[MacroOf(m.compare[p].key)];
       end;
       assert old = m.compare[p].expected "shadow compare used a stale value";
-      changed[p] := m.compare[p].send_all | old != m.compare[p].value;
+      changed[p] := !valid_read[p] | old != m.compare[p].value;
+      -- Late change
       if load then
         assert !m.compare[p].first | changed[p]
           "first binding of a cleared slot dropped";
         assert changed[p] = (m.compare[p].first | m.compare[p].expected != m.compare[p].value)
           "send decision differs from the table and the valid bit";
       end;
+      -- End of late change
     end;
   end;
 
@@ -852,24 +973,54 @@ begin
   reads[1] := go[1] & !same_slot & !younger_match;
 
   -- --------------------------------------------------------------------------
-  -- Valid bits
+  -- Rebind masks and valid bits
   -- --------------------------------------------------------------------------
 
-  -- Older clear, older set, younger clear, younger set, all at the leave edge
-  if DESIGN = ECO_DESIGN & go[0] then
-    valid_read[0] := m.shadow_valid[head[0].key] & !head[0].mask[StageOf(head[0].key)];
-    for k : KeyId do
-      after[k] := (m.shadow_valid[k] & !head[0].mask[StageOf(k)]) | k = head[0].key;
+  -- Late change
+  -- Mask writes, one edge after the emission
+  if DESIGN = ECO_DESIGN then
+    for l : LaneId do
+      if m.mask_write[l].valid then
+        assert isundefined(m.rebind_mask[l][m.mask_write[l].index][0])
+          "rebind mask entry written while its marker waits";
+        n.rebind_mask[l][m.mask_write[l].index] := m.mask_write[l].bits;
+      end;
+      ClearMaskWrite(n.mask_write[l]);
     end;
-    if go[1] then
-      valid_read[1] := ((m.shadow_valid[head[1].key] & !head[0].mask[StageOf(head[1].key)]) |
-                        same_slot) & !head[1].mask[StageOf(head[1].key)];
-      for k : KeyId do
-        after[k] := (after[k] & !head[1].mask[StageOf(k)]) | k = head[1].key;
+
+    -- Masks of the markers at the heads
+    for p : PairIndex do
+      for stage : StageId do
+        mask[p][stage] := false;
+      end;
+      if go[p] then
+        if head[p].marker then
+          assert !isundefined(m.rebind_mask[lane[p]][m.mask_head[lane[p]]][0])
+            "marker mask read before its write";
+          mask[p] := m.rebind_mask[lane[p]][m.mask_head[lane[p]]];
+        end;
       end;
     end;
-    n.shadow_valid := after;
+
+    -- The pair in compare updates the valid bits at its release, in the
+    -- order older clear, older set, younger clear, younger set. A credit
+    -- stall holds the bits, the clears and the compare register together.
+    if room then
+      for k : KeyId do
+        bit := m.shadow_valid[k] & !m.update_clear[0][StageOf(k)];
+        if m.compare[0].valid then
+          bit := bit | m.compare[0].key = k;
+        end;
+        bit := bit & !m.update_clear[1][StageOf(k)];
+        if m.compare[1].valid then
+          bit := bit | m.compare[1].key = k;
+        end;
+        n.shadow_valid[k] := bit;
+      end;
+      n.update_clear := mask;
+    end;
   end;
+  -- End of late change
 
   -- --------------------------------------------------------------------------
   -- Write queue and shadow macros
@@ -924,21 +1075,38 @@ begin
         elsif p = 1 & younger_match then
           n.compare[p].held := m.entry[macro[1]].value;
         end;
-        n.compare[p].send_all := DESIGN = ECO_DESIGN & !valid_read[p];
 
         assert lane[p] = n.order "binding left out of order";
         n.order := 1 - n.order;
+        n.compare[p].expected := n.reference[key];
+        n.reference[key] := head[p].value;
+
+        -- Late change
         for k : KeyId do
           if head[p].mask[StageOf(k)] then
             n.cleared[k] := true;
           end;
         end;
         n.compare[p].first := n.cleared[key];
-        n.compare[p].expected := n.reference[key];
         n.cleared[key] := false;
-        n.reference[key] := head[p].value;
+        -- End of late change
 
-        ClearRob(n.rob[lane[p]][0]);
+        for i : RobIndex do
+          if i < ROB_DEPTH - 1 then
+            n.rob[lane[p]][i] := m.rob[lane[p]][i + 1];
+          end;
+        end;
+        ClearRob(n.rob[lane[p]][ROB_DEPTH - 1]);
+
+        -- Late change
+        -- An entry is left undefined once its mask is read, so a read of an
+        -- entry that no marker wrote fails
+        if DESIGN = ECO_DESIGN then
+          undefine n.rebind_mask[lane[p]][m.mask_head[lane[p]]];
+          n.rob_head[lane[p]] := (m.rob_head[lane[p]] + 1) % LATE_ROB_DEPTH;
+          n.mask_head[lane[p]] := (m.mask_head[lane[p]] + 1) % LATE_ROB_DEPTH;
+        end;
+        -- End of late change
       end;
     end;
     if !go[1] then
@@ -949,6 +1117,20 @@ begin
       ClearCompare(n.compare[p]);
     end;
   end;
+
+  -- Late change
+  -- An emitted binding is in its ROB entry by the edge after its emission,
+  -- which is the edge that writes its mask
+  if DESIGN = ECO_DESIGN then
+    for l : LaneId do
+      for i : RobIndex do
+        if n.rob[l][i].state = Emitted then
+          n.rob[l][i].state := Ready;
+        end;
+      end;
+    end;
+  end;
+  -- End of late change
 
   -- A macro output that no compare slot reads is left undefined
   for mc : MacroId do
@@ -1006,43 +1188,60 @@ ruleset lane : LaneId; code : BindCode do
   end;
 end;
 
--- A binding reaches the dedupe half with its data, since only the head of a
--- lane is ever read there, and one ROB entry per lane is enough to meet every
--- pair and stall. Heads fill in binding order, and a draw marker takes its
--- rebind bit and the pending ring clear as it is emitted.
---
--- The late change's run holds every value at 0 and clears stage 0 only,
--- because either a second value or a second cleared stage takes it past five
--- minutes. Its sends come from clear valid bits alone, and the frozen run
--- checks the values with every bit set.
-ruleset key : KeyId; value : Value; marker : boolean; rebind : boolean do
+-- A binding reaches the dedupe half with its data, since only the heads are
+-- read there. A draw marker takes its rebind bits and the pending ring clears
+-- as it is emitted, and its lane's mask write register loads at the same
+-- time. In the late run the binding is in its ROB entry from the next edge,
+-- which writes the mask, although the RTL's first binding of a draw reaches
+-- the head three edges later.
+ruleset key : KeyId; value : Value; marker : boolean; rebind : RebindBits do
   rule "resolved binding"
-    HALF = DEDUPE_HALF & m.rob[EmitLane()][0].state = Empty &
-    (marker | !rebind) &
+    HALF = DEDUPE_HALF &
+    (marker | rebind = 0) &
     (DESIGN = ECO_DESIGN | !marker) &
-    (DESIGN = FROZEN_DESIGN | value = 0)
+    (DESIGN = FROZEN_DESIGN | (value < LATE_VALUES & (rebind >> LATE_STAGES) = 0)) &
+    CanEmit()
   ==>
-  var lane : LaneId;
+  var lane  : LaneId;
+      index : RobCount;
   begin
     lane := EmitLane();
-    m.rob[lane][0].state := Ready;
-    m.rob[lane][0].key := key;
-    m.rob[lane][0].value := value;
-    for stage : StageId do
-      m.rob[lane][0].mask[stage] := marker & ((rebind & stage = 0) | m.pending_clear[stage]);
+    index := RobUsed(lane);
+    m.rob[lane][index].key := key;
+    m.rob[lane][index].value := value;
+    m.rob[lane][index].state := Ready;
+
+    -- Late change
+    if DESIGN = ECO_DESIGN then
+      m.rob[lane][index].state := Emitted;
+      m.rob[lane][index].marker := marker;
+      for stage : StageId do
+        m.rob[lane][index].mask[stage] := marker & (((rebind >> stage) & 1) = 1 | m.pending_clear[stage]);
+        if marker then
+          m.pending_clear[stage] := false;
+        end;
+      end;
       if marker then
-        m.pending_clear[stage] := false;
+        m.mask_write[lane].valid := true;
+        m.mask_write[lane].index := (m.rob_head[lane] + index) % LATE_ROB_DEPTH;
+        m.mask_write[lane].bits := m.rob[lane][index].mask;
       end;
     end;
+    -- End of late change
   end;
 end;
 
-rule "ring clear"
-  HALF = DEDUPE_HALF & DESIGN = ECO_DESIGN & !m.pending_clear[0]
-==>
-begin
-  m.pending_clear[0] := true;
+-- Late change
+ruleset stage : StageId do
+  rule "ring clear"
+    HALF = DEDUPE_HALF & DESIGN = ECO_DESIGN & stage < LATE_STAGES &
+    !m.pending_clear[stage]
+  ==>
+  begin
+    m.pending_clear[stage] := true;
+  end;
 end;
+-- End of late change
 
 ruleset lane : LaneId do
   rule "dedupe takes the head"
@@ -1120,8 +1319,15 @@ invariant "shadow equals the sequential reference"
 invariant "resource table holds the last sent value"
   forall key : KeyId do !InFlight(key) -> m.table[key] = m.reference[key] end;
 
+-- Late change
 invariant "valid bits follow the clears"
-  forall key : KeyId do m.shadow_valid[key] = !m.cleared[key] end;
+  DESIGN = FROZEN_DESIGN |
+  forall key : KeyId do ValidAfterPair(key) = !m.cleared[key] end;
+
+invariant "mask_head follows the ROB head"
+  DESIGN = FROZEN_DESIGN |
+  forall lane : LaneId do m.mask_head[lane] = m.rob_head[lane] end;
+-- End of late change
 
 invariant "credits respected"
   m.outstanding <= CREDITS & m.credits + m.outstanding = CREDITS;

@@ -138,9 +138,10 @@ the tree to 60 ps at TT, which signoff-6 to signoff-9 met.
 - The dedupe half of the pipeline Murphi model relies on a shadow macro
   holding its read data through a write, as the project's macro model does
   and the RTL needs; the kit's black-box view cannot confirm it. The late
-  run of that model holds every value at 0 and clears stage 0 only, and it
-  carries each mask with its binding instead of the per-lane arrays
-  (specification 18).
+  run of that model holds every value at 0, clears stage 0 only and keeps
+  one ROB and rebind_mask entry per lane (specification 18). Cases E4 to E7
+  of the model are covered by bench runs that exercise them, not by
+  directed cases.
 - The hold repairs after the tree and after global route run with
   `-allow_setup_violations`, since without it they stalled. In run
   signoff-6 the tree stage's 9,796 hold buffers took setup from -26.7 to
@@ -272,7 +273,7 @@ check.
 | `make cases` | regenerates tests/cases from the reference model |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make mutants` | bench and mutants through `signoff` |
-| `make model` | the Murphi models: the message model and the pipeline model's lookup, dedupe and late-change runs (outside CI, about 7 minutes) |
+| `make model` | the Murphi models: the message model and the pipeline model's lookup, dedupe and late-change runs (outside CI, about 9 minutes) |
 | `make place` | synthesis, floorplan and placement into build/thames_dhr |
 | `make report-place` | worst paths at placement |
 | `make check-floorplan`, `make check-vt` | floorplan, scan and SLVT checks |
