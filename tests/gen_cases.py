@@ -795,6 +795,35 @@ def run_late(heap):
     for flags in (1, 15):
         run.draw(lines, gap=20)
         run.draw(lines, gap=20, rebind_all=flags)
+
+    # Case M1: the marker of a stage 0 flag lands in lane 1, ROB entry 34.
+    # Ahead of it, 64 changed bindings each wait for the single credit, so
+    # both ROBs fill behind the flagged draw, and expand stalls on entry 34
+    # of lane 1 while the marker waits at the head. The next draw's stage 1
+    # marker and the unflagged markers behind it are written to lane 1
+    # meanwhile. The flagged draw sends slot 12 of stage 0 alone, and the
+    # next draw slot 12 of stage 1 alone. The last draw sends both, so that
+    # the counters are read after every draw has left.
+    pair = [RootArgument(0, 12, 1), RootArgument(1, 12, 1)]
+    config = Config(root_signature=fill(pair, single_signature()), credits=1)
+    run.segment(config)
+    lines = [30, 31]
+    run.draw(lines, gap=20)
+    held = 64
+    while (run.model.next_binding + held) % 128 != 69:
+        run.draw(lines if (run.model.next_binding + held) % 2 else lines[:1])
+    for k in range(held // 16):
+        lines = [40 + 2 * r + (k & 1) for r in range(16)]
+        run.draw(lines, gap=20 if k == 0 else 0)
+    lines = lines[:2]
+    flagged = run.draw(lines, rebind_all=1)
+    assert (flagged[0].lane, flagged[0].rob_index) == (1, 34)
+    later = run.draw(lines, rebind_all=2)
+    assert later[0].lane == 1
+    assert [b.sent for b in flagged + later] == [True, False, False, True]
+    for _ in range(80):
+        assert not any(b.sent for b in run.draw(lines))
+    assert all(b.sent for b in run.draw(lines, gap=20, rebind_all=3))
     return run
 
 
