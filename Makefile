@@ -210,14 +210,19 @@ ECO_RESULTS        = $(ECO_FLOW_BUILD)/results/asap7/thames_dhr/base
 ECO_STAMPS         = $(ECO_BUILD)/stamps
 ECO_CORES         ?= 4
 
+# The patch puts the added logic in modules of its own, which synthesis
+# keeps whole, so that none of it merges into the frozen logic around it.
+ECO_KEEP_MODULES ?= dhr_rebind dhr_mask_write
+
 ECO_ORFS = $(FLOW_ORFS) \
 	WORK_HOME=$(abspath $(ECO_FLOW_BUILD)) \
 	NUM_CORES=$(ECO_CORES) \
+	SYNTH_KEEP_MODULES='$(ECO_KEEP_MODULES)' \
 	VERILOG_FILES='$(abspath $(wildcard $(ECO_TREE)/rtl/*.v))' \
 	SDC_FILE=$(abspath $(ECO_TREE)/constraints/thames_dhr_func.sdc) \
 	CTS_SDC_FILE=$(abspath $(ECO_TREE)/constraints/thames_dhr_func.sdc)
 
-.PHONY: eco eco-synth eco-db eco-route eco-finish eco-instances
+.PHONY: eco eco-synth eco-db eco-route eco-vtswap eco-finish eco-instances
 
 eco: eco-finish eco-instances
 
@@ -227,7 +232,8 @@ eco-synth: $(ECO_STAMPS)/synth.done
 # synthesis is redone only when the checksum of its own inputs changes.
 $(ECO_STAMPS)/synth.sum: $(ECO_BUILD)/tree.done
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_TREE)/rtl/*.v $(ECO_TREE)/constraints/*.sdc flow/config.mk flow/scan_flops.v > $@.new
+	@{ sha256sum $(ECO_TREE)/rtl/*.v $(ECO_TREE)/constraints/*.sdc flow/config.mk flow/scan_flops.v; \
+		echo "kept modules: $(ECO_KEEP_MODULES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.sum
@@ -238,21 +244,27 @@ $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.sum
 # The start is the frozen flow's final database unless ECO_START_STAGE names
 # an earlier one, which is then routed globally in full.
 ECO_START_STAGE   ?= 6_final
-ECO_PLACE_DENSITY ?= 0.7
+ECO_PLACE_DENSITY ?= 0.55
 ECO_REGION_DEPTH  ?= 10
+ECO_EAST_CELLS    ?= rebind_lane.*entry
+ECO_KEPT_GRID     ?= 0
+# The send-all bits that the added reads OR in reach the compare stage's
+# readers of compare_send_all, whose register stays as it was.
+ECO_SPLICES       ?= u_dedupe.rebind_send_all=u_dedupe.compare_send_all
 ECO_EDITS          = $(ECO_BUILD)/edits.tsv
 
 ECO_DB_ENV = ECO_INPUT=5_0_eco_start.odb ECO_OUTPUT=5_1_eco_grt.odb \
-	ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_REGION_DEPTH=$(ECO_REGION_DEPTH) ECO_BUFFER=BUFx4_ASAP7_75t_L
+	ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_REGION_DEPTH=$(ECO_REGION_DEPTH) \
+	ECO_EAST_CELLS='$(ECO_EAST_CELLS)' ECO_KEPT_GRID=$(ECO_KEPT_GRID) ECO_BUFFER=BUFx4_ASAP7_75t_L
 
 eco-db: $(ECO_STAMPS)/db.done
 
 $(ECO_STAMPS)/db.done: $(ECO_STAMPS)/synth.done $(ECO_START_RESULTS)/$(ECO_START_STAGE).odb \
-		flow/eco.tcl scripts/eco_diff.py
+		flow/eco.tcl scripts/eco_diff.py scripts/net_signatures.py
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START_RESULTS)/$(ECO_START_STAGE).odb $(ECO_RESULTS)/5_0_eco_start.odb
 	openroad -no_splash -no_init -exit -python scripts/eco_diff.py \
-		$(ECO_RESULTS)/5_0_eco_start.odb $(ECO_RESULTS)/1_synth.odb $(ECO_EDITS) > $(ECO_BUILD)/diff.log 2>&1 \
+		$(ECO_RESULTS)/5_0_eco_start.odb $(ECO_RESULTS)/1_synth.odb $(ECO_EDITS) '$(ECO_SPLICES)' > $(ECO_BUILD)/diff.log 2>&1 \
 		&& grep '^eco_diff:' $(ECO_BUILD)/diff.log \
 		|| (tail -30 $(ECO_BUILD)/diff.log; exit 1)
 	$(ECO_DB_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_1_eco \
@@ -267,25 +279,57 @@ $(ECO_STAMPS)/db.done: $(ECO_STAMPS)/synth.done $(ECO_START_RESULTS)/$(ECO_START
 # stop on a pin without an access point (DRT-1231). The route runs on 8
 # threads, and every other step on ECO_CORES.
 ECO_CLEAR_NETS ?=
+ECO_ROUTE_FULL ?= 1
 
 eco-route: $(ECO_STAMPS)/route.done
 
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/db.done flow/eco_route.tcl
-	ECO_GUIDED=5_1_eco_grt.odb ECO_CLEAR_NETS='$(ECO_CLEAR_NETS)' \
+	ECO_GUIDED=5_1_eco_grt.odb ECO_CLEAR_NETS='$(ECO_CLEAR_NETS)' ECO_ROUTE_FULL=$(ECO_ROUTE_FULL) \
 		$(ECO_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
 		> $(ECO_BUILD)/route.log 2>&1 \
 		&& grep -q '^eco_route: routed' $(ECO_BUILD)/route.log \
 		|| (tail -30 $(ECO_BUILD)/route.log; exit 1)
 	touch $@
 
+# The threshold swaps of the frozen flow mend the last setup and hold
+# misses on the routed database, with no wire changed.
+eco-vtswap: $(ECO_STAMPS)/vtswap.done
+
+$(ECO_STAMPS)/vtswap.done: $(ECO_STAMPS)/route.done flow/vt_swap.tcl flow/repair_route.tcl
+	REPAIR_INPUT=5_3_fillcell.odb REPAIR_INPUT_SDC=5_route.sdc REPAIR_STEP=before \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_6_vt_swap_extract \
+		> $(ECO_BUILD)/vt_swap_extract.log 2>&1 \
+		&& grep -q '^repair: extracted' $(ECO_BUILD)/vt_swap_extract.log \
+		|| (tail -30 $(ECO_BUILD)/vt_swap_extract.log; exit 1)
+	VTSWAP_INPUT=5_3_fillcell.odb VTSWAP_INPUT_SDC=5_route.sdc VTSWAP_SPEF=5_repair_before.spef \
+	VTSWAP_OUTPUT=5_route.odb $(FLOW_SETTINGS_vtswap) \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_swap \
+		> $(ECO_BUILD)/vt_swap.log 2>&1 \
+		&& grep -q '^vt_swap: wrote' $(ECO_BUILD)/vt_swap.log \
+		|| (tail -30 $(ECO_BUILD)/vt_swap.log; exit 1)
+	@grep '^vt_swap:' $(ECO_BUILD)/vt_swap.log | tail -4
+	touch $@
+
 # Extraction, the final netlist and the GDS come from the frozen flow's own
 # finishing steps.
 eco-finish: $(ECO_STAMPS)/finish.done
 
-$(ECO_STAMPS)/finish.done: $(ECO_STAMPS)/route.done flow/final.tcl
+$(ECO_STAMPS)/finish.done: $(ECO_STAMPS)/vtswap.done flow/final.tcl
 	$(ECO_ORFS) do-finish do-gds > $(ECO_BUILD)/finish.log 2>&1 \
 		|| (tail -30 $(ECO_BUILD)/finish.log; exit 1)
 	touch $@
+
+# Picture of an ECO database with the added cells in black, from the
+# instance list of that database
+ECO_IMAGE_DB ?= $(ECO_RESULTS)/5_1_eco_grt.odb
+
+.PHONY: eco-image
+eco-image:
+	$(MAKE) --no-print-directory eco-instances ECO_INSTANCES_DB=$(ECO_IMAGE_DB)
+	awk -F, '$$2 == "added" {print $$1}' $(ECO_BUILD)/instances.csv > $(ECO_BUILD)/added.txt
+	openroad -no_splash -no_init -exit -python flow/layout_dump.py $(ECO_IMAGE_DB) $(ECO_BUILD)/eco.tsv > $(ECO_BUILD)/image.log 2>&1 \
+		|| (tail -30 $(ECO_BUILD)/image.log; exit 1)
+	$(PYTHON_EXE) flow/layout_image.py $(ECO_BUILD)/eco.tsv $(ECO_BUILD)/eco.png 300 $(ECO_BUILD)/added.txt
 
 # Instance list of the deliverables, from the frozen start and the ECO's
 # final database, or the one that ECO_INSTANCES_DB names

@@ -140,6 +140,39 @@ while {[gets $edits line] >= 0} {
         clock {
             lappend clock_pins [list [$block findInst $name] $field $value $source]
         }
+        splice {
+            set frozen_net [$block findNet $name]
+            set spliced [$block findNet $field]
+            if {$frozen_net eq "NULL" || $spliced eq "NULL"} {
+                error "eco: splice of $name onto $field names a missing net"
+            }
+            set moved 0
+            foreach iterm [$frozen_net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![dict exists $cells_before [$inst getName]]
+                        || [[$iterm getMTerm] getName] eq "SI"} {
+                    continue
+                }
+                # A buffer that also feeds a scan input would carry the new
+                # value into the chain.
+                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            foreach load [[$out getNet] getITerms] {
+                                if {[[$load getMTerm] getName] eq "SI"} {
+                                    error "eco: splice of $name reaches a scan input through [$inst getName]"
+                                }
+                            }
+                        }
+                    }
+                }
+                $iterm disconnect
+                $iterm connect $spliced
+                lappend changed_cells $inst
+                incr moved
+            }
+            puts "eco: $moved readers of $name moved onto $field"
+        }
         default {
             error "eco: unknown edit $action"
         }
@@ -190,38 +223,213 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The added dedupe logic goes into a region over the kept area, the soft
-# blockage at the south mouth of the shadow channel, grown south by
-# ECO_REGION_DEPTH, because the kept area alone holds less than the ECO
-# adds. The rest follows its connections, next to expand and to the
-# command crossing.
+# The kept area, the soft blockage at the south mouth of the shadow
+# channel, lies in the band between the reorder macros and the shadow
+# macros, which the frozen cells already fill to about 40%. It holds the
+# valid bits and their logic, grown south by ECO_REGION_DEPTH. The rebind
+# mask arrays, whose writes and reads start at flops, go to the free rows
+# east of the shadow macros, so that the band stays routable.
 set kept {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft] && [$blockage getMaxDensity] < 100} {
-        lappend kept [$blockage getBBox]
+        lappend kept $blockage
     }
 }
 if {[llength $kept] != 1} {
     error "eco: [llength $kept] partial blockages found, expected the kept area alone"
 }
-set kept [lindex $kept 0]
-set region [odb::dbRegion_create $block eco_kept_area]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$kept xMin] [expr {[$kept yMin] - round($::env(ECO_REGION_DEPTH) * $dbu)}] \
-    [$kept xMax] [$kept yMax]
-set kept_group [odb::dbGroup_create $region eco_kept_area]
-set grouped 0
-foreach inst $added_cells {
-    if {[regexp {^(u_dedupe\.|eco_dedupe_)} [$inst getName]]} {
-        $kept_group addInst $inst
-        incr grouped
+
+# The blockage kept the area free for this change. Left in place, it would
+# hold the added cells to its 20% as well, so it is lifted for the global
+# placement and put back as it was afterwards.
+set blockage [lindex $kept 0]
+set box [$blockage getBBox]
+lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] kept_x0 kept_y0 kept_x1 kept_y1
+set kept_density [$blockage getMaxDensity]
+odb::dbBlockage_destroy $blockage
+
+set shadow_east 0
+set shadow_south [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match *shadow* [$inst getName]]} {
+        set box [$inst getBBox]
+        set shadow_east  [expr {max($shadow_east, [$box xMax])}]
+        set shadow_south [expr {min($shadow_south, [$box yMin])}]
     }
 }
-puts "eco: $grouped cells placed in the kept area's region"
+set halo [expr {round(5.0 * $dbu)}]
+set core [$block getCoreArea]
+set regions [dict create \
+    eco_kept_area [list $kept_x0 [expr {$kept_y0 - round($::env(ECO_REGION_DEPTH) * $dbu)}] $kept_x1 $kept_y1] \
+    eco_east_strip [list [expr {$shadow_east + $halo}] [expr {$shadow_south + $halo}] \
+        [$core xMax] [$core yMax]]]
 
-global_placement -skip_io -density $::env(ECO_PLACE_DENSITY)
-odb::dbGroup_destroy $kept_group
-odb::dbRegion_destroy $region
+set members [dict create eco_kept_area {} eco_east_strip {}]
+foreach inst $added_cells {
+    set name [$inst getName]
+    if {$::env(ECO_EAST_CELLS) ne "" && [regexp $::env(ECO_EAST_CELLS) $name]} {
+        dict lappend members eco_east_strip $inst
+    } elseif {[regexp {^(u_dedupe\.|eco_dedupe_)} $name]} {
+        dict lappend members eco_kept_area $inst
+    }
+}
+
+# Logic that reads mostly from the strip's cells (the read multiplexers of
+# the arrays) joins them, until no further cell does.
+set in_strip [dict create]
+foreach inst [dict get $members eco_east_strip] {
+    dict set in_strip [$inst getName] 1
+}
+set joined 1
+while {$joined} {
+    set joined 0
+    foreach inst [dict get $members eco_kept_area] {
+        if {[dict exists $in_strip [$inst getName]] || [$inst findITerm CLK] ne "NULL"} {
+            continue
+        }
+        set inputs 0
+        set from_strip 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            incr inputs
+            set source [net_driver [$iterm getNet]]
+            if {$source ne "" && [dict exists $in_strip [[$source getInst] getName]]} {
+                incr from_strip
+            }
+        }
+        if {$inputs && 2 * $from_strip >= $inputs} {
+            dict set in_strip [$inst getName] 1
+            incr joined
+        }
+    }
+}
+dict set members eco_kept_area [lmap inst [dict get $members eco_kept_area] {
+    if {[dict exists $in_strip [$inst getName]]} continue else {set inst}
+}]
+dict set members eco_east_strip [lmap name [dict keys $in_strip] {$block findInst $name}]
+
+# The strip is too narrow for the global placer, which counts it over
+# 100% full, so its cells are placed here and legalized later. Flops and
+# gates go on a grid in name order, lane by lane and entry by entry, so
+# that each read multiplexer stays short. Every other cell moves to the
+# mean of the placed cells on its nets, a few times over.
+proc place_by_nets {cells box} {
+    lassign $box x0 y0 x1 y1
+    set state {}
+    set logic {}
+    foreach inst $cells {
+        if {[$inst findITerm CLK] ne "NULL"} {
+            lappend state $inst
+        } else {
+            lappend logic $inst
+        }
+    }
+    set by_name [dict create]
+    foreach inst $state {
+        dict set by_name [$inst getName] $inst
+    }
+    set state [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
+    set columns 4
+    set rows [expr {max(1, ([llength $state] + $columns - 1) / $columns)}]
+    set pitch_x [expr {($x1 - $x0) / $columns}]
+    set pitch_y [expr {($y1 - $y0) / $rows}]
+    set index 0
+    set placed [dict create]
+    foreach inst $state {
+        set x [expr {round($x0 + ($index % $columns) * $pitch_x)}]
+        set y [expr {round($y0 + ($index / $columns) * $pitch_y)}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set placed [$inst getName] 1
+        incr index
+    }
+    set centre [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    foreach inst $logic {
+        $inst setLocation {*}$centre
+        $inst setPlacementStatus PLACED
+        dict set placed [$inst getName] 1
+    }
+    for {set pass 0} {$pass < 8} {incr pass} {
+        foreach inst $logic {
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set peer [$other getInst]
+                    if {$peer eq $inst || ([$peer getPlacementStatus] ne "LOCKED" && ![dict exists $placed [$peer getName]])} {
+                        continue
+                    }
+                    set peer_box [$peer getBBox]
+                    incr sum_x [expr {([$peer_box xMin] + [$peer_box xMax]) / 2}]
+                    incr sum_y [expr {([$peer_box yMin] + [$peer_box yMax]) / 2}]
+                    incr count
+                }
+            }
+            if {$count} {
+                set x [expr {min(max($sum_x / $count, $x0), $x1)}]
+                set y [expr {min(max($sum_y / $count, $y0), $y1)}]
+                $inst setLocation $x $y
+            }
+        }
+    }
+}
+
+# The kept area goes through the global placer, with the strip's cells
+# locked.
+foreach name {eco_east_strip eco_kept_area} {
+    set cells [dict get $members $name]
+    puts "eco: [llength $cells] cells placed in region $name ([join [lmap v [dict get $regions $name] {format %.1f [expr {double($v) / $dbu}]}] { }])"
+    if {![llength $cells]} {
+        continue
+    }
+    if {$name eq "eco_east_strip"} {
+        place_by_nets $cells [dict get $regions $name]
+        foreach inst $cells {
+            $inst setPlacementStatus LOCKED
+        }
+        continue
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[dict get $regions $name]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    # The placer packs the group where its nets pull it, and it can diverge
+    # on a small group. ECO_KEPT_GRID spreads the group over the whole
+    # region like the strip's instead.
+    if {$::env(ECO_KEPT_GRID)} {
+        set failed 1
+        set message "ECO_KEPT_GRID set"
+    } else {
+        set failed [catch {global_placement -skip_io -density $::env(ECO_PLACE_DENSITY)} message]
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    if {$failed} {
+        puts "eco: region $name placed on a grid by its nets ($message)"
+        place_by_nets $cells [dict get $regions $name]
+    }
+    foreach inst $cells {
+        $inst setPlacementStatus LOCKED
+    }
+}
+foreach inst $added_cells {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set blockage [odb::dbBlockage_create $block $kept_x0 $kept_y0 $kept_x1 $kept_y1]
+$blockage setSoft
+$blockage setMaxDensity $kept_density
 
 # ----------------------------------------------------------------------------
 # Clock hook-up
@@ -366,12 +574,20 @@ proc buffer_sinks {sinks source_of} {
         set buffer [odb::dbInst_create $::block $::leaf_buffer "eco_clock_buffer_$::clock_buffers"]
         set net [odb::dbNet_create $::block "eco_clock_net_$::clock_buffers"]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect [{*}$source_of $x $y]
+        set source [{*}$source_of $x $y]
+        [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $net
         foreach sink $group {
             set iterm [lindex $sink 0]
             $iterm disconnect
             $iterm connect $net
+        }
+        # A buffer on a frozen tree net sits at that net's driver, so that
+        # the frozen sinks see one more pin and no new wire. Hung at its
+        # sinks, its wire delayed a branch of register-file read paths by
+        # 47 ps (run eco-9).
+        if {[dict exists $::nets_before [$source getName]]} {
+            lassign [net_location $source] x y
         }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -503,10 +719,12 @@ puts "eco: [llength $scan_pins] scan enable pins on [[[$buffer findITerm A] getN
 # Added loads on frozen nets
 # ----------------------------------------------------------------------------
 
-# A frozen net with more than two added loads drives them through a buffer
-# of its own, so that the frozen net stays as it was and the repair can
-# build a tree for the added loads. Without it the slot decodes fanned out
-# to over 100 added gates with a 1.6 ns slew.
+# A frozen net drives its added loads through a buffer of its own, placed
+# at the net's driver, so that the frozen net keeps its load and wire and
+# the repair can size and buffer the branch. Without it the slot decodes
+# fanned out to over 100 added gates with a 1.6 ns slew (run eco-6), and a
+# few loads hung on the frozen register-file address path cost it 200 ps
+# (run eco-9).
 set fanout_buffer [$db findMaster $::env(ECO_BUFFER)]
 set isolated 0
 foreach net [$block getNets] {
@@ -519,15 +737,8 @@ foreach net [$block getNets] {
             lappend loads $iterm
         }
     }
-    if {[llength $loads] <= 2} {
+    if {![llength $loads]} {
         continue
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $loads {
-        lassign [location [$iterm getInst]] x y
-        incr sum_x $x
-        incr sum_y $y
     }
     set buffer [odb::dbInst_create $block $fanout_buffer "eco_fanout_buffer_$isolated"]
     set branch [odb::dbNet_create $block "eco_fanout_net_$isolated"]
@@ -537,7 +748,7 @@ foreach net [$block getNets] {
         $iterm disconnect
         $iterm connect $branch
     }
-    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $buffer setLocation {*}[net_location $net]
     $buffer setPlacementStatus PLACED
     lappend added_cells $buffer
     incr isolated
@@ -735,6 +946,7 @@ puts "eco: $tree_nets nets of the added logic buffered as trees, $tree_buffers b
 global_connect
 detailed_placement
 check_placement -verbose
+write_db $::env(RESULTS_DIR)/5_1_eco_place.odb
 
 # ----------------------------------------------------------------------------
 # Repair of the added logic
@@ -806,10 +1018,21 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args
 report_round repaired
 report_endpoints repaired
 
+# A frozen cell keeps its place, so a resize that changes its width, which
+# the legalizer could only mend by moving it, is taken back.
 foreach inst $free_cells {
     set name [$inst getName]
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-        puts "eco: resized frozen $name [lindex [dict get $cells_before $name] 0] to [[$inst getMaster] getName]"
+    set before [lindex [dict get $cells_before $name] 0]
+    set after [[$inst getMaster] getName]
+    if {$before eq $after} {
+        continue
+    }
+    set master [$db findMaster $before]
+    if {[$master getWidth] != [[$inst getMaster] getWidth]} {
+        $inst swapMaster $master
+        puts "eco: kept frozen $name at $before, which repair had made $after"
+    } else {
+        puts "eco: resized frozen $name $before to $after"
     }
 }
 

@@ -13,9 +13,21 @@ set_propagated_clock [all_clocks]
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The nets of ECO_CLEAR_NETS lose their wires as well, for a router stop on
+# With ECO_ROUTE_FULL every signal net loses its wires and the router
+# works along the guides alone, as in the flow's own route stage. Otherwise
+# the nets of ECO_CLEAR_NETS lose their wires as well, for a router stop on
 # a pin without an access point (DRT-1231) on a net that the ECO kept.
 set block [ord::get_db_block]
+if {$::env(ECO_ROUTE_FULL)} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco_route: wires of all $cleared routed signal nets removed"
+}
 foreach name $::env(ECO_CLEAR_NETS) {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -50,8 +62,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Extraction rewrites the wires in place, so it runs in the finishing
-# steps, after this database is written.
-write_db $::env(RESULTS_DIR)/5_route.odb
+# Extraction rewrites the wires in place, so it runs in the threshold
+# swaps and the finishing steps, after this database is written.
+write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-puts "eco_route: routed and wrote 5_route.odb"
+puts "eco_route: routed and wrote 5_3_fillcell.odb"

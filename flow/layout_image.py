@@ -23,6 +23,14 @@ other = layout.layer(1, 0)
 macro = layout.layer(2, 0)
 outline = layout.layer(3, 0)
 blocked = layout.layer(4, 0)
+marked = layout.layer(5, 0)
+
+# An optional list of instance names, such as an ECO's added cells, is drawn
+# in black over grey units.
+names = set()
+if len(sys.argv) > 4:
+    with open(sys.argv[4]) as listing:
+        names = {line.strip() for line in listing if line.strip()}
 
 with open(sys.argv[1]) as dump:
     for line in dump:
@@ -34,6 +42,8 @@ with open(sys.argv[1]) as dump:
             top.shapes(blocked).insert(box)
         elif kind == "macro":
             top.shapes(macro).insert(box)
+        elif name in names:
+            top.shapes(marked).insert(box)
         else:
             unit = next((prefix for prefix, _ in UNITS if name.startswith(prefix)), None)
             top.shapes(layers[unit] if unit else other).insert(box)
@@ -58,7 +68,8 @@ def show(layer_index, colour, pattern):
 show(outline, 0x000000, 1)
 show(other, 0xcccccc, 0)
 for name, colour in UNITS:
-    show(layers[name], colour, 0)
+    show(layers[name], 0xdddddd if names else colour, 0)
+show(marked, 0x000000, 0)
 show(macro, 0x404040, 5)
 show(blocked, 0x00a000, 2)
 view.max_hier()

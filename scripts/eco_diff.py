@@ -8,6 +8,8 @@ from collections import Counter
 
 import odb
 
+from net_signatures import MASK, Signatures, kit_libraries, read_functions
+
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 GENERATED_NET = re.compile(r"^_\d+_$")
@@ -55,6 +57,84 @@ frozen = load(frozen_path)
 patched = load(patched_path)
 
 # ----------------------------------------------------------------------------
+# Splices
+# ----------------------------------------------------------------------------
+
+# A splice NEW=REGISTER puts the added logic between a frozen register and
+# its readers: each bit of the patched bus NEW takes over the functional
+# loads of the register's output net in the frozen database. For the
+# comparison of the two databases, NEW reads as the register itself, so
+# the logic behind it stays frozen.
+splices = {}
+for pair in sys.argv[4].split() if len(sys.argv) > 4 else []:
+    new_bus, register_bus = pair.split("=")
+    bits = {}
+    for net in patched.getNets():
+        match = re.fullmatch(re.escape(new_bus) + r"\\\[(\d+)\\\]", net.getName())
+        if match:
+            bits[match.group(1)] = net.getName()
+    if not bits:
+        fail(f"splice {pair}: no net {new_bus} in the patched netlist")
+    for bit, name in sorted(bits.items()):
+        prefix = f"{register_bus}\\[{bit}\\]"
+        ends = []
+        for block, label in ((frozen, "frozen"), (patched, "patched")):
+            registers = [inst for inst in block.getInsts()
+                         if inst.getName().startswith(prefix) and kind(inst) == "register"]
+            if len(registers) != 1:
+                fail(f"splice {pair}: {len(registers)} registers {prefix}* in the {label} database")
+            outputs = [term for term in signal_terms(registers[0])
+                       if term.isOutputSignal() and term.getNet() is not None]
+            if len(outputs) != 1:
+                fail(f"splice {pair}: {registers[0].getName()} has {len(outputs)} connected outputs")
+            ends.append((outputs[0].getNet().getName(), outputs[0].getMTerm().getName().startswith("QN")))
+        splices[name] = {"frozen": ends[0], "patched": ends[1]}
+
+# ----------------------------------------------------------------------------
+# Net signatures
+# ----------------------------------------------------------------------------
+
+# Both databases are simulated from one random assignment of the registers,
+# ports and macro outputs, which keep their names. A patched net with the
+# value of a frozen net is taken to be that net, and the equivalence check
+# of the final netlist proves the match.
+functions, stateful = read_functions(kit_libraries())
+frozen_values = Signatures(frozen, functions, stateful)
+
+
+def register_value(net, inverted):
+    return lambda values: values[net] ^ MASK if inverted else values[net]
+
+
+overrides = {name: register_value(*ends["patched"]) for name, ends in splices.items()}
+patched_values = Signatures(patched, functions, stateful, overrides=overrides)
+for label, values in (("frozen", frozen_values), ("patched", patched_values)):
+    if values.unknown:
+        fail(f"the {label} database has cells without a Liberty function: {' '.join(values.unknown[:5])}")
+    if values.unsettled:
+        fail(f"the {label} database has {len(values.unsettled)} cells on a combinational loop")
+frozen_by_value = frozen_values.index()
+matched_by_value = []
+
+
+def buffered(net):
+    source = driver(net)
+    return isinstance(source, odb.dbITerm) and bool(re.match(r"^(BUF|HB)", source.getInst().getMaster().getName()))
+
+
+def signature_match(net):
+    value = patched_values.values.get(net.getName())
+    candidates = frozen_by_value.get(value)
+    if not candidates:
+        return None
+    # Of several frozen nets with the value, the one with the fewest cells
+    # behind it, which is most often the earliest
+    nets = sorted((frozen.findNet(name) for name in candidates),
+                  key=lambda item: (frozen_values.depth.get(item.getName(), 0), buffered(item), item.getName()))
+    matched_by_value.append(net.getName())
+    return nets[0].getName()
+
+# ----------------------------------------------------------------------------
 # Registers by name
 # ----------------------------------------------------------------------------
 
@@ -89,6 +169,8 @@ def new_net(net):
 
 
 def frozen_net(net):
+    if net.getName() in splices:
+        return None
     source = driver(net)
     if source is None:
         fail(f"net {net.getName()} has no driver in the patched netlist")
@@ -102,6 +184,9 @@ def frozen_net(net):
         match = None if GENERATED_NET.match(name) else frozen.findNet(name)
         if match is not None and driver(match) is not None:
             return ("frozen", name)
+        twin = signature_match(net)
+        if twin is not None:
+            return ("frozen", twin)
         return None
 
     if inst.getName() in added_names:
@@ -226,24 +311,37 @@ def input_net(inst, pin):
     return term.getNet()
 
 
-# A frozen register or gate has changed when its next state or enable now
-# reads added state.
+# A frozen register or gate has changed when its next state or enable has a
+# value other than its twin's in the frozen database. One that the clock
+# tree split has no twin and is judged by whether it reads added state.
 DATA_PIN = {"register": "D", "gate": "ENA"}
 changed = []
 for inst in patched_state:
     if inst.getName() in added_names:
         continue
     net = input_net(inst, DATA_PIN[kind(inst)])
+    twin = frozen.findInst(inst.getName())
+    twin_pin = twin.findITerm(DATA_PIN[kind(inst)]) if twin is not None else None
+    if twin_pin is not None and twin_pin.getNet() is not None:
+        if patched_values.values.get(net.getName()) == frozen_values.values.get(twin_pin.getNet().getName()):
+            continue
+        resolve(net)
+        if not reads_added[net.getName()]:
+            fail(f"the next state of {inst.getName()} differs from the frozen one without reading added state")
+        changed.append(inst)
+        continue
     resolve(net)
     if reads_added[net.getName()]:
         changed.append(inst)
 
+# The scan outputs are stitched after synthesis, so only the others compare.
 for port in patched.getBTerms():
-    if port.getIoType() == "OUTPUT" and port.getNet() is not None:
-        net = port.getNet()
-        resolve(net)
-        if reads_added[net.getName()]:
-            fail(f"output {port.getName()} now reads added state")
+    if port.getIoType() == "OUTPUT" and port.getNet() is not None and not port.getName().startswith("scan_out"):
+        frozen_port = frozen.findBTerm(port.getName())
+        if frozen_port is not None and frozen_port.getNet() is not None and \
+                patched_values.values.get(port.getNet().getName()) == frozen_values.values.get(frozen_port.getNet().getName()):
+            continue
+        fail(f"output {port.getName()} differs from the frozen one")
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -281,6 +379,7 @@ def unit(inst):
 cone_cells = []
 cell_names = {}
 stack = [(input_net(inst, DATA_PIN[kind(inst)]), unit(inst)) for inst in added + changed]
+stack += [(patched.findNet(name), unit(patched.findNet(name))) for name in splices]
 for net, _ in stack:
     resolve(net)
 while stack:
@@ -291,7 +390,8 @@ while stack:
     cell = built_by.get(net.getName())
     if cell is None or cell.getName() in cell_names:
         continue
-    cell_names[cell.getName()] = f"eco_{owner}{cell.getName()}"
+    name = cell.getName()
+    cell_names[name] = name if "/" in name else f"eco_{owner}{name}"
     cone_cells.append(cell)
     stack += [(term.getNet(), owner) for term in signal_terms(cell)
               if term.isInputSignal() and term.getNet() is not None]
@@ -321,6 +421,18 @@ for inst in changed:
     data = DATA_PIN[kind(inst)]
     lines.append(("changed", inst.getName(), data, resolve(input_net(inst, data))))
 
+# A register read through its inverted output needs the new value inverted
+for index, (name, ends) in enumerate(sorted(splices.items())):
+    net, inverted = ends["frozen"]
+    source = new_net(patched.findNet(name))
+    if inverted:
+        lines.append(("net", f"eco_splice_{index}"))
+        lines.append(("cell", f"eco_splice_inverter_{index}", "INVx2_ASAP7_75t_L"))
+        lines.append(("connect", f"eco_splice_inverter_{index}", "A", source))
+        lines.append(("connect", f"eco_splice_inverter_{index}", "Y", f"eco_splice_{index}"))
+        source = f"eco_splice_{index}"
+    lines.append(("splice", net, source))
+
 for cell in cone_cells:
     for term in signal_terms(cell):
         if term.isOutputSignal() and term.getNet() is not None:
@@ -332,6 +444,11 @@ for cell in cone_cells:
             continue
         target = new_net(net) if term.isOutputSignal() else resolve(net)
         lines.append(("connect", cell_names[cell.getName()], term.getMTerm().getName(), target))
+
+# A module that synthesis kept whole names its cells with a slash, which
+# the flat database reads as hierarchy, so the edit list flattens the
+# name as synthesis does for the rest.
+lines = [tuple(field.replace("/", ".") for field in line) for line in lines]
 
 # Nets first, so that every connect finds its net
 lines.sort(key=lambda line: 0 if line[0] == "net" else 1)
@@ -352,6 +469,10 @@ counts = Counter(kind(inst) for inst in added)
 print(f"eco_diff: {counts['register']} added registers, {counts['gate']} added clock gates, "
       f"{len(changed)} changed, {len(cone_cells)} cone cells, "
       f"{len({line[1] for line in lines if line[0] == 'net'})} new nets")
+print(f"eco_diff: {len(set(matched_by_value))} patched nets taken as frozen nets by their signature")
+for name, ends in sorted(splices.items()):
+    print(f"eco_diff: splice {name} onto the readers of {ends['frozen'][0]}"
+          f"{' through an inverter' if ends['frozen'][1] else ''}")
 for inst in changed:
     print(f"eco_diff: changed {inst.getName()}")
 print(f"eco_diff: wrote {out_path}")

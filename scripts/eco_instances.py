@@ -53,7 +53,9 @@ frozen = load(frozen_path)
 eco = load(eco_path)
 dbu = eco.getDbUnitsPerMicron()
 
-kept = [blockage.getBBox() for blockage in eco.getBlockages()
+# The ECO removes the kept area's blockage, so the area is read from the
+# frozen start.
+kept = [blockage.getBBox() for blockage in frozen.getBlockages()
         if blockage.isSoft() and blockage.getMaxDensity() < 100]
 if len(kept) != 1:
     print(f"eco_instances: {len(kept)} partial blockages found, expected the kept area alone")

@@ -26,15 +26,10 @@ gds   = "build/eco/thames_dhr/results/asap7/thames_dhr/base/6_final.gds"
 # Frozen database
 # ----------------------------------------------------------------------------
 
-# The two removed cells (_112705_, _112706_) computed the old send-all
-# term of the older binding, which the ECO's own cone now drives. The names
-# are those of the frozen synthesis, which is repeatable from the frozen
-# sources.
 [frozen]
 start  = "$start"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_112705_", "_112706_"]
-reason = "the late change adds logic and joins the scan chains, clock leaves and scan enable tree, so only the ports, pins, outline and placement are held. The two frozen gates that drove only the old send-all input of the dedupe compare register are removed with it"
+reason = "the late change adds logic, puts its send-all term between compare_send_all and its readers, and joins the scan chains, clock leaves and scan enable tree, so only the ports, pins, outline and placement are held"
 
 # ----------------------------------------------------------------------------
 # Modes
