@@ -159,8 +159,7 @@ dict for {clock_name arrivals} $flops {
 
 # An SRAM clocked ahead of the flops captures its address and data that much
 # earlier, and launches its read data that much earlier. Each macro's lead,
-# its worst setup slack out of it and into it, and its worst hold slack into
-# it are listed beside the worst setup slack of the block, and the worst
+# its worst setup and hold slack out of it and into it are listed beside the worst setup slack of the block, and the worst
 # setup path into an SRAM is printed in full. This is a report: it fails
 # nothing.
 puts [format "\nSetup into and out of the SRAMs at %s (worst of the block %s ps)" $corner \
@@ -176,6 +175,7 @@ foreach inst [$block getInsts] {
     set inst_slack 1e30
     set out_slack 1e30
     set hold_slack 1e30
+    set hold_out 1e30
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
             continue
@@ -198,16 +198,20 @@ foreach inst [$block getInsts] {
             if {$slack ne "" && $slack < $out_slack} {
                 set out_slack $slack
             }
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack < $hold_out} {
+                set hold_out $slack
+            }
         }
     }
     if {$inst_pin eq ""} {
         puts [format "  %-40s no timed input" [$inst getName]]
         continue
     }
-    puts [format "  %-40s lead %6s ps, setup out %7s ps, setup in %7.1f ps at %-12s hold in %6.1f ps" \
+    puts [format "  %-40s lead %6s ps, setup out %7s ps, setup in %7.1f ps at %-12s hold in %6.1f ps, hold out %7s ps" \
         [$inst getName] [expr {$lead eq "" ? "n/a" : [format %.1f $lead]}] \
         [expr {$out_slack < 1e29 ? [format %.1f $out_slack] : "n/a"}] $inst_slack \
-        [file tail $inst_pin] $hold_slack]
+        [file tail $inst_pin] $hold_slack [expr {$hold_out < 1e29 ? [format %.1f $hold_out] : "n/a"}]]
     if {$inst_slack < $worst_slack} {
         set worst_slack $inst_slack
         set worst_pin $inst_pin
