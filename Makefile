@@ -296,18 +296,7 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/db.done flow/eco_route.tcl
 eco-vtswap: $(ECO_STAMPS)/vtswap.done
 
 $(ECO_STAMPS)/vtswap.done: $(ECO_STAMPS)/route.done flow/vt_swap.tcl flow/repair_route.tcl
-	REPAIR_INPUT=5_3_fillcell.odb REPAIR_INPUT_SDC=5_route.sdc REPAIR_STEP=before \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_6_vt_swap_extract \
-		> $(ECO_BUILD)/vt_swap_extract.log 2>&1 \
-		&& grep -q '^repair: extracted' $(ECO_BUILD)/vt_swap_extract.log \
-		|| (tail -30 $(ECO_BUILD)/vt_swap_extract.log; exit 1)
-	VTSWAP_INPUT=5_3_fillcell.odb VTSWAP_INPUT_SDC=5_route.sdc VTSWAP_SPEF=5_repair_before.spef \
-	VTSWAP_OUTPUT=5_route.odb $(FLOW_SETTINGS_vtswap) \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_swap \
-		> $(ECO_BUILD)/vt_swap.log 2>&1 \
-		&& grep -q '^vt_swap: wrote' $(ECO_BUILD)/vt_swap.log \
-		|| (tail -30 $(ECO_BUILD)/vt_swap.log; exit 1)
-	@grep '^vt_swap:' $(ECO_BUILD)/vt_swap.log | tail -4
+	$(call vtswap_steps,$(ECO_ORFS),$(ECO_BUILD))
 	touch $@
 
 # Extraction, the final netlist and the GDS come from the frozen flow's own

@@ -124,19 +124,25 @@ FLOW_INPUTS_vtswap   = $(FLOW_STAMPS)/route.done flow/config.mk flow/vt_swap.tcl
 FLOW_SETTINGS_vtswap = VTSWAP_SETUP_MARGIN=$(VTSWAP_SETUP_MARGIN) VTSWAP_HOLD_MARGIN=$(VTSWAP_HOLD_MARGIN) \
 	VTSWAP_LIMIT=$(VTSWAP_LIMIT)
 
-$(FLOW_STAMPS)/vtswap.done: $(FLOW_STAMPS)/vtswap.sum $(FLOW_STAMPS)/route.done
+# The swaps of a routed and filled database in ORFS command $(1)'s results,
+# with logs in folder $(2); the late change's stage uses them too.
+define vtswap_steps
 	REPAIR_INPUT=5_3_fillcell.odb REPAIR_INPUT_SDC=5_route.sdc REPAIR_STEP=before \
-		$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_6_vt_swap_extract \
-		> $(FLOW_BUILD)/vt_swap_extract.log 2>&1 \
-		&& grep -q '^repair: extracted' $(FLOW_BUILD)/vt_swap_extract.log \
-		|| (tail -30 $(FLOW_BUILD)/vt_swap_extract.log; exit 1)
+		$(1) run RUN_SCRIPT=$(CURDIR)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_6_vt_swap_extract \
+		> $(2)/vt_swap_extract.log 2>&1 \
+		&& grep -q '^repair: extracted' $(2)/vt_swap_extract.log \
+		|| (tail -30 $(2)/vt_swap_extract.log; exit 1)
 	VTSWAP_INPUT=5_3_fillcell.odb VTSWAP_INPUT_SDC=5_route.sdc VTSWAP_SPEF=5_repair_before.spef \
 	VTSWAP_OUTPUT=5_route.odb $(FLOW_SETTINGS_vtswap) \
-		$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_swap \
-		> $(FLOW_BUILD)/vt_swap.log 2>&1 \
-		&& grep -q '^vt_swap: wrote' $(FLOW_BUILD)/vt_swap.log \
-		|| (tail -30 $(FLOW_BUILD)/vt_swap.log; exit 1)
-	@grep '^vt_swap:' $(FLOW_BUILD)/vt_swap.log | tail -4
+		$(1) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_swap \
+		> $(2)/vt_swap.log 2>&1 \
+		&& grep -q '^vt_swap: wrote' $(2)/vt_swap.log \
+		|| (tail -30 $(2)/vt_swap.log; exit 1)
+	@grep '^vt_swap:' $(2)/vt_swap.log | tail -4
+endef
+
+$(FLOW_STAMPS)/vtswap.done: $(FLOW_STAMPS)/vtswap.sum $(FLOW_STAMPS)/route.done
+	$(call vtswap_steps,$(FLOW_ORFS),$(FLOW_BUILD))
 	touch $@
 
 # Nets whose wires are removed beside the changed nets' wires, besides those

@@ -87,6 +87,17 @@ if {[dict exists $corner_libs $step]} {
 
 # Clock-to-output is read at the SDC's 4 fF port load. Each figure is kept
 # as its range over the pins of one clock.
+# The netlist view linked against the kit's LEF and the macros'
+proc link_view_netlist {out design} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
+    read_verilog $out/$design.v
+    link_design $design
+}
+
 proc table_value {index values load} {
     for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $load} {incr i} {}
     set x0 [lindex $index [expr {$i - 1}]]
@@ -201,13 +212,7 @@ if {[info exists mode]} {
         }
     }
 
-    read_lef $::env(TECH_LEF)
-    read_lef $::env(SC_LEF)
-    foreach lef $::env(ADDITIONAL_LEFS) {
-        read_lef $lef
-    }
-    read_verilog $out/$design.v
-    link_design $design
+    link_view_netlist $out $design
 
     # parasitics
     if {$routed} {
@@ -298,13 +303,7 @@ if {[info exists mode]} {
 # three Liberty views must each carry every port of the netlist. Any failure
 # stops the session with an error.
 if {$step eq "check"} {
-    read_lef $::env(TECH_LEF)
-    read_lef $::env(SC_LEF)
-    foreach lef $::env(ADDITIONAL_LEFS) {
-        read_lef $lef
-    }
-    read_verilog $out/$design.v
-    link_design $design
+    link_view_netlist $out $design
 
     set block [ord::get_db_block]
     set ports {}
