@@ -1531,10 +1531,10 @@ pipeline, dedupe  3 shadow slots in 2 stages (two rows of     3,678,048   130 to
                   0 and 1, one write entry per macro, 2
                   credits
 pipeline, late    as the dedupe run, with a valid bit per     3,021,744   148 to 165 s
-                  slot and the pair's clear registers, clears
-                  of stage 0 by rebind bit or ring command,
-                  values held at 0, one ROB entry and one
-                  rebind_mask entry per lane
+                  slot and the pair's clear registers,
+                  clears of stage 0 by rebind bit or ring
+                  command, values held at 0, one ROB entry
+                  and one rebind_mask entry per lane
 ================  ==========================================  ==========  ============
 
 All four passed in every run. Two full runs of ``make model`` took 8 min 9 s
