@@ -314,8 +314,9 @@ port registers from the mean        -33.4 to +23.6 ps      -22.4 to +15.7 ps
 SRAM clock pins ahead of the mean   13.1 to 70.9 ps        2.5 to 38.7 ps
 ==================================  =====================  ====================
 
-These figures were measured on the final database of run signoff-9, whose
-port registers all lie within the 58.8 ps. Two shadow-set SRAMs lead the
+These figures were measured on the final database of run signoff-9, which
+run signoff-10 rebuilt unchanged, whose port registers all lie within the
+58.8 ps. Two shadow-set SRAMs lead the
 mean by 70.9 and 70.4 ps at SS, more than the plan's ~50 ps; the paths into
 them keep +53.6 and +22.9 ps of setup.
 
@@ -355,7 +356,7 @@ Database and grid                   VDD                          VSS
 signoff-1, grid of that run         4.46% (31.2 mV)              4.04% (28.3 mV)
 signoff-1, present grid (probe)     2.64% (18.5 mV)              2.13% (14.9 mV)
 signoff-6, present grid             2.33% (16.3 mV)              2.07% (14.5 mV)
-signoff-9, present grid             2.33% (16.3 mV)              2.07% (14.5 mV)
+signoff-9, -10, present grid        2.33% (16.3 mV)              2.07% (14.5 mV)
 ==================================  ===========================  ==============
 
 The probe row is the signoff-1 database with the present grid rebuilt on
@@ -393,17 +394,35 @@ The ECO also adds 132 dhr_clock_gate cells, four for shadow_valid and one for
 each rebind_mask entry, and the logic that reads, sets and clears the bits.
 All new flops are scan flops, stitched into the chains of their own clock,
 so the block keeps 16 chains. The new cells are placed in and around the
-kept area of 1,000 µm² at the south mouth of the shadow channel. Thames-DHR
+kept area of 1,000 µm² at the south mouth of the shadow channel, and the
+rebind mask arrays in the free rows east of the shadow macros. Thames-DHR
 Specification, section 17.9, estimates them at 606 µm² from a synthesis of
 the added modules alone, which raises the core utilization from 52.8% to
-about 54.1%. On the final database of run signoff-6 the ECO added 7,211
-instances and 909 µm² up to its global route, 418 µm² of it in the kept
-area, removed 2 and rewired 354 frozen cells, and its added logic missed
-setup at SS by 77.3 ps there (run eco-6). Its detailed route does not
-converge: a full route of its placement ended the first pass with 3.6 times
-the frozen route's violations, since the added logic packs the kept area.
-It has no sign-off run and no views, and it has not been built on
-signoff-9's database.
+about 54.1%. On the final database of run signoff-9 (run eco-9g) the ECO
+added 5,722 instances and 808.2 µm² up to its global route, 221.3 µm² of it
+in the kept area, removed none and rewired 279 frozen cells, and its added
+logic met setup at SS there (+1.0 ps) and missed hold by 2.6 ps on one
+endpoint. The following table gives the added instances by unit.
+
+==================  =========
+Unit                Instances
+==================  =========
+u_dedupe            3,554
+repair buffers      1,429
+fan-out buffers     399
+scan entry buffers  190
+u_expand            105
+clock buffers       31
+u_config_cdc        14
+total               5,722
+==================  =========
+
+The ECO's detailed route has not finished: a full route of that placement
+was ended by the out-of-memory killer at 30% of its first pass, at 18,036
+violations against the frozen route's 7,550 there, and the region over the
+kept area holds about ten times the frozen database's over-capacity gcells.
+The ECO database has no sign-off run and no views, and these figures rest
+on a global route.
 ``make eco-instances`` writes the list of every instance that the ECO added,
 removed or changed.
 
