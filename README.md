@@ -13,7 +13,8 @@ clock. The block is one flat level, `thames_dhr`, in ASAP7 at 850 MHz, with
 
 ![Final layout of run signoff-9, coloured by unit](runs/signoff-9-layout.png)
 
-The picture is the final database of run signoff-9, fill and taps left out:
+The picture is the final database of run signoff-9, which signoff-10
+rebuilt unchanged, fill and taps left out:
 cache data and tag macros in the south-west, the ROB register files in the
 centre, the shadow sets in the north, the miss tracker (red) and hazard
 table (orange) under the L2 pins in the south-east (part of the miss
@@ -33,33 +34,30 @@ scan-netlist cells and 14,673 um2 of macros at 53% give a 1:2 core of
 151.2 x 302.4 um (52.8%) in a die of 153.36 x 306.72 um (47,040 um2), and
 the locked limits now hold the die area to 47,035 to 47,040 um2.
 
-The frozen block is signed off: run signoff-9 ended **SIGNOFF PASS**
-(29 checks passed; frozen, antenna, rebuilt, levels and faults not
-applicable), with every own check passing (runs/signoff-9.rst). Its stages
-up to detailed route ran at commit 20b2e6a; the threshold swaps, the
-finishing steps, the command's run and the own checks ran at commit
-f2d3b83, whose flow files are 20b2e6a's for every earlier stage; make
-reused those stages by checksum. One `make signoff` from a clean checkout
-of f2d3b83, which would rebuild every stage at the same thread count, has
-not been run (about 4 hours). Against signoff-7:
+The frozen block is signed off: run signoff-10, one `make signoff
+SIGNOFF_ECO=0 RECORD=1` from a clean checkout of commit 94f1bf3, ended
+**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels,
+faults and record not applicable), with every own check passing
+(runs/signoff-10.rst). Its detailed route was ended once by the kernel's
+out-of-memory killer while other work shared the machine, and the same
+command was started again in the same clone, which redid only the detailed
+route and what follows. Every stage's database equals signoff-9's (cells
+and places, connections, wire lengths by scripts/db_digest.py), and all of
+its 109 figures but a simulation time equal signoff-9's:
 
-- Setup at SS: +15.6 ps (signoff-7: +2.1 ps). SRAM clock buffers whose
-  lead on the flops exceeds 60 ps on global-route parasitics are now moved
-  back towards 50 ps after global route's repairs; the block's worst path
-  of signoff-7 and -8 ended on a register file read address 71.6 ps ahead.
-- Hold: met at SS, TT and FF, +0.3 ps at FF (signoff-7: -22.3 ps on 49
-  endpoints). Hold is repaired again on global-route parasitics after the
-  clock gates and SRAM buffers move, and the last misses (-2.4 ps by the
-  flow's extraction) were mended by the new threshold swap stage, which
-  put five fill-buffer clock gates and one leaf buffer in SLVT with no
-  wire changed.
+- Setup at SS +15.6 ps; hold +21.9 ps at SS, +11.4 ps at TT and +0.3 ps at
+  FF after the same six threshold swaps (five fill-buffer clock gates and
+  one leaf buffer in SLVT, no wire changed).
 - Port registers, port buffers, static drop (VDD 2.33%, VSS 2.07%),
-  routing, DRC (100 of 496 windows in the run; 283 with seeds 2 and 3),
-  LVS, equivalence, the gate-level bench and power pass as before.
+  routing, DRC, LVS, equivalence, the gate-level bench and power pass.
+- The command's DRC draws 100 of the die's 496 windows a run and never
+  draws a window over the macros; eleven draws on signoff-10's final
+  database (the run's and seeds 4 to 13) passed and cover 294 windows
+  (59.3%), and further seeds add only a few each.
 
-Run signoff-8 (runs/signoff-8.rst), the same flow without the SRAM lead
-step, missed setup by 1.2 ps and hold at FF by 1.4 ps before the swaps,
-and by 0.43 ps of hold on one scan input after them.
+Run signoff-9 (runs/signoff-9.rst) had the same result from stages reused
+by checksum, and signoff-8 (runs/signoff-8.rst), without the SRAM lead
+step, missed setup by 1.2 ps and hold at FF by 1.4 ps before the swaps.
 
 The routed-database timing ECO round (`make repair`, left out of
 `make finish` unless REPAIR_IN_FLOW=1) ran on signoff-6's routed database (run repair-6,
@@ -74,64 +72,62 @@ third attempt, which the round now starts by itself, routed clean.
 The late change is specified (specification section 17, after the review in
 design review section 3) and stands as patches in eco/ with its own
 configuration, signoff/thames_dhr_eco.toml, whose function checks run in CI.
-Its ECO stage (`make eco`) synthesizes the patched RTL, moves the added
-logic into a copy of the frozen database with every frozen cell locked, and
-routes it; `make signoff` now runs that level after the frozen one. On
-signoff-6's final database (run eco-6) its added logic misses setup by
-77.3 ps at global route (33.1 ps after its repair), and it adds 7,211
-instances and 909 um2, 51.6% of the kept area then being full.
-Its detailed route on that database was stopped in its first iteration
-with 88,636 violations at 80%, more than the frozen flow's full route
-counts there. The added logic fills its region over the kept area to 72%
-and puts more nets than tracks on 44% of the region's M2 and M3 gcells
-(runs/eco-route.rst). A full route of that placement with every wire
-removed ended its first pass at 126,080 violations, 3.6 times the frozen
-route's 35,257: the added logic's routing demand, not the kept wires, is
-the cause. The late change therefore has no routed database, the
-command's run on it and the release have not been made, and
-thames_dhr_eco is not signed off. The hand-off views of signoff-9's final
-database are built and read back by `make views` (integration notes,
-section 9).
+The patch puts the change in modules of its own (dhr_rebind, dhr_mask_write)
+and reads the valid bits in the compare cycle from its own one-hot
+registers. The ECO stage (`make eco`) synthesizes them whole, binds their
+ports to the frozen nets of equal simulated value, splices the send-all term
+between compare_send_all and its readers, places the mask arrays east of the
+shadow macros and the rest over the kept area, and routes. Its second
+attempt (runs/eco-9.rst, on signoff-9's database) meets setup at global
+route on the added logic (+1.0 ps, run eco-9g with the ECO files of commit
+bd9bfff, against -77.3 ps in eco-6)
+with 5,722 added cells and 808.2 um2, but the band over the kept area still
+has about ten times the frozen database's over-capacity gcells, the added
+loads cost a frozen register-file path about 40 ps, and its detailed route
+was ended by the out-of-memory killer at 30% of its first pass. The late
+change therefore has no routed database, the command's run on it and the
+release have not been made, and thames_dhr_eco is not signed off. The
+hand-off views of the frozen final database are built and read back by
+`make views` (integration notes, section 9).
 
-The figures in this README come from run signoff-9 (stages to detailed
-route at commit 20b2e6a, the rest at f2d3b83) unless a row names another
-run; the RTL is that of 6bc6194 with d8f8d09. Runs are
+The figures in this README come from run signoff-10 (commit 94f1bf3)
+unless a row names another run; the RTL is that of 6bc6194 with d8f8d09. Runs are
 recorded in [runs/](runs/README.rst); runs/signoff.csv holds the recorded
 figures of the last run made with `--record`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1176 ps, setup at SS with 5% OCV | met, WNS +15.6 ps | signoff-9 |
-| Ring clock | 5 ns | met | signoff-9 |
-| Hold at SS, TT and FF | met | met at every corner, +0.3 ps at FF after six threshold swaps (-2.4 ps before, by the flow's extraction) | signoff-9 |
-| Shift mode | 10 ns, setup and hold | met | signoff-9 |
-| Port registers | within 58.8 ps of the mean clock arrival | -33.4 to +23.6 ps at SS, -22.4 to +15.7 ps at FF | signoff-9, make check-clocks |
-| SRAM clock pins | ahead of the flops, about 50 ps at SS and 30 at FF in the plan | 13.1 to 70.9 ps ahead at SS (mean 31.3), 2.5 to 38.7 ps at FF (mean 15.7); the two leads over 60 ps (shadow sets 1 and 3) are not on the worst paths (setup into them +53.6 and +22.9 ps) | make check-clocks on signoff-9 |
-| Slew and capacitance | Liberty's limits | met | signoff-9 |
-| Port buffers | every port | met | signoff-9 |
-| 64-binding all-hit draw | at most 32 cycles | 32 cycles | signoff-9 goals |
-| Hit latency, intake to first update | at most 8 cycles | 7 cycles | signoff-9 goals |
-| Testbench | every run passes on the RTL and both netlists | 15 of 15 bench items on the RTL, 22 of 22 gate-level items | signoff-9 |
-| Mutants | 85% of 30, 70% of 20 in control logic | pass (2 of 2 items) | signoff-9 |
-| Coverage | 90% of lines and branches | pass (3 of 3 items) | signoff-9 |
-| Equivalence | final netlist equals synthesis and RTL | pass (equiv 6 of 6, rtl 6 of 6) | signoff-9 |
-| Control outputs after reset | never unknown | 10 of 10 known over 1,119 cycles | make check-xprop in signoff-9 |
-| Scan shift | every chain shifts | 16 of 16 chains on the final netlist | make check-scan in signoff-9 |
-| SLVT share | at most 32% of cells | 7.9% of 84,601 | make check-vt in signoff-9 |
+| Core clock | 1176 ps, setup at SS with 5% OCV | met, WNS +15.6 ps | signoff-10 |
+| Ring clock | 5 ns | met | signoff-10 |
+| Hold at SS, TT and FF | met | met at every corner, +0.3 ps at FF after six threshold swaps (-2.4 ps before, by the flow's extraction) | signoff-10 |
+| Shift mode | 10 ns, setup and hold | met | signoff-10 |
+| Port registers | within 58.8 ps of the mean clock arrival | -33.4 to +23.6 ps at SS, -22.4 to +15.7 ps at FF | signoff-10, make check-clocks |
+| SRAM clock pins | ahead of the flops, about 50 ps at SS and 30 at FF in the plan | 13.1 to 70.9 ps ahead at SS (mean 31.3), 2.5 to 38.7 ps at FF (mean 15.7); the two leads over 60 ps (shadow sets 1 and 3) are not on the worst paths (setup into them +53.6 and +22.9 ps) | make check-clocks on signoff-10 |
+| Slew and capacitance | Liberty's limits | met | signoff-10 |
+| Port buffers | every port | met | signoff-10 |
+| 64-binding all-hit draw | at most 32 cycles | 32 cycles | signoff-10 goals |
+| Hit latency, intake to first update | at most 8 cycles | 7 cycles | signoff-10 goals |
+| Testbench | every run passes on the RTL and both netlists | 15 of 15 bench items on the RTL, 22 of 22 gate-level items | signoff-10 |
+| Mutants | 85% of 30, 70% of 20 in control logic | pass (2 of 2 items) | signoff-10 |
+| Coverage | 90% of lines and branches | pass (3 of 3 items) | signoff-10 |
+| Equivalence | final netlist equals synthesis and RTL | pass (equiv 6 of 6, rtl 6 of 6) | signoff-10 |
+| Control outputs after reset | never unknown | 10 of 10 known over 1,119 cycles | make check-xprop in signoff-10 |
+| Scan shift | every chain shifts | 16 of 16 chains on the final netlist | make check-scan in signoff-10 |
+| SLVT share | at most 32% of cells | 7.9% of 84,601 | make check-vt in signoff-10 |
 | Outline | 1:2 at 53% utilization | core 151.2 x 302.4 um, 52.8% | place-16c |
-| Size | about 50,000 cells | 65,632 synthesized, 11,719 um2 of cells | signoff-9 |
-| Power | reported | 125.2 mW at TT on the workload | signoff-9 |
-| Static IR drop | at most 3% per rail | VDD 2.33%, VSS 2.07% | signoff-9 |
-| Global route | no overflow | 0 overflow on M2 to M7 | signoff-9 |
-| Routing | signals on M1 to M7, no open or short | pass (5 of 5 items) | signoff-9 |
-| DRC, LVS | clean | DRC pass (100 of 496 windows in the run, about 283 with seeds 2 and 3), LVS pass (connectivity; the kit has no LVS deck) | signoff-9 |
-| Antennas | clean | not applicable: the kit has no antenna rules | signoff-9 |
+| Size | about 50,000 cells | 65,632 synthesized, 11,719 um2 of cells | signoff-10 |
+| Power | reported | 125.2 mW at TT on the workload | signoff-10 |
+| Static IR drop | at most 3% per rail | VDD 2.33%, VSS 2.07% | signoff-10 |
+| Global route | no overflow | 0 overflow on M2 to M7 | signoff-10 |
+| Routing | signals on M1 to M7, no open or short | pass (5 of 5 items) | signoff-10 |
+| DRC, LVS | clean | DRC pass (100 of 496 windows in the run; 294 over eleven draws), LVS pass (connectivity; the kit has no LVS deck) | signoff-10 |
+| Antennas | clean | not applicable: the kit has no antenna rules | signoff-10 |
 | MSHR entries | 16 to 48 | 16 | synth-16 |
 
 Flat timing across a hierarchy does not apply, because the block is one flat
 level with no hardened partition. The SDC sets no clock-path slew limit, so
 the project has no own clock-slew check; the command's `clocks` check holds
-the tree to 60 ps at TT, which signoff-6 to signoff-9 met.
+the tree to 60 ps at TT, which signoff-6 to signoff-10 met.
 
 ## Known weaknesses
 
@@ -158,12 +154,16 @@ the tree to 60 ps at TT, which signoff-6 to signoff-9 met.
   shifts other SRAMs by up to 20 ps: after its two passes two shadow sets
   still lead by 70.9 and 70.4 ps at SS, above the plan's ~50 ps, though
   not on the worst paths. The tree stage itself still targets 30 ps.
-- Hold at FF is met by 0.3 ps only, after the threshold swaps. The swaps
-  time func mode with the flow's SDC, which puts the scan inputs' input
-  delay where the command uses its own port budget: one scan-input path
-  read -5.84 ps in the flow against -0.43 ps in the command on signoff-8's
-  database. A swap is judged by the block's worst and total slacks at SS
-  and FF only (TT is not loaded). The stage may put a clock gate of port
+- Hold at FF is met by 0.3 ps only, after the threshold swaps. The
+  flow's extraction reads the command's ten worst hold endpoints at SS and
+  FF within 0.05 ps (runs/signoff-10.rst), but its sessions load SS and FF
+  together, so the constraints' at_mean_arrival picks one reference pin for
+  the port delays of both corners, where the command times each corner
+  alone with that corner's own pin. On signoff-8's database this moved a
+  scan input's hold from the command's -0.43 ps to the flow's -5.84 ps; the
+  repair and the swaps do not yet time the port paths per corner, and the
+  swaps' 2 ps margin does not cover such a shift. A swap is judged by the
+  block's worst and total slacks at SS and FF only (TT is not loaded). The stage may put a clock gate of port
   registers in SLVT if that moves them by at most 10 ps, which
   make check-clocks then judges; in signoff-9 it swapped none such. It
   uses no RVT cell, since the flow has no RVT layout, so a hold miss on an
@@ -172,7 +172,8 @@ the tree to 60 ps at TT, which signoff-6 to signoff-9 met.
   (REPAIR_IN_FLOW=1 puts it back); it has not run on a database built with
   the flow's other changes, and on signoff-6's it lost 40 ps of setup
   while repairing hold.
-- `make views` has run on signoff-9's final database; its Liberty views
+- `make views` has run on signoff-9's final database, which equals
+  signoff-10's; its Liberty views
   carry no derates, since write_timing_model sets them aside. The hand-off
   SDC counts its port delays from the clock ports, so a top must clock its
   interface registers at the pin's arrival plus the mean insertion
@@ -208,31 +209,40 @@ the tree to 60 ps at TT, which signoff-6 to signoff-9 met.
 - Until commit 88c579d the clock report timed a routed database
   without its extracted wires, so its figures in run signoff-1's log are
   low by a third; runs/signoff-1.rst gives the corrected ones.
-- The command's DRC draws 100 of the die's 496 windows a run. The three
-  draws made on signoff-9 (the run's and seeds 2 and 3) cover about 283 of
-  them, every one clean; about 213 windows of the signed-off database were
-  not checked.
+- The command's DRC draws 100 of the die's 496 windows a run, and its
+  draws overlap about twice as much as uniform draws would. The earlier
+  count of 283 windows for signoff-9's three draws compared the cuts byte
+  for byte; placed by the centre of their shapes (scripts/drc_windows.py),
+  those 300 cuts are 195 distinct windows.
 - Macro power and drop are estimates from the stated macro power, since the
   macros' views are typical only.
 - The ECO configuration's paths name build/eco/tree, so the ECO targets
   work only with the default build folder; its bench reads the frozen
-  tests/cases; and its late run checks against the bench's own rendering of
-  specification 17, not against the reference model's option.
-- The ECO stage has reached global route on signoff-6's final database
-  (run eco-6). Its detailed route there was stopped in its first iteration
-  with 88,636 violations at 80%, and no sign-off run of the ECO database
-  exists. The added logic fills the region over the kept area to 72%
-  (93% in its southern half), and the guides put more nets than tracks on
-  44% of the region's M2 and M3 gcells (runs/eco-route.rst). A full route
-  of the ECO placement with every signal wire removed ended its first pass
-  with 126,080 violations, 3.6 times the frozen route's 35,257, so the
-  cause is the added logic's routing demand, not the kept wires. Its added logic misses setup by 77.3 ps at global route,
-  four high-fanout decode stages in a row remain on the valid bits' set
-  and clear paths, its cone repeats frozen logic, the longest scan chain
-  grows from 762 flops, and its [frozen] except list names two generated
-  cell names. Its clearing step finds no changed net with wires, because
-  the incremental global route has already removed them, with those of
-  3,420 unchanged nets.
+  tests/cases. Its late run checks cases E1 to E3 and M1 against the
+  reference model's late_change option and the rest against the bench's own
+  rendering of specification 17.
+- The late change's ECO has reached global route only. Its second
+  attempt (runs/eco-9.rst) binds the added modules' ports to frozen nets by
+  simulated value, splices the send-all term between compare_send_all and
+  its readers, places the mask arrays in the free rows east of the shadow
+  macros and reads the valid bits in the compare cycle from the module's
+  own one-hot registers. On signoff-9's database (run eco-9g) the added
+  logic then meets setup at global route (+1.0 ps) and misses hold by
+  2.6 ps on one endpoint, with 5,722 added cells and 808.2 um2, but the
+  region over the kept area still has 1,323 M2 and 923 M3 gcells whose
+  guides exceed the tracks (111 and 19 in the frozen database), and the
+  added clock and data loads cost a frozen register-file read path about
+  40 ps. Its full detailed route reached 18,036 violations at 30% of the
+  first pass (frozen route 7,550) before the out-of-memory killer ended
+  it. No routed ECO database, sign-off run or views exist; the ECO
+  database is not signed off.
+- The ECO binds a patched net to a frozen net when their values agree
+  under one random 512-bit simulation of both databases; the proof is the
+  command's equivalence check of the ECO's final netlist, which has not run
+  because no routed ECO database exists. The late Murphi run reads the
+  compare register where the RTL reads its own one-hot entry registers,
+  and in the one-hot read the slot[5:3] term of the same-entry compare is
+  redundant in every reachable state, so a mutant there would survive.
 - `duplicates` reports repeated port lists (tb/xprop and tb against the
   top), the two SRAM wrappers and models, a clock-root walk in
   scripts/scan_shift_trace.py like the one in scripts/check_floorplan.py,
@@ -245,10 +255,9 @@ the tree to 60 ps at TT, which signoff-6 to signoff-9 met.
   flow/cts_pre.tcl, the port-register branch buffers of flow/cts.tcl like
   its macro clock buffers, the clock-root walk and the nearest tree-net
   search of flow/port_clock.tcl like flow/cts.tcl's, its SRAM clock-pin
-  loop like flow/cts_pre.tcl's, two similar
-  blocks in flow/views.tcl, and
-  repeated rule shapes in the Murphi pipeline model; they are left as they
-  are.
+  loop like flow/cts_pre.tcl's, two similar blocks in flow/views.tcl, the
+  two pin-list loops of scripts/endpoint_slack.tcl, and repeated rule
+  shapes in the Murphi pipeline model; they are left as they are.
 
 ## Tools
 
@@ -291,7 +300,12 @@ check.
 | `make eco-lint`, `make eco-bench`, `make eco-mutants` | lint, bench and mutants of the late change through signoff/thames_dhr_eco.toml |
 | `make views`, `make views-eco` | hand-off views of a final database (GDS, LEF abstract, netlist, SPEF per corner, Liberty at SS, TT and FF, hand-off SDC per mode with the clocks on the ports, and an SDC per mode for the block's own netlist and SPEF) under build/views, read back and checked; VIEWS_RESULTS, VIEWS_OUT, VIEWS_CONSTRAINTS and VIEWS_SOURCE select the database (integration notes, section 9) |
 | `make views-check` | the read-back alone on the views in VIEWS_OUT: each mode timed at SS, TT and FF from the netlist, SPEF and hand-off SDC, then the abstract and the Liberty views |
-| `make eco` | the late change's database: `eco-synth` (patched synthesis), `eco-db` (netlist difference, added logic placed and repaired in a copy of the frozen database from ECO_START_RESULTS, global route), `eco-route` (detailed route and fill, 8 threads), `eco-finish` (extraction, netlist, GDS) and `eco-instances` |
+| `make eco` | the late change's database: `eco-synth` (patched synthesis with the added modules kept whole), `eco-db` (added logic bound to frozen nets by simulated value, placed (ECO_EAST_CELLS to the strip east of the shadow macros, the rest over the kept area, ECO_KEPT_GRID for a grid there) and repaired in a copy of the frozen database from ECO_START_RESULTS, global route), `eco-route` (detailed route and fill, 8 threads, ECO_ROUTE_FULL=1 removes every signal wire first), `eco-vtswap` (threshold swaps), `eco-finish` (extraction, netlist, GDS) and `eco-instances` |
+| `$PYTHON_EXE scripts/drc_windows.py OUT ...` | the distinct die windows that several `signoff run --only drc --seed N --out OUT` draws checked |
+| `openroad -python scripts/db_digest.py DB ...` | digests of a database's cells and places, connections and wire lengths, to compare two runs of a stage |
+| `openroad -python scripts/guide_usage.py DB X0 Y0 X1 Y1 LAYERS LABEL [MAP]` | gcells of a box whose route guides carry more nets than tracks, and a map of them for scripts/map_image.py |
+| `scripts/endpoint_slack.tcl` (ORFS `run`, SLACK_DB, SLACK_SPEF, SLACK_PINS, SLACK_CLOCK_PINS) | the flow's own slack at named endpoints and the clock arrival at named register pins |
+| `make eco-image` | the layout picture of an ECO database (ECO_IMAGE_DB, default the global-routed one) with the added cells in black, as build/eco/eco.png |
 | `make eco-instances` | writes build/eco/instances.csv, every instance that the ECO added, removed, resized or rewired, with counts by unit and the area used in the kept area (scripts/eco_instances.py) |
 | `make signoff` | the flow to GDS, the DEFs, `signoff run signoff/thames_dhr.toml` in full, then the own checks (scan shift, four-state, SLVT share, floorplan and utilization, clock arrivals); then the late change's level: `make eco`, `signoff run signoff/thames_dhr_eco.toml` and the same own checks on its final database (SIGNOFF_ECO=0 leaves it out; not yet run end to end); RECORD=1 renews runs/signoff.csv |
 
