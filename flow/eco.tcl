@@ -315,12 +315,12 @@ dict set members eco_east_strip [lmap name [dict keys $in_strip] {$block findIns
 # gates go on a grid in name order, lane by lane and entry by entry, so
 # that each read multiplexer stays short. Every other cell moves to the
 # mean of the placed cells on its nets, a few times over.
-proc place_by_nets {cells box} {
+proc place_by_nets {cells box {grid 1}} {
     lassign $box x0 y0 x1 y1
     set state {}
     set logic {}
     foreach inst $cells {
-        if {[$inst findITerm CLK] ne "NULL"} {
+        if {$grid && [$inst findITerm CLK] ne "NULL"} {
             lappend state $inst
         } else {
             lappend logic $inst
@@ -420,6 +420,19 @@ foreach name {eco_east_strip eco_kept_area} {
     }
     foreach inst $cells {
         $inst setPlacementStatus LOCKED
+    }
+}
+# Added cells of no region (beside expand and the command crossing) follow
+# their connections; with both regions on a grid no global placement has
+# moved them yet.
+set loose [lmap inst $added_cells {if {[$inst getPlacementStatus] in {NONE UNPLACED}} {set inst} else continue}]
+if {[llength $loose]} {
+    if {[catch {global_placement -skip_io -density $::env(ECO_PLACE_DENSITY)} message]} {
+        set core [$block getCoreArea]
+        place_by_nets $loose [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] 0
+        puts "eco: [llength $loose] cells of no region placed by their nets ($message)"
+    } else {
+        puts "eco: [llength $loose] cells of no region placed by the global placer"
     }
 }
 foreach inst $added_cells {

@@ -151,6 +151,15 @@ frozen block's sign-off run shared the machine; it ran with the lowest
 priority on purpose. The pass was not finished, so its final count is not
 known.
 
+A grid variant (eco-9h, ``ECO_KEPT_GRID=1``) spreads the valid bits over the
+whole band instead. After its repair it read -52.3 ps on the block and
+-22.8 ps on four added endpoints, hold +10.0 ps on the added logic; its
+global route had not finished when this record was written, so its
+congestion is not known. Its first two starts failed: with both regions
+placed by the script, the 121 cells of no region stayed unplaced, and the
+global placer then diverged on those cells alone, so they are now placed
+by their nets when it does.
+
 6. Open
 =======
 
