@@ -53,7 +53,7 @@ if {[info exists ::env(SLACK_CLOCK_PINS)] && $::env(SLACK_CLOCK_PINS) ne ""} {
             incr missing
             continue
         }
-        # the constraints' own helper, which the port delays use too
+        # the constraints' own arrival proc, which the port delays use too
         set arrivals {}
         dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
             dict for {corner time} $corners {
