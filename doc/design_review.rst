@@ -352,6 +352,84 @@ passes on the patched RTL.
        power of two.
      - remark
      - No queue. Each lane's array has one entry per ROB entry and cannot
-       overflow.
+       overflow. The arrays were later replaced by the mask queues of
+       section 4, whose hold keeps them from overflowing.
      - late_backlog, 144 one-binding draws with cycling masks behind a held
        miss
+
+4. Review of the mask queues
+============================
+
+The late change's rebind_mask arrays, 64 entries per lane, were replaced by
+a queue of four flagged markers per lane with a hold of the lane while the
+queue is full (Thames-DHR Specification, section 17.3). The changed
+specification was reviewed against the requirements before the RTL was
+written, independently of the change's design. The review worked the queue's limits
+and mode changes through cycle by cycle (the fourth and fifth flagged marker
+of a lane, two flagged markers of one lane in a row, flagged markers in both
+lanes in one cycle, a ring clear with no marker for many cycles or meeting a
+held lane, a pending configuration image, misses, credit stalls and resets)
+and ran a small cycle model of emission and the queues, outside the
+repository, over 300 seeds of 3,000 cycles in each of five mixes. No serious
+fault was found. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix as decided
+     - Covered by
+   * - MQ-1
+     - The text did not say which count mask_full loads. Loaded from the
+       current count, four flagged two-binding draws of one lane behind a
+       held miss let a fifth in, whose write replaced the first marker's
+       entry, and the first marker's clear was lost.
+     - minor
+     - mask_full loads with mask_count, from the value that mask_count
+       loads (section 17.3). The RTL was written that way.
+     - late, case queue_full (Q1); model case E15
+   * - MQ-2
+     - The throughput text was inexact. On hits a flagged marker is counted
+       for five edges, so flagged two-binding draws run at four in six
+       cycles, and a held lane stops all of expand, not the lane's lookups.
+     - minor
+     - Section 17.3 states the rates and that the hold stops emission. The
+       depth stays four, since a draw holds one marker and the 32-cycle
+       draw, flagged or not, is unchanged.
+     - late, case same_lane (Q2), and the late figures
+       bench_late_flagged_draw_cycles and bench_late_hit_draw_cycles
+   * - MQ-3
+     - The reset table left out mask_write_index and mask_write_bits, and
+       called the queue entries not read although they are compared in
+       every cycle.
+     - minor
+     - Section 17.7 lists them, read only behind their valid bits.
+     - late, case reset_queue (Q4)
+   * - MQ-4
+     - Section 17.9 still gave the arrays' area and timing, and named no
+       figure for the paths through mask_full and mask_pop.
+     - minor
+     - Section 17.9 gives the queue's area from the ECO's edit list, and the
+       run record of the ECO gives the slack of those paths at global route.
+     - run eco-10
+   * - MQ-5
+     - Section 17.2 said every input of the added modules carries a frozen
+       function, which emit0 and emit1 no longer do after the lane_open
+       splice, and did not list lane_open among the kept signals.
+     - minor
+     - Section 17.2 lists lane_open and the splice. Nets carrying lane_open
+       exist in the frozen netlist of run signoff-10, one per lane.
+     - the ECO's edit list (eco_diff), and the equivalence check of the ECO
+       netlist
+   * - MQ-6
+     - The protocol model, section 18 and the integration notes still
+       described the arrays, and none of the queue's rules was modelled.
+     - minor
+     - The late Murphi run models the queues, the count with the lag of
+       mask_pop and the hold (section 18.1). Each queue rule was removed from
+       the model in turn (cases E8 to E16).
+     - make model, the late run
+

@@ -942,23 +942,28 @@ following, which the netlist keeps.
 * cmd_valid and cmd_code in clk, and command_held[3:0] in ring_clk.
 * The compare register of dedupe (compare_valid, compare_stage,
   compare_slot and compare_send_all).
+* lane_open of expand, one net per lane in the frozen netlist.
 * The soft placement blockage of 100 x 10 µm (1,000 µm²) at the south mouth
   of the shadow channel, held at 20% density.
 
 The logic that the ECO adds is held in two modules of its own, so that the ECO
 can synthesize it with its hierarchy kept and leave every frozen gate as it
-is. dhr_rebind (instance u_rebind in dhr_dedupe) holds the rebind masks, the
+is. dhr_rebind (instance u_rebind in dhr_dedupe) holds the mask queues, the
 clears and entries of the compare pair, the valid bits, the reads and the
 send-all OR. It takes compare_valid and compare_send_all from the compare
 register, which stays as frozen, and its output (rebind_send_all in dedupe)
 replaces compare_send_all in the two pair_changed terms, its only readers.
 It does not read compare_stage or compare_slot, whose flops already drive
 frozen logic through hold buffers and long wires. The entries are taken from
-the head fields at the same edge instead (section 17.4). dhr_mask_write (instance u_mask_write in
-dhr_expand) holds pending_clear and the mask write registers. Every input of
-the two instances is a signal that the frozen RTL already has, as a name or a
-bit or part select, never an expression or a constant, so each carries a
-function that the frozen netlist computes. The ports of dhr_rebind are listed
+the head fields at the same edge instead (section 17.4). dhr_mask_write
+(instance u_mask_write in dhr_expand) holds pending_clear, the mask write
+registers and the flagged-marker counts. Its output lane_open_held replaces
+lane_open in emit0 and emit1, the only readers of lane_open, in the same way
+that rebind_send_all replaces compare_send_all. Every input of the two
+instances is a signal that the frozen RTL already has, as a name or a bit or
+part select, never an expression or a constant. Each therefore carries a
+function that the frozen netlist computes, apart from the emit0 and emit1
+inputs, which read lane_open_held through the splice. The ports of dhr_rebind are listed
 below. The signals are those of dhr_dedupe.
 
 ==================  =====  ===  ==============================================
@@ -984,6 +989,7 @@ younger_slot        6      in   younger_slot
 compare_valid       2      in   compare_valid
 compare_send_all    2      in   compare_send_all
 send_all            2      out  rebind_send_all, read by pair_changed
+mask_pop            2      out  mask_pop (port, to expand)
 ==================  =====  ===  ==============================================
 
 The ports of dhr_mask_write are listed below. The signals are those of
@@ -1007,12 +1013,15 @@ port_rebind_all     4      in   port_rebind_all (port, port_beat[23:20] of
 cmd_valid           1      in   cmd_valid (port)
 cmd_code            4      in   cmd_code (port)
 cmd_stage           2      in   cmd_stage (port)
+lane_open           2      in   lane_open
+mask_pop            2      in   mask_pop (port, from dedupe)
+lane_open_held      2      out  lane_open_held, read by emit0 and emit1
 mask_write_valid    2      out  mask_write_valid (port, to dedupe)
 mask_write_index    12     out  mask_write_index (port, to dedupe)
 mask_write_bits     8      out  mask_write_bits (port, to dedupe)
 ==================  =====  ===  ==============================================
 
-The new wires between units (the mask write, head_rebind_all and
+The new wires between units (the mask write, mask_pop, head_rebind_all and
 port_rebind_all) pass through the top level, which also connects cmd_valid,
 cmd_code and cmd_stage to expand.
 
@@ -1057,12 +1066,29 @@ area, and those of dhr_mask_write beside expand.
      - 0
      - with the compare register (room), through a hold multiplexer
      - dhr_rebind
-   * - rebind_mask, per lane
-     - 2 x 64 x 4
+   * - mask_queue index and mask, per lane
+     - 2 x 4 x 10
      - clk
-     - all 0
-     - one dhr_clock_gate per entry, enabled by the entry's write or the
-       internal reset
+     - none
+     - on the entry's write, through a hold multiplexer
+     - dhr_rebind
+   * - mask_queue valid, per lane
+     - 2 x 4
+     - clk
+     - 0
+     - set on the entry's write, cleared on its removal
+     - dhr_rebind
+   * - mask_queue write and read pointers, per lane
+     - 2 x 2 x 2
+     - clk
+     - 0
+     - advance on a write and on a removal
+     - dhr_rebind
+   * - mask_pop, per lane
+     - 2 x 1
+     - clk
+     - 0
+     - every edge, not gated
      - dhr_rebind
    * - mask_head, per lane
      - 2 x 6
@@ -1089,6 +1115,12 @@ area, and those of dhr_mask_write beside expand.
      - 0
      - every edge, not gated
      - dhr_mask_write
+   * - mask_count and mask_full, per lane
+     - 2 x 4
+     - clk
+     - 0
+     - every edge, not gated
+     - dhr_mask_write
    * - command_held[5:4]
      - 2
      - ring_clk
@@ -1103,7 +1135,7 @@ area, and those of dhr_mask_write beside expand.
      - dhr_config_cdc
 
 Each reset in the table is that of the register's clock domain. The ECO adds
-858 flops and 132 clock gates in all. command_held[5:4] and cmd_stage stay in
+452 flops and 4 clock gates in all. command_held[5:4] and cmd_stage stay in
 the frozen module, where the frozen RTL already has them.
 
 17.3 Rebind masks
@@ -1130,32 +1162,63 @@ not a source. It loads when argument 0 is consumed, which for an argument of
 more than two descriptors comes cycles after the marker, and a cycle that
 takes two one-binding draws loads only the second header.
 
-Each lane keeps a rebind_mask array of 64 entries of 4 bits, one per ROB
-entry. At the emission edge the lane's mask write register loads a write flag
-(mask_write_valid), set for a marker emitted into the lane, the binding's ROB
-index (binding[6:1] for the older binding, rob_index1 for the younger) and
-the mask. The array entry is written at the next edge, edge 2 of the marker.
-When the marker is at the head of its ROB, the entry is read through
-mask_head, a copy of the lane's head pointer that advances at each head_leave
-of the lane. Entries of bindings without a marker are not written, and their
-contents are not used, because head_marker qualifies the read.
+A draw whose mask is not zero is a flagged draw, and its marker a flagged
+marker. Each lane keeps the masks of its flagged markers in mask_queue, a
+queue of four entries. An entry holds the marker's ROB index and its mask,
+with a valid bit. At the emission edge the lane's mask write register loads a
+write flag (mask_write_valid), set for a flagged marker emitted into the
+lane, the binding's ROB index (binding[6:1] for the older binding,
+rob_index1 for the younger) and the mask. The queue takes the entry at its
+write pointer at the next edge, edge 2 of the marker. Markers with a zero
+mask are not queued.
 
-A single queue of masks, filled as markers are handed from expand to the
-lookup, would not be in draw order, because each lane's hand-off waits on its
-own issue queue. A lane whose issue queue is full lets the other lane push a
-younger marker first, and the masks then meet the wrong draws. The arrays take the order of the ROBs, which emission
-sets (binding n goes to lane n mod 2 and entry (n >> 1) mod 64), so no order
-between the lanes has to be kept. The two markers of one cycle always fall in
-different lanes, so each array needs one write and one read per cycle. The
-arrays have no pointers and no full condition, and they take less area than
-a queue with two pushes and two pops (section 17.9).
+Each lane's bindings are emitted and leave its ROB head in one order, so the
+oldest entry of the queue belongs to the oldest flagged marker of the lane
+still in flight. mask_head, a copy of the lane's head pointer that advances
+at each head_leave of the lane, is compared with the index of the entry at
+the read pointer. The entry matches when it is valid, its index equals
+mask_head and the head binding is a marker. The matching entry's mask is the
+head marker's mask, and every other head binding reads a zero mask. The
+entry is removed at the edge at which its marker leaves (head_leave of the
+lane), and mask_pop, a register per lane, is set for one cycle by that
+removal. A lane holds at most 64 bindings, so ROB indices are unique among
+the bindings of a lane in flight, and no other binding can match. A marker
+cannot reach the head before edge 5, so the write at edge 2 comes in time.
+The mask write register gives the wires from expand, on the west edge, a
+full cycle to the kept area.
 
-Entry i is free when it is written. A lane takes a binding only while its ROB
-count and its lane register hold fewer than 64 bindings, so the binding that
-last held entry i left the head at an edge before the emission, and its mask
-was read by then. A marker cannot reach the head before edge 5, so the write
-at edge 2 comes in time. The mask write register gives the wires from expand,
-on the west edge, a full cycle to the kept area.
+A single queue for both lanes, filled as markers are handed from expand to
+the lookup, would not be in draw order, because each lane's hand-off waits
+on its own issue queue. A lane whose issue queue is full lets the other lane
+push a younger marker first, and the masks then meet the wrong draws. The
+queues take the order of the ROBs, which emission sets (binding n goes to
+lane n mod 2 and entry (n >> 1) mod 64), so no order between the lanes has
+to be kept. The two markers of one cycle always fall in different lanes, so
+each queue takes at most one write and one removal per edge.
+
+A lane takes no binding while four flagged markers of the lane are in
+flight. dhr_mask_write counts them per lane in mask_count, which rises at
+the emission edge of a flagged marker into the lane and falls at the edge
+after mask_pop is set. mask_full is a register that loads at the same edges
+as mask_count and is set when the value that mask_count loads is four. The
+lane's lane_open in expand is ANDed with not mask_full. The count is never
+below the valid entries plus a write in flight, so no write meets a full
+queue. The hold stops every binding of the lane, not only flagged markers,
+and ends at the edge after the one at which the oldest flagged marker of
+the lane leaves.
+The markers in flight never wait for emission, so the hold cannot deadlock.
+
+A flagged marker is counted from its emission edge until the edge after
+mask_pop, which on hits is five edges. Because emit1 needs emit0 and each
+binding has a fixed lane, a held lane stops all emission of expand within a
+cycle. On hits only draws that are all flagged and bind one or two slots
+meet the hold. Draws of two bindings, every one flagged, then run at four
+draws in six cycles against one draw a cycle in the frozen design, and
+draws of one binding at eight in six cycles against two a cycle. A draw
+holds one marker, so the hit latency of 7 cycles and the 32-cycle draw,
+flagged or not, are those of the frozen design. Misses, credit stalls and
+split pairs keep a marker in flight for longer and make the hold more
+frequent.
 
 The ring command's clear waits in pending_clear, a 4-bit mask in clk, by the
 rules below.
@@ -1181,7 +1244,7 @@ in the cycles that follow E, one cycle or more when credits hold it, and it
 is released at the next edge at which the compare register has room (room).
 The rules are listed below.
 
-1. A marker's mask is read from its lane's rebind_mask in the cycle that ends
+1. A marker's mask is read from its lane's mask queue in the cycle that ends
    at E. At E the clears update_older_clear and update_younger_clear load
    with the compare register and take the mask of the older and of the
    younger, or zero for a binding without a marker or one that does not
@@ -1353,9 +1416,14 @@ Register                                  rst_n alone                    ring_rs
                                                                          alone
 ========================================  =============================  =============
 shadow_valid                              all set                        unchanged
-rebind_mask                               all zero                       unchanged
+mask_queue valid bits and pointers        0, every entry dropped         unchanged
+mask_queue index and mask                 unchanged, read only behind    unchanged
+                                          the entry's valid bit
 mask_head                                 0, with the ROB heads          unchanged
+mask_pop, mask_count, mask_full           0                              unchanged
 mask_write_valid, pending_clear           0, a pending command dropped   unchanged
+mask_write_index, mask_write_bits         unchanged, read only behind    unchanged
+                                          mask_write_valid
 update_older_clear, update_younger_clear  0, with compare_valid          unchanged
 stage, high and low selects               0, with compare_valid          unchanged
 cmd_stage                                 0                              unchanged
@@ -1364,11 +1432,11 @@ command_held[5:4]                         unchanged                      no rese
 
 Setting every valid bit keeps the frozen behaviour after a core reset,
 because the walker leaves the shadow at zero and the same reset clears the
-table. It also leaves no unknown bit for the four-state check, and the arrays
-are cleared for the same reason, through their write path, since every
-entry's gate is open during the reset and its data is forced to zero. No mask
-of a lost draw survives, because the ROBs, the binding count and mask_head
-restart together. The clears and entry registers of a pair in the compare
+table. It also leaves no unknown bit for the four-state check. An entry's
+index and mask are not reset, because every match is qualified by the
+entry's valid bit, which is. No mask of a lost draw survives, because the ROBs, the binding
+count, mask_head, the queues and the counts of dhr_mask_write restart
+together. The clears and entry registers of a pair in the compare
 register are dropped with the pair, since the same reset sets every valid
 bit. The walker and a clear never meet, since no binding leaves while the
 walker runs and a pending command waits for the first marker. The minimum
@@ -1377,9 +1445,9 @@ reset lengths of section 2.4 cover these registers like the rest.
 17.8 Scan and clock gating
 --------------------------
 
-All 858 new flops are scan flops. The ECO stitches the 856 clk flops into the
+All 452 new flops are scan flops. The ECO stitches the 450 clk flops into the
 clk chains that pass nearest and the two ring_clk flops into a ring_clk
-chain, so the block keeps 16 chains, 14 on clk and 2 on ring_clk. The 132 new
+chain, so the block keeps 16 chains, 14 on clk and 2 on ring_clk. The 4 new
 clock gates are dhr_clock_gate cells with ``scan_en`` as their test enable.
 The scan shift check and the four-state check run on the ECO netlist with
 the new chain lengths.
@@ -1387,93 +1455,61 @@ the new chain lengths.
 17.9 Area and timing
 --------------------
 
-The added cells are estimated below by module, before fan-out buffers and
-hold repair. Each module was synthesized alone with Yosys (synth -flatten,
-every flop mapped to SDFHx1 through the scan flop map of synthesis, then abc
--D 1176 on the ASAP7 LVT SS Liberty without the cells that the flow does not
-use), and the area is that of the stat pass on the same Liberty. Cells are
-counted without the scope markers of the kept hierarchy. The row of
-dhr_config_cdc is the difference between two such runs of that module, with
-and without command_held[5:4] and cmd_stage.
+The added cells are listed below by module, as the ECO's edit list builds
+them from the patched synthesis (run eco-10a), before clock, scan and
+fan-out buffers and hold repair. Areas are those of the cells' LEF
+outlines.
 
 ==============  =====  ===========  =====  ===========  ==========
-Module          Flops  Clock gates  Cells  Flops and    Total
-                                           gates (µm²)  (µm²)
+Module          Flops  Clock gates  Other  Flops and    Total
+                                    cells  gates (µm²)  (µm²)
 ==============  =====  ===========  =====  ===========  ==========
-dhr_rebind      828    132          3,212  336.4        587.0
-dhr_mask_write  26     0            122    9.5          16.9
-dhr_config_cdc  4      0            16     1.5          2.5
-total           858    132          3,350  347.4        606.4
+dhr_rebind      414    4            1,820  152.0        354.9
+dhr_mask_write  34     0            158    12.4         27.9
+dhr_config_cdc  4      0            13     1.5          2.6
+total           452    4            1,991  165.8        385.3
 ==============  =====  ===========  =====  ===========  ==========
 
-With the plain flop map of dfflibmap and no cell left out, the two new
-modules come to 513.8 and 14.2 µm². At 53% the kept area of 1,000 µm² holds
-530 µm² of cells, and the soft blockage admits frozen cells up to its 20%
-density (200 µm²), so it has room for 330 to 530 µm². The cells of
-dhr_rebind will therefore need rows around the kept area, and its placement
-alone shows the fit. Over the core of 151.2 x 302.4 µm the ECO raises
-utilization from 52.8% to about 54.1%. A queue of 144 masks with two pushes
-and two pops would have needed an estimated 180 µm² more than the arrays, by
-hand count.
-
-The clears and the entry registers are flops with a synchronous reset that
-hold through a multiplexer selected by room. Without the reset, the entry
-registers brought dhr_rebind to 588.2 µm², so the reset costs no area in
-this estimate. One clock gate of their own, enabled by room or the internal
-reset, brought it to 585.3 µm². That gate is not used, because the saving of
-1.7 µm² is within the spread of the estimate and the gate would add a branch
-to the frozen clock tree.
+The valid bits with their set, clear and read logic take most of
+dhr_rebind. The mask queues replace two arrays of 64 entries per lane,
+which with their 128 clock gates and 64-to-1 reads had brought the same
+estimate to 606.4 µm² and needed about 1,400 hold buffers on their writes
+(run eco-9). Over the core of 151.2 x 302.4 µm the ECO raises utilization
+from 52.8% by about 0.9 points. The cells of dhr_rebind are placed in the
+band and in the rows beside the shadow macros, and no 5 µm tile of theirs
+ends above the 90th percentile of the frozen placement's 10 µm tile
+densities.
 
 The mask reads stay in the pair-selection cycle, which ends at edge 5 and
 carries the late leave decisions. Their inputs are flops (mask_head and the
-arrays), and their results reach only the 8 D inputs of the clears, ANDed
-with go_older or go_younger. A valid read in that cycle would be indexed by
-the head fields. In the frozen netlist older_row and older_slot, the shadow
-read address and the critical path of the block, settle about 1,135 ps
-after the clock edge, so a 256-to-1 read behind them cannot fit in the
-1,176 ps period. The valid reads are therefore made in the compare cycle,
-and their result enters pair_changed through one OR beside the old-value
-compare. They are not indexed by compare_stage and compare_slot, whose flops
-already drive frozen logic through hold buffers on their nets and reach the
-kept area only over a long wire. The entry registers of section 17.4 load
-from the head fields at the same edge as the compare register, and their D
-inputs add a decode and a multiplexer behind older_stage, older_slot,
-younger_stage and younger_slot, which have 228 to 600 ps of setup slack at
-the compare register's D inputs in the frozen netlist. The set decodes,
-the 256 D inputs of shadow_valid and the four stage gate enables (room or
-the internal reset) also start at flops. An earlier structure that applied
-the update at E, from the leave decisions and the head fields, missed setup at
-SS by 77.3 ps at global route (Run record: signoff-6, first full run since the
-fixes, section 8), so no part of the update is made in the pair-selection
-cycle.
+entry at each queue's read pointer), and their results reach only the 8 D
+inputs of the clears, ANDed with go_older or go_younger, and the queues'
+read pointers and valid bits. A valid read in that cycle would be indexed
+by the head fields. In the frozen netlist older_row and older_slot, the
+shadow read address and the critical path of the block, settle about
+1,135 ps after the clock edge, so a 256-to-1 read behind them cannot fit in
+the 1,176 ps period. The valid reads are therefore made in the compare
+cycle, and their result enters pair_changed through one OR beside the
+old-value compare. They are not indexed by compare_stage and compare_slot,
+whose flops already drive frozen logic through hold buffers on their nets
+and reach the kept area only over a long wire. The entry registers of
+section 17.4 load from the head fields at the same edge as the compare
+register, and their D inputs add a decode and a multiplexer behind
+older_stage, older_slot, younger_stage and younger_slot, which have 228 to
+600 ps of setup slack at the compare register's D inputs in the frozen
+netlist. The set decodes, the 256 D inputs of shadow_valid and the four
+stage gate enables (room or the internal reset) also start at flops. An
+earlier structure that applied the update at E, from the leave decisions
+and the head fields, missed setup at SS by 77.3 ps at global route (Run
+record: signoff-6, first full run since the fixes, section 8), so no part of
+the update is made in the pair-selection cycle.
 
-The module's own netlist from the estimate above was timed with OpenSTA at
-SS, with ideal clocks, no wires, no buffering and its inputs at the clock
-edge, as listed below. The figures of the compare cycle start at the
-module's own flops and leave out only the clock-to-output delay of
-compare_valid and compare_send_all and the wires from them. All figures are
-estimates.
-
-================================================================  ============
-Path                                                              Arrival (ps)
-================================================================  ============
-entry registers to send_all                                       626
-shadow_valid to send_all                                          375
-clears to send_all                                                379
-compare_valid or compare_send_all to send_all                     44
-entry registers to a D input of shadow_valid                      384
-clears to a D input of shadow_valid                               549
-head fields to a D input of the entry registers                   58
-go_older, go_younger or room to a D input of a clear or an entry  123
-mask_head, through the mask read, to a D input of the clears      994
-================================================================  ============
-
-In this netlist no flop output is buffered. The entry register on the worst
-path drives 66 loads, which gives 321 ps of its 626 ps to send_all, and the AND-OR read
-after it takes 305 ps in eight cells. A clear drives the 64 bits of its
-stage through one inverter (392 ps). mask_head drives 98 loads and its
-inverter 59, on the path of the masks, which the earlier structure had as
-well. The flow's fan-out repair will split these nets.
+The lane hold adds one AND to lane_open, whose inputs are all flops
+(bind_valid, the issue queue counts behind bind_ready, rob_count), and
+mask_full is a flop beside expand. mask_pop crosses from the kept area to
+expand in a cycle of its own, since both its ends are flops. The worst
+setup slack of these paths at global route is listed in the run record of
+the ECO.
 
 No pipeline stage is added to the path of a binding, so the hit latency of 7
 cycles and the 32-cycle draw are unchanged. A flagged draw sends at most
@@ -1498,19 +1534,31 @@ more than 5 million states.
 The dedupe half models the shadow write queue as the RTL builds it (section
 10.2) and the emitter of section 10.3. It runs twice from one source, once as
 the frozen design and once with the late change of section 17. The late run
-keeps the change's storage as built. Each lane has its mask write register
-and a rebind_mask array indexed by ROB entry and read through mask_head, and
-pending_clear collects the ring clears. At E the clears update_older_clear
-and update_younger_clear load with the compare register. In the compare
-cycle each binding reads its valid bit from shadow_valid and the clears, and
-shadow_valid takes the pair's clears and sets at the edge with room that
-releases the pair. The model reads the pair's entries and compare_valid from
-its compare register, which loads the same values as the RTL's own entry
-registers. A binding is in its ROB entry from the edge after its emission,
-which is the edge that writes its mask.
+keeps the change's storage as built. Each lane has its mask write register,
+its mask queue with write and read pointers, mask_pop, mask_head, and the
+count and mask_full of dhr_mask_write, and pending_clear collects the ring
+clears. A flagged marker loads the mask write register and raises its
+lane's count at its emission, and the queue takes the entry at the next
+edge. The entry at the read pointer matches when it is valid, its index
+equals mask_head and the head binding is a marker, and it is removed at the
+edge at which that marker leaves. The count falls at the edge after mask_pop
+is set, and the lane takes no binding while mask_full is set. The queue has
+one entry per lane, the smallest depth that fills at the model's size, so
+the hold is reached.
+
+At E the clears update_older_clear and update_younger_clear load with the
+compare register. In the compare cycle each binding reads its valid bit from
+shadow_valid and the clears, and shadow_valid takes the pair's clears and
+sets at the edge with room that releases the pair. The model reads the
+pair's entries and compare_valid from its compare register, which loads the
+same values as the RTL's own entry registers. A binding is in its ROB entry
+from the edge after its emission, which is the edge that writes its mask. The
+model fires the emission of an edge after the clock rule of that edge, so it
+reads mask_full through a copy that holds the register's value from before
+the edge, as expand reads it.
 
 The frozen runs are built from the same source without the lines of the late
-change, so their states are 246 bits wide against 324 bits in the late run.
+change, so their states are 246 bits wide against 352 bits in the late run.
 
 ``make model`` runs all four with Rumur outside CI. Each verifier is compiled
 with -O2 -mcx16, runs on four threads, and fails on an error, a crash or a
@@ -1519,7 +1567,7 @@ time over 300 s. The runs are listed below.
 ================  ==========================================  ==========  ============
 Run               Size                                        States      Time
 ================  ==========================================  ==========  ============
-miss_protocol     2 MSHR entries, 2 lines in one set, 2       3,307,608   81 to 83 s
+miss_protocol     2 MSHR entries, 2 lines in one set, 2       3,307,608   80 to 83 s
                   write ids, 2 lanes with 2 ROB entries, up
                   to 2 starts, L2 errors
 pipeline, lookup  2 entries, 2 lines in two banks, 1 write    1,470,610   110 to 120 s
@@ -1530,17 +1578,19 @@ pipeline, dedupe  3 shadow slots in 2 stages (two rows of     3,678,048   130 to
                   one macro and one row of another), values
                   0 and 1, one write entry per macro, 2
                   credits
-pipeline, late    as the dedupe run, with a valid bit per     3,021,744   148 to 165 s
+pipeline, late    as the dedupe run, with a valid bit per     2,522,664   137 to 142 s
                   slot and the pair's clear registers,
                   clears of stage 0 by rebind bit or ring
                   command, values held at 0, one ROB entry
-                  and one rebind_mask entry per lane
+                  and a mask queue of one entry per lane
 ================  ==========================================  ==========  ============
 
 All four passed in every run. Two full runs of ``make model`` took 8 min 9 s
-and 9 min 8 s with their compilation. About 70% of the dedupe and late runs'
-time goes to the liveness check. The times were taken on a shared machine
-with a load average of 12 to 15 on 15 cores.
+and 9 min 8 s with their compilation before the mask queue. With the queue,
+one full run took 8 min 40 s with its compilation and a second 7 min 55 s
+without it, and the first three runs kept their states and times. About 70%
+of the dedupe and late runs' time goes to the liveness check. The times were
+taken on a shared machine with a load average of 9 to 15 on 15 cores.
 
 18.2 Checks
 -----------
@@ -1568,15 +1618,27 @@ Both models check ownership, data, order and deadlock.
   reported as a deadlock.
 * The late run applies each clear in the sequential reference, binding by
   binding in draw order, with the mask that the marker took at its emission.
-  The pipeline takes the mask from its lane's array instead. The run checks
+  The pipeline takes the mask from its lane's queue instead. The run checks
   that the valid bits, with the update of the pair in the compare register
   applied, equal the clears since each slot's last binding, that after a
   clear of a stage the first binding of each slot of that stage to leave is
   sent, and that mask_head equals the ROB head. The send decision is checked
-  at the edge that releases the pair, after any cycles of a credit stall. A
-  mask is written only to an entry that no waiting marker holds. The model
-  leaves an entry undefined from reset and from its read until the next
-  write, so a marker that reads an entry that no marker wrote fails.
+  at the edge that releases the pair, after any cycles of a credit stall.
+* The late run checks the mask queues as listed below. An entry's index and
+  mask are undefined while the entry is not valid, so a read of them fails.
+
+  * No mask is written into a full queue.
+  * A marker at the head matches the entry at the read pointer exactly when
+    its mask is flagged, and the matched entry holds that marker's mask.
+  * Every valid entry belongs to a flagged marker still in flight in its
+    lane, by ROB index and mask, so no entry is left behind by a marker that
+    has left.
+  * Every flagged marker in flight has its entry or its write in flight.
+  * The count is never below the valid entries and the write in flight, and
+    never above the queue depth.
+
+  A hold that does not end shows as a deadlock or fails the check that every
+  binding leaves.
 
 18.3 What the models leave out
 ------------------------------
@@ -1599,16 +1661,23 @@ The models leave out the following.
   come from clear valid bits alone, and the frozen run checks the values with
   every bit set. Commands for two stages that accumulate in pending_clear are
   not checked. The sizes tried and stopped are listed below.
-* In the late run, a second ROB entry per lane. Its ROB and its rebind_mask
-  arrays have one entry per lane, the size at which the dedupe half reads the
-  heads. mask_head therefore stays at 0, and no write meets a second entry
-  that a waiting marker holds. The write index and the advance of mask_head
-  rest on the argument of section 17.3 and the late_lane_slip case. With two
-  entries the model finds the removals of cases E6 and E7 (section 18.5), but
-  its full run was stopped, with no error in the states that it reached.
+* In the late run, a second ROB entry per lane and a mask queue of more than
+  one entry. Its ROB and its queue have one entry per lane, the size at which
+  the dedupe half reads the heads. mask_head therefore stays at 0, every
+  index matches, and the pointers do not move. The hold stops a binding
+  only in the two edges after a flagged marker leaves, before its count and
+  mask_full have fallen, and a write and a removal of one queue at one edge,
+  which four entries allow, are not reached. The write index, the advance of
+  mask_head, the index compare and the hold against a second binding of the
+  lane rest on the argument of section 17.3 and on cases E6, E7, E8 and E12
+  to E15, whose removals were run with two ROB entries (section 18.5). The
+  full run with two entries was stopped, with no error in the states that it
+  reached.
 * The time from emission to the head. The model lets a binding leave from
   the second edge after its emission, and the RTL's first binding of a draw
-  leaves at edge 5 at the earliest.
+  leaves at edge 5 at the earliest. The model's emission also sees the room
+  that a leaving binding frees in the ROB at the edge at which it leaves,
+  one edge before the RTL, while it reads mask_full as the RTL does.
 * The command crossing. Markers are emitted one at a time, so two markers of
   one emission cycle are taken as the older followed by the younger, which is
   the order of section 17.3.
@@ -1616,8 +1685,9 @@ The models leave out the following.
   and compare_valid from its compare register, so a load of those registers
   that differs from the compare register's is not checked.
 
-The late run sizes below were tried on the model with the storage as built
-and stopped at 150 s, each still growing.
+The late run sizes below were tried and stopped, each still growing. The
+first three were measured with the earlier storage of one mask per ROB entry,
+and the last with the mask queue.
 
 ====================================================  ===========  =======
 Late run size tried                                   States seen  Time
@@ -1625,7 +1695,7 @@ Late run size tried                                   States seen  Time
 clears of stages 0 and 1                              12,900,000   150 s
 values 0 and 1                                        15,280,000   150 s
 values 0 and 1, clears of stages 0 and 1              16,060,000   150 s
-two ROB entries per lane                              16,070,000   150 s
+two ROB entries per lane, queue of one entry          15,680,000   237 s
 ====================================================  ===========  =======
 
 The model takes the read data of a shadow macro to hold from a read until the
@@ -1778,21 +1848,99 @@ counterexample of every case is a testbench case.
      - 17.3
      - late_lane_slip
    * - E7
-     - A mask is written to its own binding's ROB entry.
+     - A mask is written with its own binding's ROB index.
      - 17.3
      - late_lane_slip
+   * - E8
+     - A lane takes no binding while its mask_full is set.
+     - 17.3
+     - late, case queue_full (Q1)
+   * - E9
+     - The count falls at the edge after mask_pop is set. The model passes
+       without the lag. mask_pop is a register, so the count cannot fall
+       earlier, and the lag lengthens a hold by one cycle.
+     - 17.3
+     - not covered yet
+   * - E10
+     - An entry matches only while its valid bit is set.
+     - 17.3
+     - late, case reset_queue (Q4)
+   * - E11
+     - An entry is removed only at the edge at which its marker leaves.
+     - 17.3
+     - not covered yet
+   * - E12
+     - mask_pop is set by the removal, not by the match.
+     - 17.3
+     - not covered yet
+   * - E13
+     - The count rises at the emission edge, not at the queue write.
+     - 17.3
+     - not covered yet
+   * - E14
+     - An entry matches only when its index equals mask_head.
+     - 17.3
+     - not covered yet
+   * - E15
+     - mask_full takes the count after the edge, with that edge's emission.
+     - 17.3
+     - not covered yet
+   * - E16
+     - The count falls after each removal, so the hold ends.
+     - 17.3
+     - late, case queue_full (Q1)
+   * - Q1
+     - A lane takes no binding while four flagged markers of the lane are in
+       flight, so the fifth flagged marker of the lane waits.
+     - 17.3
+     - late, case queue_full: a held one-binding miss in lane 0, four flagged
+       one-binding draws in lane 0 and unflagged ones in lane 1. Exactly
+       twelve headers transfer before the release. 32 flagged one-binding
+       draws follow.
+   * - Q2
+     - Flagged markers of one lane are queued in a row, and two markers
+       emitted in one cycle each take their own mask.
+     - 17.3
+     - late, case same_lane: 32 flagged two-binding draws on hits, whose
+       first updates span at least 42 cycles, and six pairs of flagged
+       one-binding draws with different masks, emitted together as lane 0
+       reopens.
+   * - Q3
+     - A ring clear waits in pending_clear for the next emitted marker, and a
+       marker that the hold keeps back does not take it.
+     - 17.3
+     - late, case ring_wait: a clear of each stage followed by 200 idle
+       cycles, and a clear of stage 2 written while lane 0 is held.
+   * - Q4
+     - A core reset drops the queue entries, the counts and a mask write in
+       flight, and no stale mask applies after it.
+     - 17.7
+     - late, case reset_queue: ten core resets swept over the emissions of
+       flagged markers behind a held miss, each followed at once by zero-line
+       draws on ROB entry 0 of both lanes.
+   * - Q5
+     - An image that arrives while a lane is held waits for the end of the
+       draw that the hold splits.
+     - 12.3, 17.3
+     - late, case config_held: a two-binding draw split by the hold of lane 0
+       while ROOT_SIG[0] and ROOT_SIG[1] move to slot 6.
 
-Cases D5 to D8 were found on the queue as built and E1 to E7 on the late
+Cases D5 to D8 were found on the queue as built and E1 to E16 on the late
 change. Cases D5 to D8 and E1 to E3 are directed cases of the run named,
 whose expected updates come from the reference model like those of the rest
 of the run. Cases E1 to E3 are vectors of the late run, generated with the
 model's late_change option and played by the late change's testbench after a
 core reset. Cases E4 to E7 are exercised by the runs named but are not
-separate testbench cases. Cases E6 and E7 need a second ROB entry per lane.
-Their removals were run with two entries, which gives their counterexamples
-within seconds, although the full run at that size was stopped at 150 s,
-still growing. The check of the dedupe half that each removal trips is
-listed below, with the length of its counterexample in rule firings.
+separate testbench cases. The faults of E8, E10 and E16 are caught by cases
+Q1 and Q4, as listed at the end of this section. Cases E11 to E15 are not
+yet testbench cases. Cases Q1 to Q5 were written from sections 12.3, 17.3
+and 17.7 for the mask queues, not found with the models, and are checked
+against the late run's own reference like the other late cases.
+Cases E6, E7, E8 and E12 to E15 were run with a second ROB entry per lane,
+which E6, E7 and E14 need. Two entries give their counterexamples within
+seconds, although the full run at that size was stopped, still growing. The check of the dedupe half that each
+removal trips is listed below, with the length of its counterexample in
+rule firings.
 
 =====  ======================================================  =====
 Case   Check that fails                                        Steps
@@ -1808,19 +1956,83 @@ D8     credits respected                                       6
 E1     valid bits follow the clears                            4
 E2     first binding of a cleared slot dropped                 5
 E3     send decision differs from the table and the valid bit  5
-E4     first binding of a cleared slot dropped                 12
-E5     marker mask read before its write                       2
+E4     first binding of a cleared slot dropped                 14
+E5     head marker finds its own mask                          1
 E6     mask_head follows the ROB head                          3
-E7     marker mask read before its write                       7
+E7     head marker finds its own mask                          6
 =====  ======================================================  =====
 
-The removals of cases E1 to E7 were run on one thread, so their
-counterexamples are the shortest. The break of E4 needs a credit stall. Three
-markers that clear stage 0 are sent and take both credits, and slot 1 of stage
-0 then enters the compare register alone while the third marker's update
-waits in the port registers. With shadow_valid enabled at every edge, the
-slot's own set lands during the stall, and its first binding after the clear
-reads a set bit and is dropped at the release.
+The removals of cases E8 to E16 are listed below. The first check is the one
+that fails with every check of the run. The second is the one that fails
+when the checks of the mask queues (section 18.2) are left out, with the
+count widened, and it is what the ports show.
+
+=====  ===  ======================================  =====  ===============================  =====
+Case   ROB  Check that fails                        Steps  Without the queue checks         Steps
+=====  ===  ======================================  =====  ===============================  =====
+E8     2    count within the queue depth            4      valid bits follow the clears     8
+E9     1    none, the full run passes               none   none                             none
+E10    1    head marker finds its own mask          2      valid bits follow the clears     9
+E11    1    head marker finds its own mask          4      valid bits follow the clears     6
+E12    2    count never below the entries and the   5      valid bits follow the clears     13
+            write in flight
+E13    2    count never below the entries and the   1      valid bits follow the clears     8
+            write in flight
+E14    2    head marker finds its own mask          6      valid bits follow the clears     8
+E15    2    count within the queue depth            4      valid bits follow the clears     8
+E16    1    deadlock                                6      deadlock                         6
+=====  ===  ======================================  =====  ===============================  =====
+
+The removals of cases E1 to E16 were run on one thread, so their
+counterexamples are the shortest. The break of E4 needs a credit stall. A
+marker that clears stage 0 and the first binding of slot 1 of stage 0 after
+it take both credits. A second marker that clears stage 0 then waits in the
+port registers, while the next binding of slot 1 enters the compare register
+alone. With shadow_valid enabled at every edge, the slot's own set lands
+during the stall, and its first binding after the clear reads a set bit and
+is dropped at the release.
+
+The counterexamples of the queue cases are listed below in the order of
+their rule firings. Slot 0 and slot 1 are slots of stage 0, and a flagged
+marker clears stage 0.
+
+* E8, E13 and E15 (8 steps each). A binding on slot 0 enters lane 0 and,
+  one edge later, a flagged marker on slot 0 of stage 1 enters lane 1. The
+  lane 0 binding leaves alone, and the marker's mask is written. A binding
+  on slot 0 enters lane 0 and a second flagged marker, on slot 0, enters
+  lane 1, where the first marker holds the only entry. The first marker is
+  held at its head for one edge by the queued write of slot 0 to another
+  row of its macro, and at that edge the second marker's write replaces its
+  entry. At the next edge the first marker leaves with no match, and its
+  clear is lost. With only the count bound left out, the break of E8 fails
+  at that write, with mask written into a full queue, in 5 steps. With one
+  ROB entry it fails the count bound in 5 steps, when a second flagged
+  marker enters lane 0 after the first has left and before its count falls.
+* E10 (9 steps). A flagged marker on slot 0 enters lane 0, leaves, and is
+  sent. One edge later a binding on slot 0 enters lane 1 and an unflagged
+  marker on slot 1 enters lane 0. They leave as a pair, and the marker
+  matches the entry that the flagged marker left behind. Its clear takes
+  slot 0, which the older binding of the pair had just set.
+* E11 (6 steps). A binding on slot 0 enters lane 0 and a flagged marker on
+  slot 0 of stage 1 enters lane 1. The binding leaves alone, and the marker
+  is held at its head for one edge by the queued write of slot 0. Its entry
+  is removed at that edge, and it leaves at the next with no mask.
+* E12 (13 steps). A binding on slot 0 of stage 1 enters lane 0 and a
+  flagged marker on slot 0 enters lane 1. The marker waits at its head for
+  two edges, first because the pair would read one macro twice and then for
+  the queued write of the lane 0 binding. mask_pop is set at both, so the
+  count falls while the entry is still valid, and below zero once the
+  marker has left. A second and a third flagged marker then enter lane 1
+  without a hold, and the third's write replaces the second's entry while
+  the second waits at its head, so its clear is lost.
+* E14 (8 steps). An unflagged marker on slot 0 of stage 1 waits at the head
+  of lane 1 for the queued write of slot 0, with a flagged marker on slot 0
+  behind it. The unflagged marker matches the entry of the flagged marker,
+  and its leave clears stage 0 one binding early.
+* E16 (6 steps). A flagged marker on slot 0 of stage 1 enters lane 0 and a
+  binding on slot 0 of stage 1 enters lane 1. Both leave as a pair and are
+  released. The next binding goes to lane 0, which stays held with its count
+  at one, so a ring clear is the only input left.
 
 With detection of stuck states only, the break of D6 is found instead by the
 liveness check that every binding leaves, after the whole space of 6,005,088
@@ -1845,6 +2057,32 @@ E2     the younger reads its bit before the older's      slot 8 not sent after t
 E3     the younger reads its bit before the older's      the younger of the pair on slot 7 sent
        set
 =====  ================================================  =========================================
+
+Each of the cases Q1 to Q5 fails on a copy of the patched RTL with a fault
+in the mask queues, as listed below. The faults of E16, E8 and E10 are in
+the second, third and eighth rows.
+
+=====  ================================================  =========================================
+Case   Fault in the RTL                                  Testbench result
+=====  ================================================  =========================================
+Q1     the queue counted full at five entries            14 headers behind the miss, and masks
+                                                         applied to the wrong markers
+Q1     mask_pop not fed back to the count                draw_ready low for 20000 cycles
+Q1     the hold applied to the other lane                11 headers behind the miss
+Q2     the younger marker takes the older's header bits  the younger of a pair sent with the
+                                                         older's mask
+Q3     pending_clear not held                            the draw after 200 idle cycles sends
+                                                         nothing
+Q3     a held marker takes the pending clear             stage 2 not sent by the probe draw
+Q4     queue valid bits not reset                        a zero binding sent after the reset
+Q4     a match without the valid bit                     zero bindings sent, others missing
+Q4     the flagged-marker count not reset                draw_ready low for 20000 cycles
+Q5     the image applied while the lane is held          the split draw's second binding sent on
+                                                         slot 6
+=====  ================================================  =========================================
+
+The faults were switched on one at a time in a single scratch copy of the
+patched RTL, each by its own simulator option.
 
 The RTL settles some rules of the lookup half differently, as listed below.
 The differences are safe by the arguments given in sections 8 and 9, but the

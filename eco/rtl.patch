@@ -1,18 +1,19 @@
 diff -ruN a/rtl/dhr_dedupe.v b/rtl/dhr_dedupe.v
---- a/rtl/dhr_dedupe.v
-+++ b/rtl/dhr_dedupe.v
-@@ -15,6 +15,10 @@
+--- a/rtl/dhr_dedupe.v	2026-12-26 06:24:36.601993875 +0000
++++ b/rtl/dhr_dedupe.v	2026-12-26 06:24:46.594664767 +0000
+@@ -15,6 +15,11 @@
      input  wire [1:0]   head_send_all,
      output wire [1:0]   head_leave,
  
 +    input  wire [1:0]   mask_write_valid,
 +    input  wire [11:0]  mask_write_index,
 +    input  wire [7:0]   mask_write_bits,
++    output wire [1:0]   mask_pop,
 +
      output reg          shadow_clear_busy,
  
      output wire [1:0]   pair_valid,
-@@ -269,8 +273,36 @@
+@@ -269,8 +274,37 @@
          end
      end
  
@@ -43,7 +44,8 @@ diff -ruN a/rtl/dhr_dedupe.v b/rtl/dhr_dedupe.v
 +        .younger_slot     (younger_slot),
 +        .compare_valid    (compare_valid),
 +        .compare_send_all (compare_send_all),
-+        .send_all         (rebind_send_all)
++        .send_all         (rebind_send_all),
++        .mask_pop         (mask_pop)
 +    );
 +
 +    assign pair_changed[0] = compare_valid[0] && (rebind_send_all[0] || (old_value0 != new_value0));
@@ -52,9 +54,9 @@ diff -ruN a/rtl/dhr_dedupe.v b/rtl/dhr_dedupe.v
      assign pair_stage      = compare_stage;
      assign pair_slot       = compare_slot;
 diff -ruN a/rtl/dhr_expand.v b/rtl/dhr_expand.v
---- a/rtl/dhr_expand.v
-+++ b/rtl/dhr_expand.v
-@@ -31,7 +31,16 @@
+--- a/rtl/dhr_expand.v	2026-12-26 06:24:36.602116975 +0000
++++ b/rtl/dhr_expand.v	2026-12-26 06:24:42.161558852 +0000
+@@ -31,7 +31,17 @@
      output wire [1:0]   table_marker,
      output wire [1:0]   table_send_all,
  
@@ -68,11 +70,27 @@ diff -ruN a/rtl/dhr_expand.v b/rtl/dhr_expand.v
 +    input  wire [1:0]   cmd_stage,
 +    output wire [1:0]   mask_write_valid,
 +    output wire [11:0]  mask_write_index,
-+    output wire [7:0]   mask_write_bits
++    output wire [7:0]   mask_write_bits,
++    input  wire [1:0]   mask_pop
  );
  
      // ------------------------------------------------------------------------
-@@ -126,6 +135,28 @@
+@@ -89,9 +99,12 @@
+     assign lane_open[0] = (!bind_valid[0] || bind_ready[0]) && ({1'b0, rob_count[6:0]} + {7'd0, bind_valid[0]} < 8'd64);
+     assign lane_open[1] = (!bind_valid[1] || bind_ready[1]) && ({1'b0, rob_count[13:7]} + {7'd0, bind_valid[1]} < 8'd64);
+ 
++    // A lane also closes while its mask queue in dedupe is full.
++    wire [1:0] lane_open_held;
++
+     wire lane_b0 = binding[0];
+-    wire emit0   = arg_valid[0] && !(hold_draw && first0) && lane_open[lane_b0];
+-    wire emit1   = emit0 && exists1 && !(hold_draw && first1) && lane_open[!lane_b0];
++    wire emit0   = arg_valid[0] && !(hold_draw && first0) && lane_open_held[lane_b0];
++    wire emit1   = emit0 && exists1 && !(hold_draw && first1) && lane_open_held[!lane_b0];
+ 
+     // ------------------------------------------------------------------------
+     // Cursor advance
+@@ -126,6 +139,31 @@
      end
  
      // ------------------------------------------------------------------------
@@ -92,6 +110,9 @@ diff -ruN a/rtl/dhr_expand.v b/rtl/dhr_expand.v
 +        .cmd_valid        (cmd_valid),
 +        .cmd_code         (cmd_code),
 +        .cmd_stage        (cmd_stage),
++        .lane_open        (lane_open),
++        .mask_pop         (mask_pop),
++        .lane_open_held   (lane_open_held),
 +        .mask_write_valid (mask_write_valid),
 +        .mask_write_index (mask_write_index),
 +        .mask_write_bits  (mask_write_bits)
@@ -102,8 +123,8 @@ diff -ruN a/rtl/dhr_expand.v b/rtl/dhr_expand.v
      // ------------------------------------------------------------------------
      // Fields: send_all, marker, stage, slot, ROB index, line.
 diff -ruN a/rtl/dhr_intake.v b/rtl/dhr_intake.v
---- a/rtl/dhr_intake.v
-+++ b/rtl/dhr_intake.v
+--- a/rtl/dhr_intake.v	2026-12-26 06:24:36.602229366 +0000
++++ b/rtl/dhr_intake.v	2026-12-26 06:24:36.685550405 +0000
 @@ -22,6 +22,8 @@
      output wire [3:0]   arg1_position,
      output wire         arg1_last,
@@ -124,9 +145,9 @@ diff -ruN a/rtl/dhr_intake.v b/rtl/dhr_intake.v
      // Consumption
      // ------------------------------------------------------------------------
 diff -ruN a/rtl/dhr_mask_write.v b/rtl/dhr_mask_write.v
---- a/rtl/dhr_mask_write.v
-+++ b/rtl/dhr_mask_write.v
-@@ -0,0 +1,80 @@
+--- a/rtl/dhr_mask_write.v	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/dhr_mask_write.v	2026-12-26 06:24:52.456682711 +0000
+@@ -0,0 +1,107 @@
 +// ----------------------------------------------------------------------------
 +// dhr_mask_write.v : rebind mask capture and write registers
 +// ----------------------------------------------------------------------------
@@ -148,12 +169,17 @@ diff -ruN a/rtl/dhr_mask_write.v b/rtl/dhr_mask_write.v
 +    input  wire [3:0]   cmd_code,
 +    input  wire [1:0]   cmd_stage,
 +
++    input  wire [1:0]   lane_open,
++    input  wire [1:0]   mask_pop,
++    output wire [1:0]   lane_open_held,
++
 +    output reg  [1:0]   mask_write_valid,
 +    output reg  [11:0]  mask_write_index,
 +    output reg  [7:0]   mask_write_bits
 +);
 +
 +    localparam [3:0] CODE_INVALIDATE = 4'd2;
++    localparam [2:0] QUEUE_DEPTH     = 3'd4;
 +
 +    // ------------------------------------------------------------------------
 +    // Mask of each marker
@@ -182,35 +208,57 @@ diff -ruN a/rtl/dhr_mask_write.v b/rtl/dhr_mask_write.v
 +    // ------------------------------------------------------------------------
 +    // Mask write registers
 +    // ------------------------------------------------------------------------
-+    // The write is registered beside expand, so that its wires to the arrays
++    // The write is registered beside expand, so that its wires to the queues
 +    // in dedupe get a cycle of their own. Lane selection follows the lane
-+    // registers of expand.
++    // registers of expand. Only flagged markers are written.
 +    genvar lane;
 +    generate
 +        for (lane = 0; lane < 2; lane = lane + 1) begin : lane_write
-+            wire takes_b0 = binding[0] == lane;
-+            wire load     = takes_b0 ? emit0 : emit1;
++            wire       takes_b0 = binding[0] == lane;
++            wire       load     = takes_b0 ? emit0 : emit1;
++            wire [3:0] mask     = takes_b0 ? mask0 : mask1;
++            wire       flagged  = load && (takes_b0 ? first0 : first1) && (mask != 4'd0);
 +
 +            always @(posedge clk) begin
 +                if (!reset_n) begin
 +                    mask_write_valid[lane] <= 1'b0;
 +                end else begin
-+                    mask_write_valid[lane] <= load && (takes_b0 ? first0 : first1);
++                    mask_write_valid[lane] <= flagged;
 +                end
 +            end
 +
 +            always @(posedge clk) begin
 +                mask_write_index[6*lane +: 6] <= takes_b0 ? binding[6:1] : rob_index1;
-+                mask_write_bits[4*lane +: 4]  <= takes_b0 ? mask0 : mask1;
++                mask_write_bits[4*lane +: 4]  <= mask;
 +            end
++
++            // Flagged markers in flight
++            // The count falls one edge after the queue removes an entry, so
++            // it never reads below the entries and the write in flight.
++            reg  [2:0] mask_count;
++            reg        mask_full;
++
++            wire [2:0] count_next = mask_count + {2'd0, flagged} - {2'd0, mask_pop[lane]};
++
++            always @(posedge clk) begin
++                if (!reset_n) begin
++                    mask_count <= 3'd0;
++                    mask_full  <= 1'b0;
++                end else begin
++                    mask_count <= count_next;
++                    mask_full  <= count_next == QUEUE_DEPTH;
++                end
++            end
++
++            assign lane_open_held[lane] = lane_open[lane] && !mask_full;
 +        end
 +    endgenerate
 +
 +endmodule
 diff -ruN a/rtl/dhr_rebind.v b/rtl/dhr_rebind.v
---- a/rtl/dhr_rebind.v
-+++ b/rtl/dhr_rebind.v
-@@ -0,0 +1,182 @@
+--- a/rtl/dhr_rebind.v	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/dhr_rebind.v	2026-12-26 06:25:00.829428971 +0000
+@@ -0,0 +1,197 @@
 +// ----------------------------------------------------------------------------
 +// dhr_rebind.v : rebind masks and shadow valid bits
 +// ----------------------------------------------------------------------------
@@ -239,61 +287,76 @@ diff -ruN a/rtl/dhr_rebind.v b/rtl/dhr_rebind.v
 +    input  wire [1:0]   compare_valid,
 +    input  wire [1:0]   compare_send_all,
 +
-+    output wire [1:0]   send_all
++    output wire [1:0]   send_all,
++    output reg  [1:0]   mask_pop
 +);
 +
 +    // ------------------------------------------------------------------------
-+    // Rebind masks
++    // Mask queues
 +    // ------------------------------------------------------------------------
-+    // Each lane keeps the mask of every marker in its ROB, indexed by ROB
-+    // entry, so the masks stay in draw order however far the lanes slip
-+    // apart. mask_head follows the lane's ROB head.
++    // Each lane queues the masks of its flagged markers in ROB order, so the
++    // oldest entry belongs to the oldest flagged marker still in flight.
++    // mask_head follows the lane's ROB head, and the entry matches when its
++    // index equals mask_head. expand stops the lane before a fifth entry.
 +    wire [7:0] head_mask;
 +
 +    genvar l;
 +    genvar e;
 +    generate
 +        for (l = 0; l < 2; l = l + 1) begin : rebind_lane
-+            reg  [5:0]   mask_head;
-+            wire [255:0] masks;
++            reg  [5:0]  mask_head;
++            reg  [1:0]  write_pointer;
++            reg  [1:0]  read_pointer;
++            reg  [3:0]  entry_valid;
++            reg  [5:0]  entry_index [0:3];
++            reg  [3:0]  entry_mask  [0:3];
++
++            wire        head_marker = l ? (next_lane ? older_marker : younger_marker)
++                                        : (next_lane ? younger_marker : older_marker);
++            wire        match       = entry_valid[read_pointer] && (entry_index[read_pointer] == mask_head) && head_marker;
++            wire        remove      = match && head_leave[l];
 +
 +            always @(posedge clk) begin
 +                if (!reset_n) begin
-+                    mask_head <= 6'd0;
-+                end else if (head_leave[l]) begin
-+                    mask_head <= mask_head + 6'd1;
++                    mask_head     <= 6'd0;
++                    write_pointer <= 2'd0;
++                    read_pointer  <= 2'd0;
++                    mask_pop[l]   <= 1'b0;
++                end else begin
++                    mask_head     <= mask_head + {5'd0, head_leave[l]};
++                    write_pointer <= write_pointer + {1'b0, mask_write_valid[l]};
++                    read_pointer  <= read_pointer + {1'b0, remove};
++                    mask_pop[l]   <= remove;
 +                end
 +            end
 +
-+            for (e = 0; e < 64; e = e + 1) begin : entry
-+                wire      entry_clk;
-+                reg [3:0] rebind_mask;
++            for (e = 0; e < 4; e = e + 1) begin : entry
++                wire write = mask_write_valid[l] && (write_pointer == e);
 +
-+                // The reset clears every entry through its gate.
-+                dhr_clock_gate u_gate (
-+                    .clk         (clk),
-+                    .enable      ((mask_write_valid[l] && (mask_write_index[6*l +: 6] == e)) || !reset_n),
-+                    .test_enable (scan_en),
-+                    .gated_clk   (entry_clk)
-+                );
-+
-+                always @(posedge entry_clk) begin
++                always @(posedge clk) begin
 +                    if (!reset_n) begin
-+                        rebind_mask <= 4'd0;
-+                    end else begin
-+                        rebind_mask <= mask_write_bits[4*l +: 4];
++                        entry_valid[e] <= 1'b0;
++                    end else if (write) begin
++                        entry_valid[e] <= 1'b1;
++                    end else if (remove && (read_pointer == e)) begin
++                        entry_valid[e] <= 1'b0;
 +                    end
 +                end
 +
-+                assign masks[4*e +: 4] = rebind_mask;
++                always @(posedge clk) begin
++                    if (write) begin
++                        entry_index[e] <= mask_write_index[6*l +: 6];
++                        entry_mask[e]  <= mask_write_bits[4*l +: 4];
++                    end
++                end
 +            end
 +
-+            assign head_mask[4*l +: 4] = masks[4*mask_head +: 4];
++            assign head_mask[4*l +: 4] = {4{match}} & entry_mask[read_pointer];
 +        end
 +    endgenerate
 +
-+    wire [3:0] older_mask   = {4{older_marker}} & (next_lane ? head_mask[7:4] : head_mask[3:0]);
-+    wire [3:0] younger_mask = {4{younger_marker}} & (next_lane ? head_mask[3:0] : head_mask[7:4]);
++    wire [3:0] older_mask   = next_lane ? head_mask[7:4] : head_mask[3:0];
++    wire [3:0] younger_mask = next_lane ? head_mask[3:0] : head_mask[7:4];
 +
 +    // ------------------------------------------------------------------------
 +    // Clears and entries of the compare pair
@@ -394,8 +457,8 @@ diff -ruN a/rtl/dhr_rebind.v b/rtl/dhr_rebind.v
 +
 +endmodule
 diff -ruN a/rtl/thames_dhr.v b/rtl/thames_dhr.v
---- a/rtl/thames_dhr.v
-+++ b/rtl/thames_dhr.v
+--- a/rtl/thames_dhr.v	2026-12-26 06:24:36.603160719 +0000
++++ b/rtl/thames_dhr.v	2026-12-26 06:24:46.595056611 +0000
 @@ -218,6 +218,8 @@
      wire [15:0]  header_draw_id;
      wire [3:0]   header_arg_count_minus_one;
@@ -405,17 +468,18 @@ diff -ruN a/rtl/thames_dhr.v b/rtl/thames_dhr.v
  
      wire [1:0]   table_write;
      wire [3:0]   table_stage;
-@@ -225,6 +227,9 @@
+@@ -225,6 +227,10 @@
      wire [1:0]   table_marker;
      wire [1:0]   table_send_all;
      wire [13:0]  rob_count;
 +    wire [1:0]   mask_write_valid;
 +    wire [11:0]  mask_write_index;
 +    wire [7:0]   mask_write_bits;
++    wire [1:0]   mask_pop;
  
      wire [1:0]   head_valid;
      wire [511:0] head_data;
-@@ -260,7 +265,9 @@
+@@ -260,7 +266,9 @@
          .arg_pop                    (arg_pop),
          .header_draw_id             (header_draw_id),
          .header_arg_count_minus_one (header_arg_count_minus_one),
@@ -426,7 +490,7 @@ diff -ruN a/rtl/thames_dhr.v b/rtl/thames_dhr.v
      );
  
      dhr_expand u_expand (
-@@ -287,7 +294,15 @@
+@@ -287,7 +295,16 @@
          .table_slot        (table_slot),
          .table_marker      (table_marker),
          .table_send_all    (table_send_all),
@@ -439,17 +503,19 @@ diff -ruN a/rtl/thames_dhr.v b/rtl/thames_dhr.v
 +        .cmd_stage         (cmd_stage),
 +        .mask_write_valid  (mask_write_valid),
 +        .mask_write_index  (mask_write_index),
-+        .mask_write_bits   (mask_write_bits)
++        .mask_write_bits   (mask_write_bits),
++        .mask_pop          (mask_pop)
      );
  
      genvar lane;
-@@ -329,6 +344,9 @@
+@@ -329,6 +346,10 @@
          .head_marker       (head_marker),
          .head_send_all     (head_send_all),
          .head_leave        (head_leave),
 +        .mask_write_valid  (mask_write_valid),
 +        .mask_write_index  (mask_write_index),
 +        .mask_write_bits   (mask_write_bits),
++        .mask_pop          (mask_pop),
          .shadow_clear_busy (shadow_clear_busy),
          .pair_valid        (pair_valid),
          .pair_changed      (pair_changed),

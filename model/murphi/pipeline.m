@@ -12,13 +12,13 @@
 -- the frozen dedupe or the one with the late change's valid bits.
 --
 -- The dedupe half reads only the head of each lane. The late change's run
--- keeps LATE_ROB_DEPTH ROB entries per lane and a rebind_mask array of as many
--- entries, holds every value at 0 and clears stage 0 only. With two entries,
--- a second value or clears of stage 1 it was still growing past 12 million
--- states after 150 s. Its sends come from clear valid bits alone, and the
--- frozen run checks the values with every bit set. The lines between the late
--- change's labels are left out of the frozen runs, which keeps their states
--- small.
+-- keeps LATE_ROB_DEPTH ROB entries and a mask queue of MASK_QUEUE_DEPTH
+-- entries per lane, holds every value at 0 and clears stage 0 only. One
+-- queue entry is the smallest depth that fills, so the lane hold is reached.
+-- With two ROB entries it was still growing past 15 million states after
+-- 240 s. Its sends come from clear valid bits alone, and the frozen run
+-- checks the values with every bit set. The lines between the late change's
+-- labels are left out of the frozen runs, which keeps their states small.
 --
 -- Line l sits alone in bank l, so two lanes meet only on one line, and its set
 -- is one valid bit, because a second copy of a line is caught at the fill
@@ -43,14 +43,16 @@ const
   MACROS        : 2;
   CREDITS       : 2;
 
-  LATE_ROB_DEPTH : 1;
-  LATE_VALUES    : 1;
-  LATE_STAGES    : 1;
+  LATE_ROB_DEPTH   : 1;
+  MASK_QUEUE_DEPTH : 1;
+  LATE_VALUES      : 1;
+  LATE_STAGES      : 1;
 
 type
   LaneId      : 0..LANES-1;
   RobIndex    : 0..ROB_DEPTH-1;
   RobSlot     : 0..LATE_ROB_DEPTH-1;
+  QueueSlot   : 0..MASK_QUEUE_DEPTH-1;
   RobCount    : 0..ROB_DEPTH;
   LineId      : 0..LINES-1;
   EntryId     : 0..ENTRIES-1;
@@ -63,6 +65,7 @@ type
   -- Wide enough that an overdrawn count fails the invariant, not its range
   CreditCount : -LANES..CREDITS;
   Outstanding : 0..CREDITS+LANES;
+  MaskCount   : -1..MASK_QUEUE_DEPTH+1;
   PairIndex   : 0..1;
 
   BindCode    : 0..LINES*KEYS;
@@ -91,7 +94,7 @@ type
   MaskBits : array[StageId] of boolean;
 
   -- mask is the marker's mask as emitted, kept for the sequential reference.
-  -- The late change's pipeline reads the rebind_mask arrays instead.
+  -- The late change's pipeline reads the mask queues instead.
   RobEntry : record
     state   : RobState;
     line    : LineId;
@@ -167,6 +170,12 @@ type
     bits  : MaskBits;
   end;
 
+  MaskEntry : record
+    valid : boolean;
+    index : RobSlot;
+    bits  : MaskBits;
+  end;
+
   Machine : record
     issue         : array[LaneId] of IssueSlot;
     tag           : array[LaneId] of LaneStage;
@@ -195,8 +204,14 @@ type
     update_clear  : array[PairIndex] of MaskBits;
     rob_head      : array[LaneId] of RobSlot;
     mask_head     : array[LaneId] of RobSlot;
-    rebind_mask   : array[LaneId] of array[RobSlot] of MaskBits;
+    mask_queue    : array[LaneId] of array[QueueSlot] of MaskEntry;
+    write_pointer : array[LaneId] of QueueSlot;
+    read_pointer  : array[LaneId] of QueueSlot;
+    mask_pop      : array[LaneId] of boolean;
     mask_write    : array[LaneId] of MaskWrite;
+    mask_count    : array[LaneId] of MaskCount;
+    mask_full     : array[LaneId] of boolean;
+    full_seen     : array[LaneId] of boolean;
     pending_clear : array[StageId] of boolean;
     cleared       : array[KeyId] of boolean;
     -- End of late change
@@ -267,11 +282,59 @@ function CanEmit() : boolean;
 var lane : LaneId;
 begin
   lane := EmitLane();
+  -- Late change
+  if m.full_seen[lane] then
+    return false;
+  end;
+  -- End of late change
   return RobUsed(lane) < DedupeDepth() &
          !exists i : RobIndex do m.rob[lane][i].state = Emitted end;
 end;
 
 -- Late change
+function MaskSet(bits : MaskBits) : boolean;
+begin
+  return exists stage : StageId do bits[stage] end;
+end;
+
+function Flagged(entry : RobEntry) : boolean;
+begin
+  return entry.state != Empty & entry.marker & MaskSet(entry.mask);
+end;
+
+-- The entry at the read pointer matches a marker at the head with its index
+function HeadMatch(lane : LaneId) : boolean;
+var entry : MaskEntry;
+begin
+  entry := m.mask_queue[lane][m.read_pointer[lane]];
+  return m.rob[lane][0].state = Ready & m.rob[lane][0].marker &
+         entry.valid & entry.index = m.mask_head[lane];
+end;
+
+function QueueEntries(lane : LaneId) : MaskCount;
+var n : MaskCount;
+begin
+  n := 0;
+  for q : QueueSlot do
+    if m.mask_queue[lane][q].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function FlaggedInFlight(lane : LaneId) : MaskCount;
+var n : MaskCount;
+begin
+  n := 0;
+  for i : RobIndex do
+    if Flagged(m.rob[lane][i]) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 -- A valid bit after the release of the pair in the compare register
 function ValidAfterPair(key : KeyId) : boolean;
 var v : boolean;
@@ -398,6 +461,13 @@ begin
   undefine write.index;
   undefine write.bits;
 end;
+
+procedure ClearMaskEntry(var entry : MaskEntry);
+begin
+  entry.valid := false;
+  undefine entry.index;
+  undefine entry.bits;
+end;
 -- End of late change
 
 procedure RetireHead(var s : Machine; lane : LaneId);
@@ -482,8 +552,16 @@ begin
   for lane : LaneId do
     m.rob_head[lane] := 0;
     m.mask_head[lane] := 0;
-    undefine m.rebind_mask[lane];
+    for q : QueueSlot do
+      ClearMaskEntry(m.mask_queue[lane][q]);
+    end;
+    m.write_pointer[lane] := 0;
+    m.read_pointer[lane] := 0;
+    m.mask_pop[lane] := false;
     ClearMaskWrite(m.mask_write[lane]);
+    m.mask_count[lane] := 0;
+    m.mask_full[lane] := false;
+    m.full_seen[lane] := false;
   end;
   for stage : StageId do
     m.pending_clear[stage] := false;
@@ -856,6 +934,9 @@ var
   reads         : array[PairIndex] of boolean;
   valid_read    : array[PairIndex] of boolean;
   mask          : array[PairIndex] of MaskBits;
+  match         : array[LaneId] of boolean;
+  remove        : boolean;
+  slot          : QueueSlot;
   key           : KeyId;
   bit           : boolean;
 begin
@@ -977,29 +1058,49 @@ begin
   -- --------------------------------------------------------------------------
 
   -- Late change
-  -- Mask writes, one edge after the emission
+  -- Masks of the markers at the heads
   if DESIGN = ECO_DESIGN then
     for l : LaneId do
-      if m.mask_write[l].valid then
-        assert isundefined(m.rebind_mask[l][m.mask_write[l].index][0])
-          "rebind mask entry written while its marker waits";
-        n.rebind_mask[l][m.mask_write[l].index] := m.mask_write[l].bits;
-      end;
-      ClearMaskWrite(n.mask_write[l]);
+      match[l] := HeadMatch(l);
     end;
-
-    -- Masks of the markers at the heads
     for p : PairIndex do
       for stage : StageId do
         mask[p][stage] := false;
       end;
-      if go[p] then
-        if head[p].marker then
-          assert !isundefined(m.rebind_mask[lane[p]][m.mask_head[lane[p]]][0])
-            "marker mask read before its write";
-          mask[p] := m.rebind_mask[lane[p]][m.mask_head[lane[p]]];
-        end;
+      if go[p] & match[lane[p]] then
+        mask[p] := m.mask_queue[lane[p]][m.read_pointer[lane[p]]].bits;
       end;
+    end;
+
+    -- Queue removal when the marker leaves, and the write one edge after
+    -- the emission. A write into a full queue is an error, although the RTL
+    -- lets it win over a removal of the same entry.
+    for l : LaneId do
+      remove := match[l] & ((go[0] & lane[0] = l) | (go[1] & lane[1] = l));
+      if remove then
+        ClearMaskEntry(n.mask_queue[l][m.read_pointer[l]]);
+        n.read_pointer[l] := (m.read_pointer[l] + 1) % MASK_QUEUE_DEPTH;
+      end;
+      n.mask_pop[l] := remove;
+
+      if m.mask_write[l].valid then
+        slot := m.write_pointer[l];
+        assert !m.mask_queue[l][slot].valid "mask written into a full queue";
+        n.mask_queue[l][slot].valid := true;
+        n.mask_queue[l][slot].index := m.mask_write[l].index;
+        n.mask_queue[l][slot].bits := m.mask_write[l].bits;
+        n.write_pointer[l] := (slot + 1) % MASK_QUEUE_DEPTH;
+      end;
+      ClearMaskWrite(n.mask_write[l]);
+
+      -- Flagged markers in flight fall one edge after the removal. The
+      -- emission rule of an edge follows its clock rule, so it reads
+      -- mask_full through full_seen, as it stood before the edge.
+      if m.mask_pop[l] then
+        n.mask_count[l] := m.mask_count[l] - 1;
+      end;
+      n.mask_full[l] := n.mask_count[l] = MASK_QUEUE_DEPTH;
+      n.full_seen[l] := m.mask_full[l];
     end;
 
     -- The pair in compare updates the valid bits at its release, in the
@@ -1099,10 +1200,7 @@ begin
         ClearRob(n.rob[lane[p]][ROB_DEPTH - 1]);
 
         -- Late change
-        -- An entry is left undefined once its mask is read, so a read of an
-        -- entry that no marker wrote fails
         if DESIGN = ECO_DESIGN then
-          undefine n.rebind_mask[lane[p]][m.mask_head[lane[p]]];
           n.rob_head[lane[p]] := (m.rob_head[lane[p]] + 1) % LATE_ROB_DEPTH;
           n.mask_head[lane[p]] := (m.mask_head[lane[p]] + 1) % LATE_ROB_DEPTH;
         end;
@@ -1190,10 +1288,10 @@ end;
 
 -- A binding reaches the dedupe half with its data, since only the heads are
 -- read there. A draw marker takes its rebind bits and the pending ring clears
--- as it is emitted, and its lane's mask write register loads at the same
--- time. In the late run the binding is in its ROB entry from the next edge,
--- which writes the mask, although the RTL's first binding of a draw reaches
--- the head three edges later.
+-- as it is emitted. For a flagged marker its lane's mask write register loads
+-- and the lane's count rises at the same time. In the late run the binding is
+-- in its ROB entry from the next edge, which writes the mask, although the
+-- RTL's first binding of a draw reaches the head three edges later.
 ruleset key : KeyId; value : Value; marker : boolean; rebind : RebindBits do
   rule "resolved binding"
     HALF = DEDUPE_HALF &
@@ -1221,11 +1319,13 @@ ruleset key : KeyId; value : Value; marker : boolean; rebind : RebindBits do
           m.pending_clear[stage] := false;
         end;
       end;
-      if marker then
+      if MaskSet(m.rob[lane][index].mask) then
         m.mask_write[lane].valid := true;
         m.mask_write[lane].index := (m.rob_head[lane] + index) % LATE_ROB_DEPTH;
         m.mask_write[lane].bits := m.rob[lane][index].mask;
+        m.mask_count[lane] := m.mask_count[lane] + 1;
       end;
+      m.mask_full[lane] := m.mask_count[lane] = MASK_QUEUE_DEPTH;
     end;
     -- End of late change
   end;
@@ -1327,6 +1427,42 @@ invariant "valid bits follow the clears"
 invariant "mask_head follows the ROB head"
   DESIGN = FROZEN_DESIGN |
   forall lane : LaneId do m.mask_head[lane] = m.rob_head[lane] end;
+
+invariant "head marker finds its own mask"
+  DESIGN = FROZEN_DESIGN |
+  forall lane : LaneId do
+    m.rob[lane][0].state = Ready ->
+    (HeadMatch(lane) = Flagged(m.rob[lane][0]) &
+     (HeadMatch(lane) ->
+      m.mask_queue[lane][m.read_pointer[lane]].bits = m.rob[lane][0].mask))
+  end;
+
+invariant "no queue entry left behind by a marker"
+  DESIGN = FROZEN_DESIGN |
+  forall lane : LaneId do forall q : QueueSlot do
+    m.mask_queue[lane][q].valid ->
+    exists i : RobIndex do
+      Flagged(m.rob[lane][i]) &
+      (m.rob_head[lane] + i) % LATE_ROB_DEPTH = m.mask_queue[lane][q].index &
+      m.rob[lane][i].mask = m.mask_queue[lane][q].bits
+    end
+  end end;
+
+invariant "every flagged marker in flight is queued"
+  DESIGN = FROZEN_DESIGN |
+  forall lane : LaneId do
+    FlaggedInFlight(lane) = QueueEntries(lane) + (m.mask_write[lane].valid ? 1 : 0)
+  end;
+
+invariant "count never below the entries and the write in flight"
+  DESIGN = FROZEN_DESIGN |
+  forall lane : LaneId do
+    m.mask_count[lane] >= QueueEntries(lane) + (m.mask_write[lane].valid ? 1 : 0)
+  end;
+
+invariant "count within the queue depth"
+  DESIGN = FROZEN_DESIGN |
+  forall lane : LaneId do m.mask_count[lane] <= MASK_QUEUE_DEPTH end;
 -- End of late change
 
 invariant "credits respected"
