@@ -63,6 +63,7 @@ SIGNOFF_ECO ?= 1
 ECO_FINAL      = $(BUILD)/eco/thames_dhr/results/asap7/thames_dhr/base/6_final
 SIGNOFF_ECO_DB = CHECK_DB_finish=$(ECO_FINAL).odb CLOCK_DB_finish=$(ECO_FINAL).odb \
 	CLOCK_SDC=$(abspath $(BUILD))/eco/tree/constraints/thames_dhr_func.sdc CLOCK_TAG=_eco \
+	CLOCK_REFERENCE=$(FLOW_BUILD)/clock_arrivals \
 	SCAN_DB=$(ECO_FINAL).odb SCAN_BUILD=$(BUILD)/scan-eco \
 	XPROP_NETLIST=$(ECO_FINAL).v XPROP_BUILD=$(BUILD)/xprop-eco
 

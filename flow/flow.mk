@@ -236,12 +236,19 @@ CLOCK_SDC        ?=
 CLOCK_TAG        ?=
 CLOCK_DB_cts      = $(FLOW_RESULTS)/4_cts.odb
 CLOCK_DB_finish   = $(FLOW_RESULTS)/6_final.odb
+# Every flop's arrival is written beside the report, and with
+# CLOCK_REFERENCE compared with another run's file of the same corner
+CLOCK_REFERENCE   ?=
+CLOCK_SHIFT_LIMIT ?= 1.0
 
 .PHONY: check-clocks
 check-clocks: $(FLOW_STAMPS)/$(CLOCK_STAGE).done
 	@status=0; \
 	for corner in slow fast; do \
 		CLOCK_DB=$(CLOCK_DB_$(CLOCK_STAGE)) CLOCK_CORNER=$$corner CLOCK_WINDOW_PCT=$(CLOCK_WINDOW_PCT) \
+			CLOCK_ARRIVALS=$(abspath $(FLOW_BUILD))/clock_arrivals$(CLOCK_TAG)_$$corner.txt \
+			CLOCK_REFERENCE=$(if $(CLOCK_REFERENCE),$(abspath $(CLOCK_REFERENCE))_$$corner.txt) \
+			CLOCK_SHIFT_LIMIT=$(CLOCK_SHIFT_LIMIT) \
 			$(FLOW_ORFS) $(if $(CLOCK_SDC),CTS_SDC_FILE=$(CLOCK_SDC)) \
 			run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report$(CLOCK_TAG)_$$corner \
 			> $(FLOW_BUILD)/clock_report$(CLOCK_TAG)_$$corner.log 2>&1 || status=1; \

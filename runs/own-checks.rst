@@ -126,3 +126,17 @@ final database of run signoff-2 with the window narrowed to 1% of the period
    FAIL: 372 port registers outside the window at slow
 
 With the specification's 5% window the same database passes.
+
+The comparison of every flop's arrival with another run's, which the late
+change's sign-off uses against the frozen database, was run at SS on the
+final database of run signoff-10 three times. The first run wrote the
+arrivals. Compared with that file, the same database passed with no flop
+moved. Compared with a copy in which one flop's late arrival was raised by
+2.5 ps, a bad reference on purpose, it failed with exit status 1 from the
+script:
+
+.. code-block:: text
+
+   Flops against bad_slow.txt: 11685 of 11685 in both, 1 moved by more than 1.0 ps, worst 2.50 ps at reorder[0].u_rob.bypass_data[18]$_DFF_P_/CLK
+     reorder[0].u_rob.bypass_data[18]$_DFF_P_/CLK                             +2.50 ps
+   FAIL: 0 port registers outside the window, 1 flops moved, at slow

@@ -221,8 +221,78 @@ if {$worst_pin ne ""} {
     report_checks -path_delay max -to [get_pins $worst_pin] -format full_clock_expanded -digits 1
 }
 
-if {$failures} {
-    puts "\nFAIL: $failures port registers outside the window at $corner"
+# ----------------------------------------------------------------------------
+# Register arrivals against another database
+# ----------------------------------------------------------------------------
+
+# CLOCK_ARRIVALS names a file of every flop's early and late arrival. With
+# CLOCK_REFERENCE, the flops found in both must keep their arrivals within
+# CLOCK_SHIFT_LIMIT ps of the reference, as the late change's frozen flops
+# must keep the frozen database's.
+set shifted 0
+if {[info exists ::env(CLOCK_ARRIVALS)] && $::env(CLOCK_ARRIVALS) ne ""} {
+    set out [open $::env(CLOCK_ARRIVALS) w]
+    dict for {clock_name arrivals} $flops {
+        foreach pin [dict keys $arrivals] {
+            set pin_object [get_pins $pin]
+            puts $out [format "%s %.3f %.3f" $pin [get_property $pin_object arrival_min_rise] \
+                [get_property $pin_object arrival_max_rise]]
+        }
+    }
+    close $out
+}
+if {[info exists ::env(CLOCK_REFERENCE)] && $::env(CLOCK_REFERENCE) ne ""} {
+    set limit $::env(CLOCK_SHIFT_LIMIT)
+    set reference [dict create]
+    set in [open $::env(CLOCK_REFERENCE)]
+    # split, not list parsing, keeps the escapes in the names
+    while {[gets $in line] >= 0} {
+        set fields [split [string trim $line] " "]
+        if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]]
+                || ![string is double -strict [lindex $fields 2]]} {
+            puts "FAIL: unreadable line in $::env(CLOCK_REFERENCE): $line"
+            exit 1
+        }
+        dict set reference [lindex $fields 0] [lrange $fields 1 2]
+    }
+    close $in
+    set compared 0
+    set worst 0.0
+    set worst_pin ""
+    set lines {}
+    dict for {clock_name arrivals} $flops {
+        foreach pin [dict keys $arrivals] {
+            if {![dict exists $reference $pin]} {
+                continue
+            }
+            incr compared
+            set pin_object [get_pins $pin]
+            lassign [dict get $reference $pin] early late
+            set shift [expr {max(abs([get_property $pin_object arrival_min_rise] - $early),
+                                 abs([get_property $pin_object arrival_max_rise] - $late))}]
+            if {$shift > $worst} {
+                set worst $shift
+                set worst_pin $pin
+            }
+            if {$shift > $limit} {
+                incr shifted
+                lappend lines [list $shift $pin]
+            }
+        }
+    }
+    if {!$compared} {
+        puts "FAIL: no flop of $::env(CLOCK_REFERENCE) found in [file tail $database]"
+        exit 1
+    }
+    puts [format "\nFlops against %s: %d of %d in both, %d moved by more than %.1f ps, worst %.2f ps at %s" \
+        [file tail $::env(CLOCK_REFERENCE)] $compared [dict size $reference] $shifted $limit $worst $worst_pin]
+    foreach entry [lrange [lsort -real -decreasing -index 0 $lines] 0 19] {
+        puts [format "  %-70s %+7.2f ps" [lindex $entry 1] [lindex $entry 0]]
+    }
+}
+
+if {$failures || $shifted} {
+    puts "\nFAIL: $failures port registers outside the window, $shifted flops moved, at $corner"
     exit 1
 }
 puts "\nPASS: every port register within the window at $corner"
