@@ -160,7 +160,36 @@ placed by the script, the 121 cells of no region stayed unplaced, and the
 global placer then diverged on those cells alone, so they are now placed
 by their nets when it does.
 
-6. Open
+6. Full route of eco-9g (run eco-9g-route-2)
+=============================================
+
+The global-routed database of eco-9g was routed again in full (``make
+eco-route``, every signal wire removed, 8 threads) with the machine to
+itself, from the build folder of the first start. eco-9h was not routed,
+since its global route had never finished. The router's counts at the end
+of each pass are listed below beside the frozen route of signoff-10, whose
+first pass read 34,988 (35,257 in signoff-9's).
+
+====  ==============  ==========  ============  ==========
+Pass  eco-9g          Time (min)  signoff-10    Time (min)
+====  ==============  ==========  ============  ==========
+0     68,072          19.8        34,988        15.5
+1     35,020          21.9        6,887         19.2
+2     35,189          15.8        6,112         12.6
+3     33,415 at half  over 21     221           6.2
+end   stopped         83 in all   0 after 8     55.6 in all
+====  ==============  ==========  ============  ==========
+
+The route held 33 to 35 GB. The first pass ended at 1.9 times the frozen
+count, and passes 1 to 3 left about 34,000 violations where the frozen route
+had fallen to a few hundred, so the route was stopped by hand halfway
+through pass 3, 83 minutes after its start. It did not converge. The
+over-full band over the kept area (section 4) is the likely cause, but the
+places of the remaining violations were not read, since the router writes
+its report only at its end. This is the second attempt's result, and no
+routed database of it exists.
+
+7. Open
 =======
 
 The second attempt has not reached a routed database. The added logic now
