@@ -246,17 +246,24 @@ $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.sum
 # an earlier one, which is then routed globally in full.
 ECO_START_STAGE   ?= 6_final
 ECO_PLACE_DENSITY ?= 0.55
-ECO_REGION_DEPTH  ?= 10
-ECO_EAST_CELLS    ?= rebind_lane.*entry
-ECO_KEPT_GRID     ?= 0
+ECO_ZONES         ?= northwest
+ECO_QUEUE_ZONES   ?=
+ECO_AREA_MARGIN   ?= 2.0
+ECO_CLOCK_TAP_LEVEL  ?= 3
+ECO_CLOCK_ROOT       ?= BUFx2_ASAP7_75t_L
+ECO_CLOCK_CHAIN_MAX  ?= 12
 # The send-all bits that the added reads OR in reach the compare stage's
-# readers of compare_send_all, whose register stays as it was.
-ECO_SPLICES       ?= u_dedupe.rebind_send_all=u_dedupe.compare_send_all
+# readers of compare_send_all, whose register stays as it was, and the mask
+# queues' hold reaches expand's readers of lane_open.
+ECO_SPLICES       ?= u_dedupe.rebind_send_all=u_dedupe.compare_send_all u_expand.lane_open_held=u_expand.lane_open
 ECO_EDITS          = $(ECO_BUILD)/edits.tsv
 
 ECO_DB_ENV = ECO_INPUT=5_0_eco_start.odb ECO_OUTPUT=5_1_eco_grt.odb \
-	ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_REGION_DEPTH=$(ECO_REGION_DEPTH) \
-	ECO_EAST_CELLS='$(ECO_EAST_CELLS)' ECO_KEPT_GRID=$(ECO_KEPT_GRID) ECO_BUFFER=BUFx4_ASAP7_75t_L
+	ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) \
+	ECO_ZONES='$(ECO_ZONES)' ECO_QUEUE_ZONES='$(ECO_QUEUE_ZONES)' ECO_AREA_MARGIN=$(ECO_AREA_MARGIN) ECO_BUFFER=BUFx4_ASAP7_75t_L \
+	ECO_ISOLATION_BUFFER=BUFx2_ASAP7_75t_L \
+	ECO_CLOCK_TAP_LEVEL=$(ECO_CLOCK_TAP_LEVEL) ECO_CLOCK_ROOT=$(ECO_CLOCK_ROOT) \
+	ECO_CLOCK_CHAIN_MAX=$(ECO_CLOCK_CHAIN_MAX)
 
 eco-db: $(ECO_STAMPS)/db.done
 

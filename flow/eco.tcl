@@ -225,10 +225,12 @@ foreach inst [$block getInsts] {
 
 # The kept area, the soft blockage at the south mouth of the shadow
 # channel, lies in the band between the reorder macros and the shadow
-# macros, which the frozen cells already fill to about 40%. It holds the
-# valid bits and their logic, grown south by ECO_REGION_DEPTH. The rebind
-# mask arrays, whose writes and reads start at flops, go to the free rows
-# east of the shadow macros, so that the band stays routable.
+# macros. The band already carries the frozen block's busiest routing, to
+# the reorder and shadow macros' pins: with the added logic of dedupe there,
+# its route guides overfilled about 33 times the frozen gcells (run
+# eco-10a). The added logic therefore goes to the free rows of the zones in
+# ECO_ZONES beside the shadow macros, tile by tile, so that no tile ends
+# fuller than the frozen placement's own typical tile.
 set kept {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft] && [$blockage getMaxDensity] < 100} {
@@ -239,82 +241,390 @@ if {[llength $kept] != 1} {
     error "eco: [llength $kept] partial blockages found, expected the kept area alone"
 }
 
-# The blockage kept the area free for this change. Left in place, it would
-# hold the added cells to its 20% as well, so it is lifted for the global
-# placement and put back as it was afterwards.
+# The blockage kept the area free for this change. It is lifted while the
+# added cells are placed and put back as it was afterwards.
 set blockage [lindex $kept 0]
 set box [$blockage getBBox]
 lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] kept_x0 kept_y0 kept_x1 kept_y1
 set kept_density [$blockage getMaxDensity]
 odb::dbBlockage_destroy $blockage
 
-set shadow_east 0
-set shadow_south [[$block getCoreArea] yMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match *shadow* [$inst getName]]} {
-        set box [$inst getBBox]
-        set shadow_east  [expr {max($shadow_east, [$box xMax])}]
-        set shadow_south [expr {min($shadow_south, [$box yMin])}]
+# Row area and frozen cell area per tile
+proc tile_areas {size} {
+    set free [dict create]
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        set y [expr {[$box yMin] / $size}]
+        for {set x [expr {[$box xMin] / $size}]} {$x * $size < [$box xMax]} {incr x} {
+            set left  [expr {max([$box xMin], $x * $size)}]
+            set right [expr {min([$box xMax], ($x + 1) * $size)}]
+            dict incr free "$x $y" [expr {($right - $left) * ([$box yMax] - [$box yMin])}]
+        }
     }
-}
-set halo [expr {round(5.0 * $dbu)}]
-set core [$block getCoreArea]
-set regions [dict create \
-    eco_kept_area [list $kept_x0 [expr {$kept_y0 - round($::env(ECO_REGION_DEPTH) * $dbu)}] $kept_x1 $kept_y1] \
-    eco_east_strip [list [expr {$shadow_east + $halo}] [expr {$shadow_south + $halo}] \
-        [$core xMax] [$core yMax]]]
-
-set members [dict create eco_kept_area {} eco_east_strip {}]
-foreach inst $added_cells {
-    set name [$inst getName]
-    if {$::env(ECO_EAST_CELLS) ne "" && [regexp $::env(ECO_EAST_CELLS) $name]} {
-        dict lappend members eco_east_strip $inst
-    } elseif {[regexp {^(u_dedupe\.|eco_dedupe_)} $name]} {
-        dict lappend members eco_kept_area $inst
-    }
-}
-
-# Logic that reads mostly from the strip's cells (the read multiplexers of
-# the arrays) joins them, until no further cell does.
-set in_strip [dict create]
-foreach inst [dict get $members eco_east_strip] {
-    dict set in_strip [$inst getName] 1
-}
-set joined 1
-while {$joined} {
-    set joined 0
-    foreach inst [dict get $members eco_kept_area] {
-        if {[dict exists $in_strip [$inst getName]] || [$inst findITerm CLK] ne "NULL"} {
+    set used [dict create]
+    foreach inst $::locked {
+        if {[[$inst getMaster] isBlock]} {
             continue
         }
-        set inputs 0
-        set from_strip 0
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            incr inputs
-            set source [net_driver [$iterm getNet]]
-            if {$source ne "" && [dict exists $in_strip [[$source getInst] getName]]} {
-                incr from_strip
-            }
+        lassign [location $inst] x y
+        dict incr used "[expr {$x / $size}] [expr {$y / $size}]" \
+            [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    }
+    list $free $used
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc cell_area {inst} {
+    expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}
+}
+
+# Density limit: the 90th percentile of the frozen 10 um tiles that are at
+# least half rows
+set coarse [expr {round(10.0 * $dbu)}]
+lassign [tile_areas $coarse] free used
+set densities {}
+dict for {tile area} $free {
+    if {$area >= $coarse * $coarse / 2} {
+        set cells [expr {[dict exists $used $tile] ? [dict get $used $tile] : 0}]
+        lappend densities [expr {double($cells) / $area}]
+    }
+}
+set densities [lsort -real $densities]
+set density_limit [lindex $densities [expr {int(0.9 * [llength $densities])}]]
+puts [format "eco: frozen 10 um tiles: %d, median density %.3f, 90th percentile %.3f" \
+    [llength $densities] [lindex $densities [expr {[llength $densities] / 2}]] $density_limit]
+
+# Zones beside the shadow macros: the band down to the reorder macros, the
+# channel between the two shadow columns, and the rows east and west of
+# them
+set core [$block getCoreArea]
+set shadow_boxes {}
+set rob_top [$core yMin]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[string match *shadow* [$inst getName]]} {
+        lappend shadow_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } elseif {[string match *u_rob* [$inst getName]]} {
+        set rob_top [expr {max($rob_top, [$box yMax])}]
+    }
+}
+set shadow_west  [tcl::mathfunc::min {*}[lmap box $shadow_boxes {lindex $box 0}]]
+set shadow_east  [tcl::mathfunc::max {*}[lmap box $shadow_boxes {lindex $box 2}]]
+set shadow_south [tcl::mathfunc::min {*}[lmap box $shadow_boxes {lindex $box 1}]]
+set west_column_east [tcl::mathfunc::max {*}[lmap box $shadow_boxes {
+    if {[lindex $box 0] == $shadow_west} {lindex $box 2} else continue}]]
+set east_column_west [tcl::mathfunc::min {*}[lmap box $shadow_boxes {
+    if {[lindex $box 2] == $shadow_east} {lindex $box 0} else continue}]]
+set zones [dict create \
+    band      [list [$core xMin] $rob_top [$core xMax] $shadow_south] \
+    channel   [list $west_column_east $shadow_south $east_column_west [$core yMax]] \
+    east      [list $shadow_east $shadow_south [$core xMax] [$core yMax]] \
+    northwest [list [$core xMin] $shadow_south $shadow_west [$core yMax]]]
+
+# Capacity of each 5 um tile of the zones
+set size [expr {round(5.0 * $dbu)}]
+lassign [tile_areas $size] free used
+set capacity [dict create]
+set zone_of [dict create]
+dict for {tile area} $free {
+    lassign $tile tx ty
+    set cx [expr {($tx + 0.5) * $size}]
+    set cy [expr {($ty + 0.5) * $size}]
+    dict for {zone box} $zones {
+        if {$zone ni [concat $::env(ECO_ZONES) $::env(ECO_QUEUE_ZONES)]} {
+            continue
         }
-        if {$inputs && 2 * $from_strip >= $inputs} {
-            dict set in_strip [$inst getName] 1
-            incr joined
+        lassign $box x0 y0 x1 y1
+        if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+            set cells [expr {[dict exists $used $tile] ? [dict get $used $tile] : 0}]
+            set room [expr {$density_limit * $area - $cells}]
+            if {$room > 0} {
+                dict set capacity $tile $room
+                dict set zone_of $tile $zone
+            }
+            break
         }
     }
 }
-dict set members eco_kept_area [lmap inst [dict get $members eco_kept_area] {
-    if {[dict exists $in_strip [$inst getName]]} continue else {set inst}
-}]
-dict set members eco_east_strip [lmap name [dict keys $in_strip] {$block findInst $name}]
+set total 0.0
+dict for {tile room} $capacity {
+    set total [expr {$total + $room}]
+}
+puts [format "eco: %d tiles of 5 um beside the shadow macros with %.1f um2 below the limit" \
+    [dict size $capacity] [expr {$total / $dbu / $dbu}]]
 
-# The strip is too narrow for the global placer, which counts it over
-# 100% full, so its cells are placed here and legalized later. Flops and
-# gates go on a grid in name order, lane by lane and entry by entry, so
-# that each read multiplexer stays short. Every other cell moves to the
-# mean of the placed cells on its nets, a few times over.
+# Groups: the valid bits of each stage with their set, clear and read
+# logic, and the rest of dedupe's added cells. A logic cell joins a stage
+# when most of the added cells that it shares a net with belong to it.
+set group_of [dict create]
+set dedupe_cells {}
+foreach inst $added_cells {
+    set name [$inst getName]
+    if {![regexp {^(u_dedupe\.|eco_dedupe_)} $name]} {
+        continue
+    }
+    lappend dedupe_cells $inst
+    if {[regexp {valid_stage\\\[(\d)\\\]} $name -> stage]} {
+        dict set group_of $name "stage$stage"
+    } elseif {$::env(ECO_QUEUE_ZONES) ne "" && [regexp {rebind_lane} $name] && [$inst findITerm CLK] ne "NULL"} {
+        dict set group_of $name queue
+    } elseif {[$inst findITerm CLK] ne "NULL"} {
+        dict set group_of $name shared
+    }
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+    set joined 0
+    foreach inst $dedupe_cells {
+        set name [$inst getName]
+        if {[dict exists $group_of $name]} {
+            continue
+        }
+        set votes [dict create]
+        set peers 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set peer [[$other getInst] getName]
+                if {$peer ne $name && [dict exists $group_of $peer]} {
+                    dict incr votes [dict get $group_of $peer]
+                    incr peers
+                }
+            }
+        }
+        dict for {group count} $votes {
+            if {2 * $count > $peers} {
+                dict set group_of $name $group
+                incr joined
+            }
+        }
+    }
+    if {!$joined} {
+        break
+    }
+}
+set members [dict create queue {} shared {} stage0 {} stage1 {} stage2 {} stage3 {}]
+foreach inst $dedupe_cells {
+    set name [$inst getName]
+    dict lappend members [expr {[dict exists $group_of $name] ? [dict get $group_of $name] : "shared"}] $inst
+}
+
+# The groups are placed outward from the frozen drivers of the nets that
+# the added cells of dedupe read, the mask queues first, then the shared
+# group and the arrays one after another, each on the free tiles nearest
+# that point within the zone of its first tile, so that no array is split
+# between zones. The queues' pointers, valid bits and mask_head load on
+# head_leave, which settles late in the cycle. ECO_QUEUE_ZONES, when set,
+# gives the queues' flops a group and zones of their own by the band,
+# since in the north-west rows, about 85 um from their drivers, they missed
+# setup by up to 41 ps (run eco-10d).
+set sum_x 0
+set sum_y 0
+set count 0
+set seen_nets [dict create]
+foreach inst $dedupe_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [dict exists $seen_nets [$net getName]]} {
+            continue
+        }
+        dict set seen_nets [$net getName] 1
+        set source [net_driver $net]
+        if {$source ne "" && [dict exists $cells_before [[$source getInst] getName]]
+                && ![[[$source getInst] getMaster] isBlock]} {
+            lassign [location [$source getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+}
+if {!$count} {
+    error "eco: the added cells of dedupe read no frozen cell"
+}
+set anchor_x [expr {$sum_x / $count}]
+set anchor_y [expr {min(max($sum_y / $count, $rob_top), $shadow_south)}]
+
+# Buffers and repair come later, so each group asks for ECO_AREA_MARGIN
+# more than its cells.
+set demand [dict create]
+dict for {group cells} $members {
+    set area 0.0
+    foreach inst $cells {
+        set area [expr {$area + [cell_area $inst]}]
+    }
+    dict set demand $group [expr {$area * $::env(ECO_AREA_MARGIN)}]
+}
+set by_distance [lsort -real -index 1 [lmap tile [dict keys $capacity] {
+    lassign $tile tx ty
+    list $tile [expr {abs(($tx + 0.5) * $size - $anchor_x) + abs(($ty + 0.5) * $size - $anchor_y)}]
+}]]
+set tiles_of [dict create]
+set anchors [dict create]
+foreach group {queue shared stage0 stage1 stage2 stage3} {
+    if {![llength [dict get $members $group]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set group_zone ""
+    set allowed [expr {$group eq "queue" ? $::env(ECO_QUEUE_ZONES) : $::env(ECO_ZONES)}]
+    while {[dict get $demand $group] > 0} {
+        set index -1
+        set position 0
+        foreach entry $by_distance {
+            set candidate_zone [dict get $zone_of [lindex $entry 0]]
+            if {$candidate_zone in $allowed && ($group_zone eq "" || $candidate_zone eq $group_zone)} {
+                set index $position
+                break
+            }
+            incr position
+        }
+        if {$index < 0 && $group_zone eq ""} {
+            error "eco: the zones [join $allowed {, }] have no room for group $group"
+        }
+        if {$index < 0} {
+            # the zone is full, so the group goes on in the next nearest
+            set group_zone ""
+            continue
+        }
+        set tile [lindex $by_distance $index 0]
+        set group_zone [dict get $zone_of $tile]
+        set by_distance [lreplace $by_distance $index $index]
+        set room [dict get $capacity $tile]
+        dict lappend tiles_of $group [list $tile $room]
+        dict set demand $group [expr {[dict get $demand $group] - $room}]
+        lassign $tile tx ty
+        set sum_x [expr {$sum_x + ($tx + 0.5) * $size}]
+        set sum_y [expr {$sum_y + ($ty + 0.5) * $size}]
+    }
+    set count [llength [dict get $tiles_of $group]]
+    dict set anchors $group [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+# Within its tiles a group's flops go in name order, row by row, and each
+# logic cell goes to the tile with room nearest the mean of the cells on
+# its nets, and legalization then moves them by a few microns.
+proc fill_tile {inst tile offsets} {
+    upvar $offsets used
+    lassign $tile tx ty
+    set k [expr {[dict exists $used "$tx $ty"] ? [dict get $used "$tx $ty"] : 0}]
+    dict set used "$tx $ty" [expr {$k + 1}]
+    set step [expr {round(1.0 * $::dbu)}]
+    set x [expr {$tx * $::size + ($k % 4) * $step + $step / 2}]
+    set y [expr {$ty * $::size + (($k / 4) % 4) * $step + $step / 2}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set offsets [dict create]
+set group_count [dict create]
+dict for {group cells} $members {
+    if {![llength $cells]} {
+        continue
+    }
+    set tiles [lsort -integer -index 1 [lsort -integer -index 0 [lmap entry [dict get $tiles_of $group] {lindex $entry 0}]]]
+    set left [dict create]
+    foreach entry [dict get $tiles_of $group] {
+        dict set left [lindex $entry 0] [lindex $entry 1]
+    }
+    set state {}
+    set logic {}
+    foreach inst $cells {
+        if {[$inst findITerm CLK] ne "NULL"} {
+            lappend state $inst
+        } else {
+            lappend logic $inst
+        }
+    }
+    set by_name [dict create]
+    foreach inst $state {
+        dict set by_name [$inst getName] $inst
+    }
+    set flop_area 0.0
+    foreach inst $state {
+        set flop_area [expr {$flop_area + [cell_area $inst]}]
+    }
+    set share [expr {$flop_area / max(1.0, [dict get $demand $group] + $flop_area)}]
+    set index 0
+    foreach name [lsort -dictionary [dict keys $by_name]] {
+        set inst [dict get $by_name $name]
+        while {$index < [llength $tiles] && [dict get $left [lindex $tiles $index]] <= 0} {
+            incr index
+        }
+        set tile [lindex $tiles [expr {min($index, [llength $tiles] - 1)}]]
+        fill_tile $inst $tile offsets
+        dict set left $tile [expr {[dict get $left $tile] - [cell_area $inst] * $::env(ECO_AREA_MARGIN)}]
+    }
+    foreach inst $logic {
+        lassign [dict get $anchors $group] x y
+        $inst setLocation $x $y
+    }
+    for {set pass 0} {$pass < 4} {incr pass} {
+        foreach inst $logic {
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set peer [$other getInst]
+                    if {$peer ne $inst && [$peer getPlacementStatus] ni {NONE UNPLACED}} {
+                        lassign [location $peer] px py
+                        incr sum_x $px
+                        incr sum_y $py
+                        incr count
+                    }
+                }
+            }
+            if {$count} {
+                $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            }
+        }
+    }
+    foreach inst $logic {
+        lassign [location $inst] x y
+        set best ""
+        set best_distance inf
+        foreach tile $tiles {
+            if {[dict get $left $tile] <= 0} {
+                continue
+            }
+            lassign $tile tx ty
+            set distance [expr {abs(($tx + 0.5) * $size - $x) + abs(($ty + 0.5) * $size - $y)}]
+            if {$distance < $best_distance} {
+                set best $tile
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            set best [lindex $tiles end]
+        }
+        fill_tile $inst $best offsets
+        dict set left $best [expr {[dict get $left $best] - [cell_area $inst] * $::env(ECO_AREA_MARGIN)}]
+    }
+    foreach inst $cells {
+        $inst setPlacementStatus LOCKED
+    }
+    lassign [dict get $anchors $group] ax ay
+    puts [format "eco: group %-7s %4d cells in %3d tiles of 5 um, centre %.1f %.1f um" $group [llength $cells] \
+        [llength $tiles] [expr {double($ax) / $dbu}] [expr {double($ay) / $dbu}]]
+}
+
+# Cells placed by hand: flops on a grid in name order, every other cell at
+# the mean of the placed cells on its nets, a few times over
 proc place_by_nets {cells box {grid 1}} {
     lassign $box x0 y0 x1 y1
     set state {}
@@ -381,47 +691,6 @@ proc place_by_nets {cells box {grid 1}} {
     }
 }
 
-# The kept area goes through the global placer, with the strip's cells
-# locked.
-foreach name {eco_east_strip eco_kept_area} {
-    set cells [dict get $members $name]
-    puts "eco: [llength $cells] cells placed in region $name ([join [lmap v [dict get $regions $name] {format %.1f [expr {double($v) / $dbu}]}] { }])"
-    if {![llength $cells]} {
-        continue
-    }
-    if {$name eq "eco_east_strip"} {
-        place_by_nets $cells [dict get $regions $name]
-        foreach inst $cells {
-            $inst setPlacementStatus LOCKED
-        }
-        continue
-    }
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}[dict get $regions $name]
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $cells {
-        $group addInst $inst
-    }
-    # The placer packs the group where its nets pull it, and it can diverge
-    # on a small group. ECO_KEPT_GRID spreads the group over the whole
-    # region like the strip's instead.
-    if {$::env(ECO_KEPT_GRID)} {
-        set failed 1
-        set message "ECO_KEPT_GRID set"
-    } else {
-        set failed [catch {global_placement -skip_io -density $::env(ECO_PLACE_DENSITY)} message]
-    }
-    odb::dbGroup_destroy $group
-    odb::dbRegion_destroy $region
-    if {$failed} {
-        puts "eco: region $name placed on a grid by its nets ($message)"
-        place_by_nets $cells [dict get $regions $name]
-    }
-    foreach inst $cells {
-        $inst setPlacementStatus LOCKED
-    }
-}
 # Added cells of no region (beside expand and the command crossing) follow
 # their connections; with both regions on a grid no global placement has
 # moved them yet.
@@ -476,11 +745,6 @@ proc clock_root {net} {
     return {"" 0}
 }
 
-proc location {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 proc net_location {net} {
     set driver [net_driver $net]
     if {$driver ne ""} {
@@ -488,43 +752,6 @@ proc net_location {net} {
     }
     set box [[lindex [$net getBTerms] 0] getBBox]
     list [$box xCenter] [$box yCenter]
-}
-
-# Each domain's taps are the nets one and two levels above the leaves that
-# clock frozen flops without a gate. An added branch starts as many levels
-# up as it has stages of its own, so that its flops are clocked with the
-# frozen ones.
-proc tree_parent {net} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-        return $net
-    }
-    [[$driver getInst] findITerm A] getNet
-}
-
-set taps [dict create]
-set seen [dict create]
-foreach inst $locked {
-    if {![is_register $inst]} {
-        continue
-    }
-    set leaf [[$inst findITerm CLK] getNet]
-    if {$leaf eq "NULL" || [dict exists $seen [$leaf getName]]} {
-        continue
-    }
-    dict set seen [$leaf getName] 1
-    lassign [clock_root $leaf] port gated
-    if {$port eq "" || $gated} {
-        continue
-    }
-    set tap $leaf
-    foreach level {1 2} {
-        set tap [tree_parent $tap]
-        if {![dict exists $seen "$level [$tap getName]"]} {
-            dict set seen "$level [$tap getName]" 1
-            dict lappend taps "$port $level" [list $tap {*}[net_location $tap]]
-        }
-    }
 }
 
 proc nearest {candidates x y} {
@@ -610,6 +837,25 @@ proc buffer_sinks {sinks source_of} {
     return $buffers
 }
 
+# The ECO's own constraints, which name the added cmd_stage flops, are
+# read here for the clock branches and the repair. scan_en stays free as in
+# the flow's other repairs.
+set ::clock_tree_built 1
+read_sdc $::env(CTS_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# Clock arrivals of the frozen registers before the branches, at SS and FF
+estimate_parasitics -placement
+set frozen_clock_pins [dict create]
+foreach inst $locked {
+    if {[is_register $inst]} {
+        set pin [get_pins "[$inst getName]/CLK"]
+        dict set frozen_clock_pins [$inst getName] [list $pin [get_property $pin arrival_max_rise] \
+            [get_property $pin arrival_min_rise]]
+    }
+}
+
 set gated_nets {}
 set port_sinks [dict create]
 foreach clock $clock_pins {
@@ -617,9 +863,6 @@ foreach clock $clock_pins {
     lassign [location $inst] x y
     switch $kind {
         port {
-            if {![dict exists $taps "$target 2"]} {
-                error "eco: no clock tap of $target"
-            }
             dict lappend port_sinks $target [list [$inst findITerm $pin] $x $y]
             continue
         }
@@ -657,27 +900,260 @@ foreach net $gated_nets {
     }
 }
 
-# Ungated flops hang in groups behind a buffer on the nearest tap one level
-# up, gates of few flops behind a buffer two levels up, and gates with
-# buffered outputs straight on a tap two levels up.
+# The added flops and gates of each unit hang on a branch of their own. Its
+# root buffer sits at the driver of a frozen tree net ECO_CLOCK_TAP_LEVEL
+# buffers below the port, which gains one pin and no wire, so that no
+# frozen sink moves. A chain of buffers between the root and the branch's
+# trunk then brings the added flops to the mean clock arrival of the frozen
+# registers that launch into and capture from the added logic. Hung on
+# leaf-level taps, the added loads had delayed a register-file read path by
+# about 40 ps (run eco-9). The root is the smallest buffer, so that the tap
+# net's load grows by about half a femtofarad.
+proc tree_nets {port} {
+    set levels [dict create]
+    set queue [list [list [[$::block findBTerm $port] getNet] 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net level
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        dict set levels [$net getName] $level
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [dict exists $::cells_before [$inst getName]]
+                    && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                lappend queue [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
+            }
+        }
+    }
+    return $levels
+}
+
+proc add_clock_buffer {name input output x y {master ""}} {
+    if {$master eq ""} {
+        set master $::leaf_buffer
+    }
+    set buffer [odb::dbInst_create $::block $master $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::added_cells $buffer
+    return $buffer
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / max(1, [llength $pins])}
+}
+
+set branches [dict create]
 dict for {port sinks} $port_sinks {
-    set groups [dict create]
+    foreach sink $sinks {
+        set unit [lindex [split [[[lindex $sink 0] getInst] getName] .] 0]
+        dict lappend branches "$port $unit" $sink
+    }
+}
+
+dict for {key sinks} $branches {
+    lassign $key port unit
+    # A tap drives tree cells only. A shallow tree, such as ring_clk's,
+    # gives its tap from a level nearer the port.
+    set levels [tree_nets $port]
+    set candidates {}
+    for {set level $::env(ECO_CLOCK_TAP_LEVEL)} {$level > 0 && ![llength $candidates]} {incr level -1} {
+        dict for {name net_level} $levels {
+            set net [$block findNet $name]
+            if {$net_level != $level} {
+                continue
+            }
+            set leaf 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                    set leaf 1
+                }
+            }
+            if {!$leaf} {
+                lappend candidates [list $net {*}[net_location $net]]
+            }
+        }
+    }
+    if {![llength $candidates]} {
+        error "eco: no clock net of $port drives tree buffers alone"
+    }
+    set branch_level [expr {$level + 1}]
+
+    # Trunk at the centre of the sinks, root at the tap's driver
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+    }
+    set trunk_x [expr {$sum_x / [llength $sinks]}]
+    set trunk_y [expr {$sum_y / [llength $sinks]}]
+    set tap [nearest $candidates $trunk_x $trunk_y]
+    lassign [net_location $tap] root_x root_y
+    set label "eco_clock_${port}_[string map {u_ {}} $unit]"
+    set root_net [odb::dbNet_create $block "${label}_root"]
+    $root_net setSigType CLOCK
+    set trunk [odb::dbNet_create $block "${label}_trunk"]
+    $trunk setSigType CLOCK
+    add_clock_buffer "${label}_root" $tap $root_net $root_x $root_y [$db findMaster $::env(ECO_CLOCK_ROOT)]
+    # The first chain buffer sits beside the root, so that the small root
+    # drives no long wire.
+    set chain [list [add_clock_buffer "${label}_chain_0" $root_net $trunk $root_x $root_y]]
+
+    # Leaf buffers of 16 sinks on the trunk. Gates with buffered outputs
+    # go on the trunk directly.
+    set leaves {}
     foreach sink $sinks {
         set inst [[lindex $sink 0] getInst]
         if {$inst in $buffered_gates} {
-            lassign [lrange $sink 1 2] x y
-            [lindex $sink 0] connect [nearest [dict get $taps "$port 2"] $x $y]
+            [lindex $sink 0] connect $trunk
         } else {
-            dict lappend groups [expr {[is_register $inst] ? 1 : 2}] $sink
+            lappend leaves $sink
         }
     }
-    dict for {level group} $groups {
-        lappend added_cells {*}[buffer_sinks $group [list apply {{key x y} {
-            nearest [dict get $::taps $key] $x $y
-        }} "$port $level"]]
+    if {[llength $leaves]} {
+        lappend added_cells {*}[buffer_sinks $leaves [list apply {{net x y} {set net}} $trunk]]
+    }
+
+    # Frozen registers on either side of the unit's added flops, found
+    # through the logic between
+    set branch_flops {}
+    foreach sink $sinks {
+        set inst [[lindex $sink 0] getInst]
+        if {[is_register $inst]} {
+            lappend branch_flops $inst
+        } else {
+            foreach leaf [gate_leaves [[$inst findITerm GCLK] getNet]] {
+                foreach iterm [[lindex $leaf 0] getITerms] {
+                    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+                        lappend branch_flops [$iterm getInst]
+                    }
+                }
+            }
+        }
+    }
+    set clock_pins_added {}
+    set inputs {}
+    set outputs {}
+    foreach inst $branch_flops {
+        lappend clock_pins_added [get_pins "[$inst getName]/CLK"]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                lappend outputs [$iterm getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "D"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+    }
+    set partners [dict create]
+    foreach {direction queue} [list back $inputs forward $outputs] {
+        set visited [dict create]
+        while {[llength $queue]} {
+            set net [lindex $queue end]
+            set queue [lrange $queue 0 end-1]
+            if {[dict exists $visited [$net getName]] || [$net getSigType] eq "CLOCK"} {
+                continue
+            }
+            dict set visited [$net getName] 1
+            if {$direction eq "back"} {
+                set source [net_driver $net]
+                set cells [expr {$source eq "" ? {} : [list [$source getInst]]}]
+            } else {
+                set cells [lmap iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {$iterm getInst} else continue
+                }]
+            }
+            foreach inst $cells {
+                if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+                    if {[dict exists $cells_before [$inst getName]] && [is_register $inst]} {
+                        dict set partners [$inst getName] [get_pins "[$inst getName]/CLK"]
+                    }
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    if {($direction eq "back" && [$iterm isInputSignal])
+                            || ($direction eq "forward" && [$iterm isOutputSignal])} {
+                        lappend queue [$iterm getNet]
+                    }
+                }
+            }
+        }
+    }
+    if {![dict size $partners]} {
+        error "eco: the added flops of $unit meet no frozen register"
+    }
+    estimate_parasitics -placement
+    set target [mean_arrival [dict values $partners]]
+
+    # One more chain buffer at a time, until the added flops are no longer
+    # early, keeping the length closest to the target
+    set arrival [mean_arrival $clock_pins_added]
+    set best_error [expr {abs($arrival - $target)}]
+    while {$arrival < $target && [llength $chain] < $::env(ECO_CLOCK_CHAIN_MAX)} {
+        set first [lindex $chain 0]
+        set net [odb::dbNet_create $block "${label}_chain_[llength $chain]"]
+        $net setSigType CLOCK
+        [$first findITerm A] disconnect
+        [$first findITerm A] connect $net
+        set stages [expr {[llength $chain] + 1}]
+        set x [expr {$root_x + ($trunk_x - $root_x) / $stages}]
+        set y [expr {$root_y + ($trunk_y - $root_y) / $stages}]
+        set buffer [add_clock_buffer "${label}_chain_[llength $chain]" $root_net $net $x $y]
+        set chain [linsert $chain 0 $buffer]
+        estimate_parasitics -placement
+        set previous $arrival
+        set arrival [mean_arrival $clock_pins_added]
+        if {abs($arrival - $target) > $best_error} {
+            # the last buffer overshot, so it goes again
+            [$first findITerm A] disconnect
+            [$first findITerm A] connect $root_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            set added_cells [lsearch -all -inline -not -exact $added_cells $buffer]
+            set chain [lrange $chain 1 end]
+            set arrival $previous
+            break
+        }
+        set best_error [expr {abs($arrival - $target)}]
+    }
+    estimate_parasitics -placement
+    set arrival [mean_arrival $clock_pins_added]
+    puts [format "eco: clock branch %s on %s (level %d), %d sinks, %d chain buffers, added flops %.1f ps against %d frozen partners %.1f ps" \
+        $label [$tap getName] $branch_level [llength $sinks] [llength $chain] $arrival [dict size $partners] $target]
+}
+
+puts "eco: [llength $clock_pins] clock pins joined, [llength $gated_nets] gated nets, $clock_buffers clock buffers"
+
+# Shift of the frozen registers' clock arrivals
+estimate_parasitics -placement
+set moved {0 0}
+set worst {0.0 0.0}
+dict for {name entry} $frozen_clock_pins {
+    lassign $entry pin slow fast
+    foreach index {0 1} before [list $slow $fast] after [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] {
+        set shift [expr {abs($after - $before)}]
+        lset worst $index [expr {max([lindex $worst $index], $shift)}]
+        if {$shift > 1.0} {
+            lset moved $index [expr {[lindex $moved $index] + 1}]
+        }
     }
 }
-puts "eco: [llength $clock_pins] clock pins joined, [llength $gated_nets] gated nets, $clock_buffers clock buffers"
+puts [format "eco: frozen clock arrivals of %d registers, placement parasitics: SS %d over 1 ps (worst %.2f ps), FF %d over 1 ps (worst %.2f ps)" \
+    [dict size $frozen_clock_pins] [lindex $moved 0] [lindex $worst 0] [lindex $moved 1] [lindex $worst 1]]
 
 # ----------------------------------------------------------------------------
 # Scan enable
@@ -737,8 +1213,12 @@ puts "eco: [llength $scan_pins] scan enable pins on [[[$buffer findITerm A] getN
 # the repair can size and buffer the branch. Without it the slot decodes
 # fanned out to over 100 added gates with a 1.6 ns slew (run eco-6), and a
 # few loads hung on the frozen register-file address path cost it 200 ps
-# (run eco-9).
+# (run eco-9). The buffer is the smallest and keeps its size through the
+# repair: upsized to BUFx6f, one of them slowed a frozen register-file
+# address path by 5.5 ps (run eco-10a).
 set fanout_buffer [$db findMaster $::env(ECO_BUFFER)]
+set isolation_master [$db findMaster $::env(ECO_ISOLATION_BUFFER)]
+set isolation_buffers {}
 set isolated 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || ![dict exists $nets_before [$net getName]]} {
@@ -753,7 +1233,7 @@ foreach net [$block getNets] {
     if {![llength $loads]} {
         continue
     }
-    set buffer [odb::dbInst_create $block $fanout_buffer "eco_fanout_buffer_$isolated"]
+    set buffer [odb::dbInst_create $block $isolation_master "eco_fanout_buffer_$isolated"]
     set branch [odb::dbNet_create $block "eco_fanout_net_$isolated"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
@@ -764,6 +1244,7 @@ foreach net [$block getNets] {
     $buffer setLocation {*}[net_location $net]
     $buffer setPlacementStatus PLACED
     lappend added_cells $buffer
+    lappend isolation_buffers $buffer
     incr isolated
 }
 puts "eco: $isolated frozen nets drive their added loads through a buffer"
@@ -965,12 +1446,6 @@ write_db $::env(RESULTS_DIR)/5_1_eco_place.odb
 # Repair of the added logic
 # ----------------------------------------------------------------------------
 
-# The ECO's own constraints are read only now, since they name the added
-# cmd_stage flops. scan_en stays free as in the flow's other repairs.
-set ::clock_tree_built 1
-read_sdc $::env(CTS_SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_round placed
 report_endpoints placed
@@ -1020,6 +1495,9 @@ foreach inst $locked {
         $inst setDoNotTouch 1
     }
 }
+foreach inst $isolation_buffers {
+    $inst setDoNotTouch 1
+}
 puts "eco: $held_nets frozen nets held, $free_nets nets free, [llength $free_cells] frozen cells on free nets"
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
@@ -1061,6 +1539,50 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Density of the tiles that the groups took, frozen and added cells together
+set region_tiles [dict create]
+dict for {group entries} $tiles_of {
+    foreach entry $entries {
+        dict set region_tiles [lindex $entry 0] 1
+    }
+}
+set rows_area [dict create]
+set cells_area [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {[$box yMin] / $size}]
+    for {set x [expr {[$box xMin] / $size}]} {$x * $size < [$box xMax]} {incr x} {
+        if {[dict exists $region_tiles "$x $y"]} {
+            set left  [expr {max([$box xMin], $x * $size)}]
+            set right [expr {min([$box xMax], ($x + 1) * $size)}]
+            dict incr rows_area "$x $y" [expr {($right - $left) * ([$box yMax] - [$box yMin])}]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    lassign [location $inst] x y
+    set tile "[expr {$x / $size}] [expr {$y / $size}]"
+    if {[dict exists $region_tiles $tile]} {
+        dict incr cells_area $tile [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    }
+}
+set region_rows 0.0
+set region_cells 0.0
+set densest 0.0
+set over 0
+dict for {tile area} $rows_area {
+    set cells [expr {[dict exists $cells_area $tile] ? [dict get $cells_area $tile] : 0}]
+    set region_rows [expr {$region_rows + $area}]
+    set region_cells [expr {$region_cells + $cells}]
+    set densest [expr {max($densest, double($cells) / $area)}]
+    incr over [expr {double($cells) / $area > $density_limit}]
+}
+puts [format "eco: region of %d tiles, %.1f um2 of rows, density %.3f, densest tile %.3f, %d tiles above the limit %.3f" \
+    [dict size $rows_area] [expr {$region_rows / $dbu / $dbu}] [expr {$region_cells / $region_rows}] $densest $over $density_limit]
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -1117,3 +1639,4 @@ report_checks -path_delay min -corner fast -to $endpoint_pins -fields {slew cap 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 write_sdc -no_timestamp $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
 puts "eco: wrote $::env(ECO_OUTPUT)"
+

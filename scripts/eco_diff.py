@@ -64,8 +64,11 @@ patched = load(patched_path)
 # its readers: each bit of the patched bus NEW takes over the functional
 # loads of the register's output net in the frozen database. For the
 # comparison of the two databases, NEW reads as the register itself, so
-# the logic behind it stays frozen.
+# the logic behind it stays frozen. A splice NEW=SIGNAL, where SIGNAL is a
+# patched net that no register drives, does the same for the frozen nets
+# that carry SIGNAL's value, found by their signatures below.
 splices = {}
+net_splices = {}
 for pair in sys.argv[4].split() if len(sys.argv) > 4 else []:
     new_bus, register_bus = pair.split("=")
     bits = {}
@@ -77,6 +80,11 @@ for pair in sys.argv[4].split() if len(sys.argv) > 4 else []:
         fail(f"splice {pair}: no net {new_bus} in the patched netlist")
     for bit, name in sorted(bits.items()):
         prefix = f"{register_bus}\\[{bit}\\]"
+        signal = patched.findNet(prefix)
+        if signal is not None and not any(inst.getName().startswith(prefix) and kind(inst) == "register"
+                                          for inst in patched.getInsts()):
+            net_splices[name] = prefix
+            continue
         ends = []
         for block, label in ((frozen, "frozen"), (patched, "patched")):
             registers = [inst for inst in block.getInsts()
@@ -107,6 +115,7 @@ def register_value(net, inverted):
 
 
 overrides = {name: register_value(*ends["patched"]) for name, ends in splices.items()}
+overrides.update({name: register_value(signal, False) for name, signal in net_splices.items()})
 patched_values = Signatures(patched, functions, stateful, overrides=overrides)
 for label, values in (("frozen", frozen_values), ("patched", patched_values)):
     if values.unknown:
@@ -115,6 +124,24 @@ for label, values in (("frozen", frozen_values), ("patched", patched_values)):
         fail(f"the {label} database has {len(values.unsettled)} cells on a combinational loop")
 frozen_by_value = frozen_values.index()
 matched_by_value = []
+
+# Every frozen net with the signal's value, or its inverse, is spliced
+# unless its driver reads another such net, whose splice carries it along.
+for name, signal in sorted(net_splices.items()):
+    value = patched_values.values.get(signal)
+    carriers = {net: False for net in frozen_by_value.get(value, [])}
+    carriers.update({net: True for net in frozen_by_value.get(value ^ MASK, []) if value is not None})
+    if not any(not inverted for inverted in carriers.values()):
+        fail(f"splice {name}: no frozen net carries the value of {signal}")
+    for net, inverted in sorted(carriers.items()):
+        source = driver(frozen.findNet(net))
+        if isinstance(source, odb.dbITerm) and any(
+                term.getNet() is not None and term.getNet().getName() in carriers
+                for term in signal_terms(source.getInst()) if term.isInputSignal()):
+            continue
+        splices[f"{name}#{net}"] = {"frozen": (net, inverted), "patched": None, "new": name}
+
+splice_sources = {ends.get("new", name) for name, ends in splices.items()}
 
 
 def buffered(net):
@@ -169,7 +196,7 @@ def new_net(net):
 
 
 def frozen_net(net):
-    if net.getName() in splices:
+    if net.getName() in splice_sources:
         return None
     source = driver(net)
     if source is None:
@@ -379,7 +406,7 @@ def unit(inst):
 cone_cells = []
 cell_names = {}
 stack = [(input_net(inst, DATA_PIN[kind(inst)]), unit(inst)) for inst in added + changed]
-stack += [(patched.findNet(name), unit(patched.findNet(name))) for name in splices]
+stack += [(patched.findNet(name), unit(patched.findNet(name))) for name in sorted(splice_sources)]
 for net, _ in stack:
     resolve(net)
 while stack:
@@ -424,7 +451,7 @@ for inst in changed:
 # A register read through its inverted output needs the new value inverted
 for index, (name, ends) in enumerate(sorted(splices.items())):
     net, inverted = ends["frozen"]
-    source = new_net(patched.findNet(name))
+    source = new_net(patched.findNet(ends.get("new", name)))
     if inverted:
         lines.append(("net", f"eco_splice_{index}"))
         lines.append(("cell", f"eco_splice_inverter_{index}", "INVx2_ASAP7_75t_L"))
@@ -471,7 +498,7 @@ print(f"eco_diff: {counts['register']} added registers, {counts['gate']} added c
       f"{len({line[1] for line in lines if line[0] == 'net'})} new nets")
 print(f"eco_diff: {len(set(matched_by_value))} patched nets taken as frozen nets by their signature")
 for name, ends in sorted(splices.items()):
-    print(f"eco_diff: splice {name} onto the readers of {ends['frozen'][0]}"
+    print(f"eco_diff: splice {ends.get('new', name)} onto the readers of {ends['frozen'][0]}"
           f"{' through an inverter' if ends['frozen'][1] else ''}")
 for inst in changed:
     print(f"eco_diff: changed {inst.getName()}")
