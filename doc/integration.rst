@@ -376,53 +376,58 @@ are listed below.
 ==================================  =====  ========  ========================
 Register                            Flops  Clock     Placed
 ==================================  =====  ========  ========================
-shadow_valid                        256    clk       kept area
-rebind_mask, two lanes              512    clk       kept area
-mask_head, two lanes                12     clk       kept area
+shadow_valid                        256    clk       north-west rows
+mask queues, two lanes of four      96     clk       north-west rows
+mask_head, two lanes                12     clk       north-west rows
+update_older/younger_clear          8      clk       north-west rows
+older/younger stage, high and low   40     clk       north-west rows
+selects
+mask_pop                            2      clk       north-west rows
 mask_write_valid, mask_write_index  22     clk       beside expand
 and mask_write_bits, two lanes
 pending_clear                       4      clk       beside expand
-update_older/younger_clear          8      clk       kept area
-older/younger stage, high and low   40     clk       kept area
-selects
+mask_count and mask_full, two       8      clk       beside expand
+lanes
 cmd_stage                           2      clk       dhr_config_cdc
 command_held[5:4]                   2      ring_clk  dhr_config_cdc
-total                               858
+total                               452
 ==================================  =====  ========  ========================
 
-The ECO also adds 132 dhr_clock_gate cells, four for shadow_valid and one for
-each rebind_mask entry, and the logic that reads, sets and clears the bits.
-All new flops are scan flops, stitched into the chains of their own clock,
-so the block keeps 16 chains. The new cells are placed in and around the
-kept area of 1,000 µm² at the south mouth of the shadow channel, and the
-rebind mask arrays in the free rows east of the shadow macros. Thames-DHR
-Specification, section 17.9, estimates them at 606 µm² from a synthesis of
-the added modules alone, which raises the core utilization from 52.8% to
-about 54.1%. On the final database of run signoff-9 (run eco-9g) the ECO
-added 5,722 instances and 808.2 µm² up to its global route, 221.3 µm² of it
-in the kept area, removed none and rewired 279 frozen cells, and its added
-logic met setup at SS there (+1.0 ps) and missed hold by 2.6 ps on one
-endpoint. The following table gives the added instances by unit.
+The ECO also adds four dhr_clock_gate cells, one per stage of shadow_valid,
+and the logic that reads, sets and clears the bits. All new flops are scan
+flops, stitched into the chains of their own clock, so the block keeps 16
+chains. A lane of expand is held while four flagged draws' markers of that
+lane are in flight (specification, section 17.3), which slows only runs of
+flagged draws of one or two bindings. Each unit's added flops hang on a
+clock branch of their own, rooted on a BUFx2 at the driver of a net three
+buffers below the clock port.
+
+On the final database of run signoff-10, run eco-10d (runs/eco-10.rst)
+added 3,103 instances and 456.2 µm² up to its global route, removed none
+and rewired 188 frozen cells. The added logic of dedupe sits in the free
+rows west of the west shadow column, between 20 and 41 µm in x and 239 and
+297 µm in y, because the band over the kept area and the channel between
+the shadow columns could not route it (runs eco-10a and eco-10c). No
+frozen flop's clock moved by more than 1 ps at placement. The following
+table gives the added instances by unit.
 
 ==================  =========
 Unit                Instances
 ==================  =========
-u_dedupe            3,554
-repair buffers      1,429
-fan-out buffers     399
-scan entry buffers  190
-u_expand            105
-clock buffers       31
-u_config_cdc        14
-total               5,722
+u_dedupe            2,236
+fan-out buffers     290
+repair buffers      197
+u_expand            192
+scan entry buffers  125
+clock buffers       46
+u_config_cdc        17
+total               3,103
 ==================  =========
 
-The ECO's detailed route has not finished: a full route of that placement
-was ended by the out-of-memory killer at 30% of its first pass, at 18,036
-violations against the frozen route's 7,550 there, and the region over the
-kept area holds about ten times the frozen database's over-capacity gcells.
-The ECO database has no sign-off run and no views, and these figures rest
-on a global route.
+At its global route eco-10d missed setup by up to 41.5 ps on 11 registers
+of the mask queues, which load on head_leave, and its detailed route is
+described in the run record. The ECO database has no sign-off run and no
+views, and these figures rest on a global route.
 ``make eco-instances`` writes the list of every instance that the ECO added,
 removed or changed.
 

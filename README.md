@@ -69,24 +69,27 @@ beside the edits, and the plan still timed those on their old extraction.
 Its detailed route stopped twice on DRT-1231 at untouched nets before the
 third attempt, which the round now starts by itself, routed clean.
 
-The late change is specified (specification section 17, after the review in
-design review section 3) and stands as patches in eco/ with its own
+The late change is specified (specification section 17, after the reviews
+in design review sections 3 and 4) and stands as patches in eco/ with its own
 configuration, signoff/thames_dhr_eco.toml, whose function checks run in CI.
-The patch puts the change in modules of its own (dhr_rebind, dhr_mask_write)
-and reads the valid bits in the compare cycle from its own one-hot
-registers. The ECO stage (`make eco`) synthesizes them whole, binds their
-ports to the frozen nets of equal simulated value, splices the send-all term
-between compare_send_all and its readers, places the mask arrays east of the
-shadow macros and the rest over the kept area, and routes. Its second
-attempt (runs/eco-9.rst, on signoff-9's database) meets setup at global
-route on the added logic (+1.0 ps, run eco-9g with the ECO files of commit
-bd9bfff, against -77.3 ps in eco-6)
-with 5,722 added cells and 808.2 um2, but the band over the kept area still
-has about ten times the frozen database's over-capacity gcells, the added
-loads cost a frozen register-file path about 40 ps, and its detailed route
-was ended by the out-of-memory killer at 30% of its first pass. The late
-change therefore has no routed database, the command's run on it and the
-release have not been made, and thames_dhr_eco is not signed off. The
+Its third attempt keeps the rebind masks of flagged draws in a queue of four
+per lane, which holds its lane while full, and adds 452 flops and 4 clock
+gates (385.3 um2 before buffering, against 606.4 um2 with the earlier
+per-entry arrays). The ECO stage (`make eco`) synthesizes the added modules
+whole, binds their ports to the frozen nets of equal simulated value,
+splices the send-all term and the lane hold onto their frozen readers,
+places the added logic of dedupe tile by tile in the free rows west of the
+shadow macros at no more than the frozen placement's 90th-percentile tile
+density, hangs each unit's flops on a clock branch of its own, and routes.
+Run eco-10d (runs/eco-10.rst; the ECO files of commit 8282821 rebuild its
+global-routed database to the same cells, nets and wire lengths) meets the
+congestion targets at global route
+with 3,103 added cells and 456.2 um2 and 121 hold buffers, and moves no
+frozen flop's clock by more than 1 ps at placement, but 11 registers of the
+mask queues miss setup there by up to 41.5 ps. The second attempt's full
+route did not converge (runs/eco-9.rst, run eco-9g-route-2). The late
+change has no signed-off database: the command's run on it, its views and
+the release have not been made, and thames_dhr_eco is not signed off. The
 hand-off views of the frozen final database are built and read back by
 `make views` (integration notes, section 9).
 
@@ -221,21 +224,23 @@ the tree to 60 ps at TT, which signoff-6 to signoff-10 met.
   tests/cases. Its late run checks cases E1 to E3 and M1 against the
   reference model's late_change option and the rest against the bench's own
   rendering of specification 17.
-- The late change's ECO has reached global route only. Its second
-  attempt (runs/eco-9.rst) binds the added modules' ports to frozen nets by
-  simulated value, splices the send-all term between compare_send_all and
-  its readers, places the mask arrays in the free rows east of the shadow
-  macros and reads the valid bits in the compare cycle from the module's
-  own one-hot registers. On signoff-9's database (run eco-9g) the added
-  logic then meets setup at global route (+1.0 ps) and misses hold by
-  2.6 ps on one endpoint, with 5,722 added cells and 808.2 um2, but the
-  region over the kept area still has 1,323 M2 and 923 M3 gcells whose
-  guides exceed the tracks (111 and 19 in the frozen database), and the
-  added clock and data loads cost a frozen register-file read path about
-  40 ps. Its full detailed route reached 18,036 violations at 30% of the
-  first pass (frozen route 7,550) before the out-of-memory killer ended
-  it. No routed ECO database, sign-off run or views exist; the ECO
-  database is not signed off.
+- The late change's second attempt (runs/eco-9.rst, run eco-9g) placed
+  its logic over the kept area, where the band's route guides overfilled
+  ten times the frozen database's gcells; its full detailed route did not
+  converge (35,189 violations after three passes against 221 for the
+  frozen route) and was stopped.
+- The third attempt (runs/eco-10.rst) holds a lane of expand while four
+  flagged markers of that lane are in flight, so runs of flagged draws of
+  one or two bindings slow to four draws in six cycles per lane.
+  In run eco-10d, 11 registers of the mask queues, which load on the late
+  head_leave, miss setup at global route by up to 41.5 ps; the north-west
+  region's guides overfill 227 M2 and 109 M3 gcells where the frozen
+  database has none; frozen paths lose up to 5.1 ps on placement
+  parasitics (1,863 endpoints more than 2 ps worse) through the BUFx2
+  inputs that shield the frozen nets that the ECO reads; the ring_clk
+  branch of two flops arrives 45 ps later than its partners, since one
+  chain buffer is its least. The ECO database has no sign-off run and no
+  views; thames_dhr_eco is not signed off.
 - The ECO binds a patched net to a frozen net when their values agree
   under one random 512-bit simulation of both databases; the proof is the
   command's equivalence check of the ECO's final netlist, which has not run
@@ -256,7 +261,9 @@ the tree to 60 ps at TT, which signoff-6 to signoff-10 met.
   its macro clock buffers, the clock-root walk and the nearest tree-net
   search of flow/port_clock.tcl like flow/cts.tcl's, its SRAM clock-pin
   loop like flow/cts_pre.tcl's, two similar blocks in flow/views.tcl, the
-  two pin-list loops of scripts/endpoint_slack.tcl, and repeated rule
+  two pin-list loops of scripts/endpoint_slack.tcl, the two loops of
+  flow/eco.tcl that move a cell to the mean of its placed neighbours (the
+  groups' and place_by_nets, whose peer rules differ), and repeated rule
   shapes in the Murphi pipeline model; they are left as they are.
 
 ## Tools
