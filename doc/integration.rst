@@ -425,9 +425,9 @@ total               3,103
 ==================  =========
 
 At its global route eco-10d missed setup by up to 41.5 ps on 11 registers
-of the mask queues, which load on head_leave, and its detailed route is
-described in the run record. The ECO database has no sign-off run and no
-views, and these figures rest on a global route.
+of the mask queues, which load on head_leave. Its full detailed route ended
+with no violation. The ECO database is not signed off and has no views, and
+the figures above rest on its global route.
 ``make eco-instances`` writes the list of every instance that the ECO added,
 removed or changed.
 

@@ -188,3 +188,32 @@ BUFx12 input at the driver of a leaf-level net of the frozen tree delays
 its sinks by 1.0 to 1.9 ps at SS. The added clock loads were therefore the
 cause, and the third attempt hangs each unit's branch on one BUFx2 at the
 driver of a net three buffers below the port (section 1).
+
+5. Detailed route of eco-10d
+============================
+
+The global-routed database of eco-10d was routed in full (``make
+eco-route``, every signal wire removed, 8 threads) with the machine to
+itself. The router's counts at the end of each pass are listed below
+beside the frozen route of signoff-10.
+
+====  ========  ==========  ==========  ==========
+Pass  eco-10d   Time (min)  signoff-10  Time (min)
+====  ========  ==========  ==========  ==========
+0     38,044    17.6        34,988      15.5
+1     7,730     20.0        6,887       19.2
+2     6,850     14.3        6,112       12.6
+3     325       7.7         221         6.2
+4     44        1.0         15          0.9
+5     29        0.6         6           0.1
+6     29        0.6         5           0.2
+7     0         2.3         5           0.1
+8                           0           0.7
+end   0         64.3        0           55.6
+====  ========  ==========  ==========  ==========
+
+The route ended with no violation after eight passes, 64.3 minutes at a
+peak of 33.5 GB, and its antenna check found no pin violation. The first
+pass read 1.09 times the frozen route's count, against 1.95 for eco-9g.
+This is the first routed database of the late change.
+

@@ -86,10 +86,12 @@ global-routed database to the same cells, nets and wire lengths) meets the
 congestion targets at global route
 with 3,103 added cells and 456.2 um2 and 121 hold buffers, and moves no
 frozen flop's clock by more than 1 ps at placement, but 11 registers of the
-mask queues miss setup there by up to 41.5 ps. The second attempt's full
-route did not converge (runs/eco-9.rst, run eco-9g-route-2). The late
-change has no signed-off database: the command's run on it, its views and
-the release have not been made, and thames_dhr_eco is not signed off. The
+mask queues miss setup there by up to 41.5 ps. Its full detailed route
+ended with no violation after eight passes in 64 minutes (38,044 after the
+first, against 34,988 for the frozen route), the late change's first
+routed database. The second attempt's full route had not converged
+(runs/eco-9.rst, run eco-9g-route-2). thames_dhr_eco is not signed off:
+its views and the release have not been made. The
 hand-off views of the frozen final database are built and read back by
 `make views` (integration notes, section 9).
 
