@@ -271,6 +271,8 @@ $(ECO_STAMPS)/db.done: $(ECO_STAMPS)/synth.done $(ECO_START_RESULTS)/$(ECO_START
 		flow/eco.tcl scripts/eco_diff.py scripts/net_signatures.py
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START_RESULTS)/$(ECO_START_STAGE).odb $(ECO_RESULTS)/5_0_eco_start.odb
+	@# the floorplan check reads the floorplan beside the database it checks
+	cp $(ECO_START_RESULTS)/2_1_floorplan.odb $(ECO_RESULTS)/2_1_floorplan.odb
 	openroad -no_splash -no_init -exit -python scripts/eco_diff.py \
 		$(ECO_RESULTS)/5_0_eco_start.odb $(ECO_RESULTS)/1_synth.odb $(ECO_EDITS) '$(ECO_SPLICES)' > $(ECO_BUILD)/diff.log 2>&1 \
 		&& grep '^eco_diff:' $(ECO_BUILD)/diff.log \

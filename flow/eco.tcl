@@ -71,6 +71,34 @@ proc net_driver {net} {
     return ""
 }
 
+# Scan and other inputs reached through a buffer or inverter and any
+# buffers after it
+proc buffered_loads {inst} {
+    set scan 0
+    set functional 0
+    foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$out getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set cell [$load getInst]
+            if {[[$load getMTerm] getName] eq "SI"} {
+                incr scan
+            } elseif {[regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+                lassign [buffered_loads $cell] more_scan more_functional
+                incr scan $more_scan
+                incr functional $more_functional
+            } else {
+                incr functional
+            }
+        }
+    }
+    list $scan $functional
+}
+
 proc is_register {inst} {
     regexp {^(SDF|DFF)} [[$inst getMaster] getName]
 }
@@ -153,17 +181,18 @@ while {[gets $edits line] >= 0} {
                         || [[$iterm getMTerm] getName] eq "SI"} {
                     continue
                 }
-                # A buffer that also feeds a scan input would carry the new
-                # value into the chain.
+                # A buffer tree that feeds only scan inputs is the chain, which
+                # stays on the register. Moved with the readers, the hold
+                # buffers after compare_send_all[1] cut chain 8 there (run
+                # eco-10d). One that feeds both would carry the new value
+                # into the chain.
                 if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                    foreach out [$inst getITerms] {
-                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                            foreach load [[$out getNet] getITerms] {
-                                if {[[$load getMTerm] getName] eq "SI"} {
-                                    error "eco: splice of $name reaches a scan input through [$inst getName]"
-                                }
-                            }
-                        }
+                    lassign [buffered_loads $inst] scan functional
+                    if {$scan && $functional} {
+                        error "eco: splice of $name reaches a scan input through [$inst getName]"
+                    }
+                    if {$scan} {
+                        continue
                     }
                 }
                 $iterm disconnect
@@ -999,9 +1028,11 @@ dict for {key sinks} $branches {
     set tap [nearest $candidates $trunk_x $trunk_y]
     lassign [net_location $tap] root_x root_y
     set label "eco_clock_${port}_[string map {u_ {}} $unit]"
-    set root_net [odb::dbNet_create $block "${label}_root"]
+    # Nets and cells take different names, since the netlist writer gives
+    # both to one namespace.
+    set root_net [odb::dbNet_create $block "${label}_root_net"]
     $root_net setSigType CLOCK
-    set trunk [odb::dbNet_create $block "${label}_trunk"]
+    set trunk [odb::dbNet_create $block "${label}_trunk_net"]
     $trunk setSigType CLOCK
     add_clock_buffer "${label}_root" $tap $root_net $root_x $root_y [$db findMaster $::env(ECO_CLOCK_ROOT)]
     # The first chain buffer sits beside the root, so that the small root
@@ -1105,7 +1136,7 @@ dict for {key sinks} $branches {
     set best_error [expr {abs($arrival - $target)}]
     while {$arrival < $target && [llength $chain] < $::env(ECO_CLOCK_CHAIN_MAX)} {
         set first [lindex $chain 0]
-        set net [odb::dbNet_create $block "${label}_chain_[llength $chain]"]
+        set net [odb::dbNet_create $block "${label}_chain_net_[llength $chain]"]
         $net setSigType CLOCK
         [$first findITerm A] disconnect
         [$first findITerm A] connect $net
