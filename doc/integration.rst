@@ -426,8 +426,11 @@ total               3,103
 
 At its global route eco-10d missed setup by up to 41.5 ps on 11 registers
 of the mask queues, which load on head_leave. Its full detailed route ended
-with no violation. The ECO database is not signed off and has no views, and
-the figures above rest on its global route.
+with no violation, and the sign-off command's run on its final database
+failed on setup (-6.2 ps), on hold at the scan inputs of frozen flops that
+follow added flops (-52.7 ps at FF) and on a netlist naming fault since
+corrected. The ECO database is not signed off and has no views, and the
+figures above rest on its global route.
 ``make eco-instances`` writes the list of every instance that the ECO added,
 removed or changed.
 

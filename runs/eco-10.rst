@@ -217,3 +217,78 @@ peak of 33.5 GB, and its antenna check found no pin violation. The first
 pass read 1.09 times the frozen route's count, against 1.95 for eco-9g.
 This is the first routed database of the late change.
 
+6. Threshold swaps, finishing and the command's run on eco-10d
+===============================================================
+
+The routed database went through the frozen flow's threshold-swap stage
+and finishing steps (``make eco-finish``) and then ``signoff run
+signoff/thames_dhr_eco.toml`` with signoff-10's final database as the
+frozen start. The stages' wall times at their pinned thread counts are
+listed below.
+
+====================================================  =======  ==========
+Stage                                                 Threads  Wall (min)
+====================================================  =======  ==========
+ECO synthesis (``make eco-synth``)                    4        2.4
+edit list and ECO database to global route            4        9.5
+(``make eco-db``)
+detailed route (``make eco-route``)                   8        69
+extraction and threshold swaps (``make eco-vtswap``)  4        10
+finishing steps and GDS (``make eco-finish``)         4        5
+``signoff run signoff/thames_dhr_eco.toml``           n/a      22
+====================================================  =======  ==========
+
+The flow's extraction read -23.8 ps of setup and -53.9 ps of hold at SS
+(-55.4 ps at FF) before the swaps, and the 57 swaps to SLVT left setup at
+-6.2 ps and hold at -45.8 ps at SS and -52.7 ps at FF. The command's run
+ended as listed below.
+
+.. code-block:: text
+
+   FAIL  slack        35 of 42 items passed, 333 s
+           fail setup/func/SS: -0.00624 ns (at least 0), reorder[1].u_rob.head_copy[0].value[1]$_SDFFE_PN0P_/QN to u_dedupe.u_rebind.rebind_lane[0].entry_valid[2]$_SDFFE_PN0P_/D; 2 of 28685 endpoints miss, by 0.01213 ns in all
+           fail hold/func/FF: -0.052719 ns (at least 0), u_expand.u_mask_write.lane_write[1].mask_count[2]$_SDFF_PN0_/QN to reorder[0].u_rob.bypass_data[244]$_DFF_P_/SI; 23 of 28419 endpoints miss, by 0.2876 ns in all
+   SIGNOFF FAIL thames_dhr_eco (not signed off): 18 passed; failed: gatesim, size, equiv, rtl, structure, crossings, frozen, power, ir, parasitics, slack, record; not applicable: antenna, rebuilt, levels
+
+Placement, grid, design, electrical, LVS, corners, macros, DRC, routing,
+clocks, constraints, exceptions, SDC, the bench (16 of 16 on the patched
+RTL), coverage, mutants and the late goals passed. The other failures have
+three causes.
+
+* The final netlist named a net and a cell alike (for example
+  eco_clock_clk_config_cdc_chain_1), so yosys could not read it, and the
+  rtl, structure, crossings, frozen, power, ir and final gate-level checks
+  stopped there. The same names left ten clock nets without parasitics.
+  Commit 3d70f65 names the branches' nets apart.
+* The run was made in a scratch build folder that held the ECO's databases
+  but not its synthesis netlist, so size, equiv and the synthesis
+  gate-level run found no file. It was not run again.
+* runs/signoff.csv has no row for thames_dhr_eco, since the run was not
+  recorded.
+
+The hold misses are scan inputs of frozen flops after added flops: the
+stitching puts added flops of dhr_mask_write, beside expand, ahead of
+reorder[0]'s bypass_data flops, whose gated clock arrives later, and the
+ECO's hold repair at global route saw them met (+6.6 ps). The setup misses
+are the queue registers of section 3.
+
+check-floorplan on eco-10d's databases found scan chain 8 cut after 391
+flops, at compare_send_all[1]: the send-all splice had moved the hold
+buffers of that flop's scan output with its readers. eco-9g's database has
+the same cut. Commit 3d70f65 keeps a buffer tree that feeds only scan
+inputs on the register, and its rebuild at global route (eco-10f, eco-10d's
+settings) chains all 12,133 scan flops, with 771 in chain 8, and writes a
+netlist that yosys reads. The other own checks were not run on the ECO's
+databases.
+
+7. Open
+=======
+
+The third attempt has a routed database with no router violation, but it
+is not signed off. Before its sign-off run can pass, the ECO database must
+be rebuilt with commit 3d70f65 and routed again, the queues' head_leave
+paths must meet setup (their logic placed with their flops by the band, or
+the removal registered in the RTL), the added scan inputs of frozen flops
+must be held by the repair on extraction, and the own checks must run on
+the final ECO database. thames_dhr_eco is not signed off.
+

@@ -89,9 +89,17 @@ frozen flop's clock by more than 1 ps at placement, but 11 registers of the
 mask queues miss setup there by up to 41.5 ps. Its full detailed route
 ended with no violation after eight passes in 64 minutes (38,044 after the
 first, against 34,988 for the frozen route), the late change's first
-routed database. The second attempt's full route had not converged
-(runs/eco-9.rst, run eco-9g-route-2). thames_dhr_eco is not signed off:
-its views and the release have not been made. The
+routed database. After the threshold swaps, `signoff run
+signoff/thames_dhr_eco.toml` on it ended SIGNOFF FAIL with 18 checks
+passed (DRC, LVS, routing, clocks, the bench and the late goals among
+them): setup -6.2 ps on two queue registers, hold -52.7 ps at FF on 23
+scan inputs of frozen flops after added flops, and a final netlist that
+named a net and a cell alike, which stopped the netlist-based checks.
+check-floorplan found scan chain 8 cut at the spliced compare_send_all[1].
+Commit 3d70f65 fixes the names and the chain, checked at global route
+(run eco-10f); the database has not been routed again with it. The second
+attempt's full route had not converged (runs/eco-9.rst). thames_dhr_eco is
+not signed off: its views and the release have not been made. The
 hand-off views of the frozen final database are built and read back by
 `make views` (integration notes, section 9).
 
