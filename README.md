@@ -104,9 +104,12 @@ hand-off views of the frozen final database are built and read back by
 `make views` (integration notes, section 9).
 
 The figures in this README come from run signoff-10 (commit 94f1bf3)
-unless a row names another run; the RTL is that of 6bc6194 with d8f8d09. Runs are
-recorded in [runs/](runs/README.rst); runs/signoff.csv holds the recorded
-figures of the last run made with `--record`.
+unless a row or sentence names another run; the late change's come from
+runs eco-10a to eco-10f (ECO files up to commit 3d70f65, runs/eco-10.rst).
+The RTL is that of 6bc6194 with d8f8d09. Runs are recorded in
+[runs/](runs/README.rst); runs/signoff.csv holds the recorded figures of the
+last run made with `--record`. signoff/pending lists the late change's
+misses on eco-10d's final database with their causes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
