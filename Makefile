@@ -197,6 +197,32 @@ eco-bench: $(ECO_BUILD)/tree.done
 eco-mutants: $(ECO_BUILD)/tree.done
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/eco-mutants
 
+# The patched dhr_rebind against eco/formal/dhr_rebind_leave_edge.v, whose
+# queues remove at the leave edge: send_all and mask_pop must be equal in
+# every cycle after a reset, for any run length. A failed, undecided or
+# timed-out proof fails the target. EQUIV_BREAK=1 proves a copy whose match
+# reads the read pointer without the pending removal, and must fail.
+EQUIV_BREAK ?= 0
+EQUIV_BUILD ?= $(ECO_BUILD)/formal
+EQUIV_RTL    = $(if $(filter 1,$(EQUIV_BREAK)),$(EQUIV_BUILD)/break,$(ECO_TREE)/rtl)
+
+.PHONY: eco-equiv-queue
+eco-equiv-queue: $(ECO_BUILD)/tree.done
+	rm -rf $(EQUIV_BUILD)/break $(EQUIV_BUILD)/queue
+	mkdir -p $(EQUIV_BUILD)/break
+	@if [ "$(EQUIV_BREAK)" = 1 ]; then \
+		cp $(ECO_TREE)/rtl/dhr_clock_gate.v $(EQUIV_BUILD)/break/; \
+		sed '/wire  *match  *=/s/head_pointer/read_pointer/g' $(ECO_TREE)/rtl/dhr_rebind.v > $(EQUIV_BUILD)/break/dhr_rebind.v; \
+		! cmp -s $(ECO_TREE)/rtl/dhr_rebind.v $(EQUIV_BUILD)/break/dhr_rebind.v \
+			|| { echo "make eco-equiv-queue: the break found no match to change"; exit 1; }; \
+	fi
+	@EQUIV_FORMAL=$(CURDIR)/eco/formal EQUIV_RTL=$(abspath $(EQUIV_RTL)) \
+		sby -f -d $(EQUIV_BUILD)/queue eco/formal/rebind_queue_equiv.sby > $(EQUIV_BUILD)/queue.log 2>&1; \
+	status=$$?; \
+	grep -E ' summary: | DONE ' $(EQUIV_BUILD)/queue.log; \
+	[ $$status = 0 ] && grep -q 'successful proof by k-induction' $(EQUIV_BUILD)/queue.log \
+		|| { echo "make eco-equiv-queue: no proof, see $(EQUIV_BUILD)/queue.log"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Late change database
 # ----------------------------------------------------------------------------

@@ -1082,20 +1082,20 @@ area, and those of dhr_mask_write beside expand.
      - 2 x 2 x 2
      - clk
      - 0
-     - advance on a write and on a removal
+     - the write pointer advances on a write, the read pointer at the edge
+       after a removal (mask_pop)
      - dhr_rebind
-   * - mask_pop, per lane
-     - 2 x 1
+   * - leave_pending and match_pending, per lane
+     - 2 x 2
      - clk
      - 0
-     - every edge, not gated
+     - every edge, not gated; mask_pop is their AND
      - dhr_rebind
    * - mask_head, per lane
      - 2 x 6
      - clk
      - 0
-     - advances when the lane's head leaves (head_leave), through a hold
-       multiplexer like the ROB's head copies
+     - advances at the edge after the lane's head leaves (leave_pending)
      - dhr_rebind
    * - mask_write_valid, per lane
      - 2 x 1
@@ -1174,15 +1174,35 @@ mask are not queued.
 
 Each lane's bindings are emitted and leave its ROB head in one order, so the
 oldest entry of the queue belongs to the oldest flagged marker of the lane
-still in flight. mask_head, a copy of the lane's head pointer that advances
-at each head_leave of the lane, is compared with the index of the entry at
-the read pointer. The entry matches when it is valid, its index equals
-mask_head and the head binding is a marker. The matching entry's mask is the
-head marker's mask, and every other head binding reads a zero mask. The
-entry is removed at the edge at which its marker leaves (head_leave of the
-lane), and mask_pop, a register per lane, is set for one cycle by that
-removal. A lane holds at most 64 bindings, so ROB indices are unique among
-the bindings of a lane in flight, and no other binding can match. A marker
+still in flight. mask_head is a copy of the lane's head pointer. The entry
+at the queue's head matches when it is valid, its index equals the lane's
+head index and the head binding is a marker. The matching entry's mask is
+the head marker's mask, and every other head binding reads a zero mask. A
+lane holds at most 64 bindings, so ROB indices are unique among the
+bindings of a lane in flight, and no other binding can match.
+
+head_leave settles late in the pair-selection cycle, so it is registered
+before it moves the queue. Each lane has the two registers below, which
+load at every edge.
+
+=============  ===========================================================
+Register       Loads
+=============  ===========================================================
+leave_pending  head_leave of the lane
+match_pending  the match of the cycle
+=============  ===========================================================
+
+mask_pop of the lane is leave_pending AND match_pending: the entry that
+matched in the cycle before was removed by its marker's leave. In the cycle
+after a leave, mask_head and the read pointer have not yet taken the step,
+so the match reads the lane's head index as mask_head plus leave_pending
+and the queue's head as the read pointer plus mask_pop. At the end of that
+cycle mask_head and the read pointer load these sums, and the entry at the
+read pointer is cleared when mask_pop is set. A write at the same edge to
+that entry wins over the clear. The match, the head marker's mask and
+mask_pop are therefore those of a queue that took the step at the leave
+edge itself, cycle for cycle, and only the edge at which the queue's own
+registers change moves. A marker
 cannot reach the head before edge 5, so the write at edge 2 comes in time.
 The mask write register gives the wires from expand, on the west edge, a
 full cycle to the kept area.
@@ -1420,7 +1440,8 @@ mask_queue valid bits and pointers        0, every entry dropped         unchang
 mask_queue index and mask                 unchanged, read only behind    unchanged
                                           the entry's valid bit
 mask_head                                 0, with the ROB heads          unchanged
-mask_pop, mask_count, mask_full           0                              unchanged
+leave_pending, match_pending, mask_count  0                              unchanged
+and mask_full
 mask_write_valid, pending_clear           0, a pending command dropped   unchanged
 mask_write_index, mask_write_bits         unchanged, read only behind    unchanged
                                           mask_write_valid
@@ -1481,10 +1502,13 @@ ends above the 90th percentile of the frozen placement's 10 µm tile
 densities.
 
 The mask reads stay in the pair-selection cycle, which ends at edge 5 and
-carries the late leave decisions. Their inputs are flops (mask_head and the
-entry at each queue's read pointer), and their results reach only the 8 D
-inputs of the clears, ANDed with go_older or go_younger, and the queues'
-read pointers and valid bits. A valid read in that cycle would be indexed
+carries the late leave decisions. Their inputs are flops (mask_head, the
+read pointer, leave_pending, match_pending and the queue entries), and
+their results reach only the 8 D inputs of the clears, ANDed with go_older
+or go_younger, and match_pending. head_leave reaches one register per lane,
+leave_pending. When the queues' pointers and valid bits loaded from
+head_leave at the leave edge, they missed setup at SS by 41.5 ps at global
+route (Run record: eco-10, the late change's third attempt, section 3). A valid read in that cycle would be indexed
 by the head fields. In the frozen netlist older_row and older_slot, the
 shadow read address and the critical path of the block, settle about
 1,135 ps after the clock edge, so a 256-to-1 read behind them cannot fit in
@@ -1506,8 +1530,8 @@ the update is made in the pair-selection cycle.
 
 The lane hold adds one AND to lane_open, whose inputs are all flops
 (bind_valid, the issue queue counts behind bind_ready, rob_count), and
-mask_full is a flop beside expand. mask_pop crosses from the kept area to
-expand in a cycle of its own, since both its ends are flops. The worst
+mask_full is a flop beside expand. mask_pop, the AND of two flops in the
+kept area, crosses to expand in a cycle of its own. The worst
 setup slack of these paths at global route is listed in the run record of
 the ECO.
 

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/dhr_dedupe.v b/rtl/dhr_dedupe.v
---- a/rtl/dhr_dedupe.v	2026-12-26 06:24:36.601993875 +0000
-+++ b/rtl/dhr_dedupe.v	2026-12-26 06:24:46.594664767 +0000
+--- a/rtl/dhr_dedupe.v	2026-12-26 13:04:16.651711134 +0000
++++ b/rtl/dhr_dedupe.v	2026-12-26 13:04:16.656500569 +0000
 @@ -15,6 +15,11 @@
      input  wire [1:0]   head_send_all,
      output wire [1:0]   head_leave,
@@ -54,8 +54,8 @@ diff -ruN a/rtl/dhr_dedupe.v b/rtl/dhr_dedupe.v
      assign pair_stage      = compare_stage;
      assign pair_slot       = compare_slot;
 diff -ruN a/rtl/dhr_expand.v b/rtl/dhr_expand.v
---- a/rtl/dhr_expand.v	2026-12-26 06:24:36.602116975 +0000
-+++ b/rtl/dhr_expand.v	2026-12-26 06:24:42.161558852 +0000
+--- a/rtl/dhr_expand.v	2026-12-26 13:04:16.651831690 +0000
++++ b/rtl/dhr_expand.v	2026-12-26 13:04:16.656826920 +0000
 @@ -31,7 +31,17 @@
      output wire [1:0]   table_marker,
      output wire [1:0]   table_send_all,
@@ -123,8 +123,8 @@ diff -ruN a/rtl/dhr_expand.v b/rtl/dhr_expand.v
      // ------------------------------------------------------------------------
      // Fields: send_all, marker, stage, slot, ROB index, line.
 diff -ruN a/rtl/dhr_intake.v b/rtl/dhr_intake.v
---- a/rtl/dhr_intake.v	2026-12-26 06:24:36.602229366 +0000
-+++ b/rtl/dhr_intake.v	2026-12-26 06:24:36.685550405 +0000
+--- a/rtl/dhr_intake.v	2026-12-26 13:04:16.651937067 +0000
++++ b/rtl/dhr_intake.v	2026-12-26 13:04:16.656963005 +0000
 @@ -22,6 +22,8 @@
      output wire [3:0]   arg1_position,
      output wire         arg1_last,
@@ -146,7 +146,7 @@ diff -ruN a/rtl/dhr_intake.v b/rtl/dhr_intake.v
      // ------------------------------------------------------------------------
 diff -ruN a/rtl/dhr_mask_write.v b/rtl/dhr_mask_write.v
 --- a/rtl/dhr_mask_write.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/dhr_mask_write.v	2026-12-26 06:24:52.456682711 +0000
++++ b/rtl/dhr_mask_write.v	2026-12-26 13:04:16.657086416 +0000
 @@ -0,0 +1,107 @@
 +// ----------------------------------------------------------------------------
 +// dhr_mask_write.v : rebind mask capture and write registers
@@ -257,8 +257,8 @@ diff -ruN a/rtl/dhr_mask_write.v b/rtl/dhr_mask_write.v
 +endmodule
 diff -ruN a/rtl/dhr_rebind.v b/rtl/dhr_rebind.v
 --- a/rtl/dhr_rebind.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/dhr_rebind.v	2026-12-26 06:25:00.829428971 +0000
-@@ -0,0 +1,197 @@
++++ b/rtl/dhr_rebind.v	2026-12-26 13:04:23.449865164 +0000
+@@ -0,0 +1,215 @@
 +// ----------------------------------------------------------------------------
 +// dhr_rebind.v : rebind masks and shadow valid bits
 +// ----------------------------------------------------------------------------
@@ -288,7 +288,7 @@ diff -ruN a/rtl/dhr_rebind.v b/rtl/dhr_rebind.v
 +    input  wire [1:0]   compare_send_all,
 +
 +    output wire [1:0]   send_all,
-+    output reg  [1:0]   mask_pop
++    output wire [1:0]   mask_pop
 +);
 +
 +    // ------------------------------------------------------------------------
@@ -298,6 +298,14 @@ diff -ruN a/rtl/dhr_rebind.v b/rtl/dhr_rebind.v
 +    // oldest entry belongs to the oldest flagged marker still in flight.
 +    // mask_head follows the lane's ROB head, and the entry matches when its
 +    // index equals mask_head. expand stops the lane before a fifth entry.
++    //
++    // head_leave settles late in its cycle and reaches only leave_pending,
++    // one flop per lane. The lane's head step and the removal of the matched
++    // entry are applied one edge later, from leave_pending and
++    // match_pending. Until then the match reads mask_head and the read
++    // pointer with the pending step added (head_index, head_pointer), so
++    // the match, head_mask and mask_pop are those of an update at the leave
++    // edge itself.
 +    wire [7:0] head_mask;
 +
 +    genvar l;
@@ -310,23 +318,32 @@ diff -ruN a/rtl/dhr_rebind.v b/rtl/dhr_rebind.v
 +            reg  [3:0]  entry_valid;
 +            reg  [5:0]  entry_index [0:3];
 +            reg  [3:0]  entry_mask  [0:3];
++            reg         leave_pending;
++            reg         match_pending;
++
++            // The removal of the previous cycle: its marker left at the
++            // last edge while its entry matched.
++            wire        pop          = leave_pending && match_pending;
++            wire [5:0]  head_index   = mask_head + {5'd0, leave_pending};
++            wire [1:0]  head_pointer = read_pointer + {1'b0, pop};
 +
 +            wire        head_marker = l ? (next_lane ? older_marker : younger_marker)
 +                                        : (next_lane ? younger_marker : older_marker);
-+            wire        match       = entry_valid[read_pointer] && (entry_index[read_pointer] == mask_head) && head_marker;
-+            wire        remove      = match && head_leave[l];
++            wire        match       = entry_valid[head_pointer] && (entry_index[head_pointer] == head_index) && head_marker;
 +
 +            always @(posedge clk) begin
 +                if (!reset_n) begin
 +                    mask_head     <= 6'd0;
 +                    write_pointer <= 2'd0;
 +                    read_pointer  <= 2'd0;
-+                    mask_pop[l]   <= 1'b0;
++                    leave_pending <= 1'b0;
++                    match_pending <= 1'b0;
 +                end else begin
-+                    mask_head     <= mask_head + {5'd0, head_leave[l]};
++                    mask_head     <= head_index;
 +                    write_pointer <= write_pointer + {1'b0, mask_write_valid[l]};
-+                    read_pointer  <= read_pointer + {1'b0, remove};
-+                    mask_pop[l]   <= remove;
++                    read_pointer  <= head_pointer;
++                    leave_pending <= head_leave[l];
++                    match_pending <= match;
 +                end
 +            end
 +
@@ -338,7 +355,7 @@ diff -ruN a/rtl/dhr_rebind.v b/rtl/dhr_rebind.v
 +                        entry_valid[e] <= 1'b0;
 +                    end else if (write) begin
 +                        entry_valid[e] <= 1'b1;
-+                    end else if (remove && (read_pointer == e)) begin
++                    end else if (pop && (read_pointer == e)) begin
 +                        entry_valid[e] <= 1'b0;
 +                    end
 +                end
@@ -351,7 +368,8 @@ diff -ruN a/rtl/dhr_rebind.v b/rtl/dhr_rebind.v
 +                end
 +            end
 +
-+            assign head_mask[4*l +: 4] = {4{match}} & entry_mask[read_pointer];
++            assign head_mask[4*l +: 4] = {4{match}} & entry_mask[head_pointer];
++            assign mask_pop[l]         = pop;
 +        end
 +    endgenerate
 +
@@ -457,8 +475,8 @@ diff -ruN a/rtl/dhr_rebind.v b/rtl/dhr_rebind.v
 +
 +endmodule
 diff -ruN a/rtl/thames_dhr.v b/rtl/thames_dhr.v
---- a/rtl/thames_dhr.v	2026-12-26 06:24:36.603160719 +0000
-+++ b/rtl/thames_dhr.v	2026-12-26 06:24:46.595056611 +0000
+--- a/rtl/thames_dhr.v	2026-12-26 13:04:16.652779905 +0000
++++ b/rtl/thames_dhr.v	2026-12-26 13:04:16.658098520 +0000
 @@ -218,6 +218,8 @@
      wire [15:0]  header_draw_id;
      wire [3:0]   header_arg_count_minus_one;

@@ -140,3 +140,23 @@ script:
    Flops against bad_slow.txt: 11685 of 11685 in both, 1 moved by more than 1.0 ps, worst 2.50 ps at reorder[0].u_rob.bypass_data[18]$_DFF_P_/CLK
      reorder[0].u_rob.bypass_data[18]$_DFF_P_/CLK                             +2.50 ps
    FAIL: 0 port registers outside the window, 1 flops moved, at slow
+
+8. Mask queue equivalence
+=========================
+
+``make eco-equiv-queue`` proves by k-induction that the patched dhr_rebind
+gives the same send_all and mask_pop as the queues that remove at the leave
+edge (eco/formal/dhr_rebind_leave_edge.v) in every cycle after a reset, and
+passes in about 14 s. ``make eco-equiv-queue EQUIV_BREAK=1`` runs the proof
+on a copy whose match reads the entry at read_pointer instead of
+read_pointer plus mask_pop. Its base case failed at solver step 7, the
+fourth clock edge, after two flagged markers of lane 1 had left in
+consecutive cycles. The send_all check and the invariant on
+update_older_clear failed, and make exited with status 2:
+
+.. code-block:: text
+
+   summary:   failed assertion rebind_queue_equiv._witness_.check_assert_rebind_queue_equiv_sv_269_1136 at rebind_queue_equiv.sv:269.13-269.80 step 7
+   summary:   failed assertion rebind_queue_equiv._witness_.check_assert_rebind_queue_equiv_sv_285_1153 at rebind_queue_equiv.sv:285.13-285.60 step 7
+   DONE (FAIL, rc=2)
+   make eco-equiv-queue: no proof, see build/eco/formal/queue.log
