@@ -428,8 +428,105 @@ fault was found. The findings are listed below.
      - The protocol model, section 18 and the integration notes still
        described the arrays, and none of the queue's rules was modelled.
      - minor
-     - The late Murphi run models the queues, the count with the lag of
-       mask_pop and the hold (section 18.1). Each queue rule was removed from
-       the model in turn (cases E8 to E16).
+     - The late Murphi run models the queues, the count with its lag of one
+       edge after the leave and the hold (section 18.1). Each queue rule was
+       removed from the model in turn (cases E8 to E16, and E17 to E22 for
+       the registered removal of section 4.1).
      - make model, the late run
 
+
+4.1 Registered removal
+----------------------
+
+The mask queues' read pointers, valid bits and mask_head loaded from
+head_leave at the leave edge and missed setup at SS at global route (run
+eco-10). The removal was then registered (Thames-DHR Specification, section
+17.3). head_leave loads only leave_pending, the match of the cycle loads
+match_pending, mask_pop is their AND, and the queue's own registers take the
+step one edge later, while the match reads mask_head plus leave_pending and
+the read pointer plus mask_pop. The change was reviewed against its claim
+that the match, the head marker's mask and mask_pop are those of the
+earlier structure in every cycle, before it was built.
+
+The review worked through two flagged markers of one lane leaving in
+consecutive cycles, a full queue whose head leaves as a flagged marker is
+emitted or written, flagged markers leaving in both lanes at one edge, core
+resets with leave_pending, match_pending or a mask write set, a write to
+the entry being cleared, the wrap of mask_head at 64, scan and clock gating,
+and the head marker and next_lane in the cycle after a leave. dhr_rebind
+and dhr_mask_write were also simulated against the earlier dhr_rebind, with
+a lane and dedupe model and a reference of the mask written for each
+marker, outside the repository (an Icarus testbench, six mixes of 40 seeds of 20,000
+cycles, with random resets, misses and credit stalls). No functional fault
+was found. The earlier and the registered structure agreed in every cycle,
+and three faults seeded into the registered structure were each caught
+in every seed tried. A write to the entry being cleared was never reached,
+since the flagged-marker count still covers that entry. ``make
+eco-equiv-queue`` then proved the claim by k-induction on the two versions
+of dhr_rebind, under the assumption, which the count holds, that no write
+meets a queue of four entries (Run record: own checks, section 8). The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 35 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix as decided
+     - Covered by
+   * - MQ-7
+     - leave_pending has no logic behind head_leave, but the queue sits
+       about 85 µm from the driver of head_leave. In run eco-10 mask_head,
+       with little more than the increment behind head_leave, was among the
+       11 failing endpoints, so a leave_pending placed with the rest of the
+       queue can still miss setup at SS.
+     - remark
+     - head_leave reaches leave_pending with no logic after it, so the
+       wire alone stands between them (section 17.9). The match gains an
+       increment and a 2-bit add on flop inputs only, ahead of go_older at
+       the clears. Should the wire still miss, leave_pending is placed
+       beside the driver of head_leave.
+     - timing at SS of the ECO configuration, with the slack of
+       head_leave to leave_pending and of the match to match_pending and
+       the clears listed in the run record
+   * - MQ-8
+     - Section 17.4 said that head_leave reaches the D inputs of mask_head,
+       and section 17.3 called mask_head a copy of the head pointer, which
+       it is not in the cycle after a leave. The register table cleared an
+       entry's valid bit at its removal.
+     - minor
+     - The text names leave_pending, says that mask_head follows the head
+       pointer one edge late after a leave, and clears the valid bit at
+       the edge after the removal.
+     - text only, no run
+   * - MQ-9
+     - The flop counts still held two mask_pop flops. The registered
+       removal has four flops in their place, so the ECO adds 454 flops, 452
+       on clk, and the area table of section 17.9 predates it.
+     - minor
+     - Sections 17.2, 17.8 and 17.9 and the integration notes give 454
+       flops. The area table is renewed from the next edit list.
+     - the ECO's edit list (make eco-instances) and make check-scan on the ECO
+       netlist
+   * - MQ-10
+     - Section 18 and case E9 described mask_pop as a register and the
+       removal at the leave edge, which the late Murphi run still models
+       and the RTL no longer builds.
+     - minor
+     - The late Murphi run models the registered removal as built
+       (section 18.1), and its rules are removed from the model in turn as
+       cases E17 to E22 (section 18.5).
+     - make model, the late run, and the late run's cases queue_full and
+       same_lane on the registered RTL
+   * - MQ-11
+     - The text gave the write's priority over the clear as if the two
+       could meet. They cannot while the count covers the entry until the
+       clear. Without the hold, the earlier structure absorbed a fifth
+       write at the leave edge, while the registered one clears it one
+       edge later.
+     - remark
+     - Section 17.3 states that no write meets the clear. The hold of
+       section 17.3 stays the only guard against a fifth write, as it was.
+     - late, case queue_full (Q1)

@@ -382,7 +382,7 @@ mask_head, two lanes                12     clk       north-west rows
 update_older/younger_clear          8      clk       north-west rows
 older/younger stage, high and low   40     clk       north-west rows
 selects
-mask_pop                            2      clk       north-west rows
+leave_pending and match_pending     4      clk       north-west rows
 mask_write_valid, mask_write_index  22     clk       beside expand
 and mask_write_bits, two lanes
 pending_clear                       4      clk       beside expand
@@ -390,7 +390,7 @@ mask_count and mask_full, two       8      clk       beside expand
 lanes
 cmd_stage                           2      clk       dhr_config_cdc
 command_held[5:4]                   2      ring_clk  dhr_config_cdc
-total                               452
+total                               454
 ==================================  =====  ========  ========================
 
 The ECO also adds four dhr_clock_gate cells, one per stage of shadow_valid,

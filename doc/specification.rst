@@ -1076,7 +1076,8 @@ area, and those of dhr_mask_write beside expand.
      - 2 x 4
      - clk
      - 0
-     - set on the entry's write, cleared on its removal
+     - set on the entry's write, cleared at the edge after its removal
+       (mask_pop)
      - dhr_rebind
    * - mask_queue write and read pointers, per lane
      - 2 x 2 x 2
@@ -1135,7 +1136,7 @@ area, and those of dhr_mask_write beside expand.
      - dhr_config_cdc
 
 Each reset in the table is that of the register's clock domain. The ECO adds
-452 flops and 4 clock gates in all. command_held[5:4] and cmd_stage stay in
+454 flops and 4 clock gates in all. command_held[5:4] and cmd_stage stay in
 the frozen module, where the frozen RTL already has them.
 
 17.3 Rebind masks
@@ -1174,9 +1175,9 @@ mask are not queued.
 
 Each lane's bindings are emitted and leave its ROB head in one order, so the
 oldest entry of the queue belongs to the oldest flagged marker of the lane
-still in flight. mask_head is a copy of the lane's head pointer. The entry
-at the queue's head matches when it is valid, its index equals the lane's
-head index and the head binding is a marker. The matching entry's mask is
+still in flight. mask_head follows the lane's head pointer, one edge late
+after a leave. The entry at the queue's head matches when it is valid, its
+index equals the lane's head index and the head binding is a marker. The matching entry's mask is
 the head marker's mask, and every other head binding reads a zero mask. A
 lane holds at most 64 bindings, so ROB indices are unique among the
 bindings of a lane in flight, and no other binding can match.
@@ -1198,12 +1199,13 @@ after a leave, mask_head and the read pointer have not yet taken the step,
 so the match reads the lane's head index as mask_head plus leave_pending
 and the queue's head as the read pointer plus mask_pop. At the end of that
 cycle mask_head and the read pointer load these sums, and the entry at the
-read pointer is cleared when mask_pop is set. A write at the same edge to
-that entry wins over the clear. The match, the head marker's mask and
-mask_pop are therefore those of a queue that took the step at the leave
-edge itself, cycle for cycle, and only the edge at which the queue's own
-registers change moves. A marker
-cannot reach the head before edge 5, so the write at edge 2 comes in time.
+read pointer is cleared when mask_pop is set. The match, the head marker's
+mask and mask_pop are therefore those of a queue that took the step at the
+leave edge itself, cycle for cycle, and only the edge at which the queue's
+own registers change moves. No write can meet the clear, because the
+flagged-marker count below still covers the entry at that edge. Should one
+do so, the write wins. A marker cannot reach the head before edge 5, so the
+write at edge 2 comes in time.
 The mask write register gives the wires from expand, on the west edge, a
 full cycle to the kept area.
 
@@ -1218,8 +1220,8 @@ each queue takes at most one write and one removal per edge.
 
 A lane takes no binding while four flagged markers of the lane are in
 flight. dhr_mask_write counts them per lane in mask_count, which rises at
-the emission edge of a flagged marker into the lane and falls at the edge
-after mask_pop is set. mask_full is a register that loads at the same edges
+the emission edge of a flagged marker into the lane and falls at the end of
+a cycle in which mask_pop is high, one edge after the marker's leave. mask_full is a register that loads at the same edges
 as mask_count and is set when the value that mask_count loads is four. The
 lane's lane_open in expand is ANDed with not mask_full. The count is never
 below the valid entries plus a write in flight, so no write meets a full
@@ -1229,7 +1231,7 @@ the lane leaves.
 The markers in flight never wait for emission, so the hold cannot deadlock.
 
 A flagged marker is counted from its emission edge until the edge after
-mask_pop, which on hits is five edges. Because emit1 needs emit0 and each
+its leave, which on hits is five edges. Because emit1 needs emit0 and each
 binding has a fixed lane, a held lane stops all emission of expand within a
 cycle. On hits only draws that are all flagged and bind one or two slots
 meet the hold. Draws of two bindings, every one flagged, then run at four
@@ -1346,7 +1348,7 @@ forwarding. The reads, the set decodes and the 256 D inputs start at
 compare_valid, compare_send_all, the clears, the entry registers and
 shadow_valid, which are all flops. The leave decisions (go_older and
 go_younger) reach only the D inputs of the 8 clears and, through head_leave,
-of mask_head. The head fields reach only the 40 D inputs of the entry
+of leave_pending. The head fields reach only the 40 D inputs of the entry
 registers.
 
 The entry registers reset to zero, which reads as no entry. They are read
@@ -1456,8 +1458,9 @@ because the walker leaves the shadow at zero and the same reset clears the
 table. It also leaves no unknown bit for the four-state check. An entry's
 index and mask are not reset, because every match is qualified by the
 entry's valid bit, which is. No mask of a lost draw survives, because the ROBs, the binding
-count, mask_head, the queues and the counts of dhr_mask_write restart
-together. The clears and entry registers of a pair in the compare
+count, mask_head, leave_pending, match_pending, the queues and the counts
+of dhr_mask_write restart together. The clears and entry registers of a
+pair in the compare
 register are dropped with the pair, since the same reset sets every valid
 bit. The walker and a clear never meet, since no binding leaves while the
 walker runs and a pending command waits for the first marker. The minimum
@@ -1466,9 +1469,13 @@ reset lengths of section 2.4 cover these registers like the rest.
 17.8 Scan and clock gating
 --------------------------
 
-All 452 new flops are scan flops. The ECO stitches the 450 clk flops into the
-clk chains that pass nearest and the two ring_clk flops into a ring_clk
-chain, so the block keeps 16 chains, 14 on clk and 2 on ring_clk. The 4 new
+All 454 new flops are scan flops. The ECO puts them at the tails of the
+chains of their clock, between each chain's last frozen flop and its
+scan-out gate: the 452 clk flops in 14 groups of at most 33, one per clk
+chain, and the two ring_clk flops one on each ring_clk chain. No frozen flop
+then takes its scan input from an added one, whose clock branch can arrive
+earlier than a frozen gated clock. The block keeps 16 chains, 14 on clk and
+2 on ring_clk. The 4 new
 clock gates are dhr_clock_gate cells with ``scan_en`` as their test enable.
 The scan shift check and the four-state check run on the ECO netlist with
 the new chain lengths.
@@ -1479,7 +1486,11 @@ the new chain lengths.
 The added cells are listed below by module, as the ECO's edit list builds
 them from the patched synthesis (run eco-10a), before clock, scan and
 fan-out buffers and hold repair. Areas are those of the cells' LEF
-outlines.
+outlines. The synthesis predates the registered removal of section 17.3,
+which replaces the two mask_pop flops with four (leave_pending and
+match_pending) and adds the sums of the head index and head pointer, so
+dhr_rebind now has 416 flops and the block 454. The table is renewed from
+the next edit list.
 
 ==============  =====  ===========  =====  ===========  ==========
 Module          Flops  Clock gates  Other  Flops and    Total
@@ -1503,13 +1514,11 @@ densities.
 
 The mask reads stay in the pair-selection cycle, which ends at edge 5 and
 carries the late leave decisions. Their inputs are flops (mask_head, the
-read pointer, leave_pending, match_pending and the queue entries), and
-their results reach only the 8 D inputs of the clears, ANDed with go_older
-or go_younger, and match_pending. head_leave reaches one register per lane,
-leave_pending. When the queues' pointers and valid bits loaded from
-head_leave at the leave edge, they missed setup at SS by 41.5 ps at global
-route (Run record: eco-10, the late change's third attempt, section 3). A valid read in that cycle would be indexed
-by the head fields. In the frozen netlist older_row and older_slot, the
+read pointer, leave_pending, match_pending, the queue entries and the ROB
+head copies behind the head markers), and their results reach only the 8 D
+inputs of the clears, ANDed with go_older or go_younger, and match_pending.
+A valid read in that cycle would be indexed by the head fields. In the
+frozen netlist older_row and older_slot, the
 shadow read address and the critical path of the block, settle about
 1,135 ps after the clock edge, so a 256-to-1 read behind them cannot fit in
 the 1,176 ps period. The valid reads are therefore made in the compare
@@ -1528,10 +1537,19 @@ and the head fields, missed setup at SS by 77.3 ps at global route (Run
 record: signoff-6, first full run since the fixes, section 8), so no part of
 the update is made in the pair-selection cycle.
 
+head_leave reaches one register per lane, leave_pending, with no logic but
+the reset term before its D input. When the queues' read pointers, valid
+bits and mask_head loaded from head_leave at the leave edge, they missed
+setup at SS by up to 41.5 ps at global route (Run record: eco-10, the late
+change's third attempt, section 3), with the queue about 85 µm from the
+driver of head_leave. With the removal registered, head_leave crosses that
+distance to one D input with no logic after it, and the run record of the
+ECO lists its slack.
+
 The lane hold adds one AND to lane_open, whose inputs are all flops
 (bind_valid, the issue queue counts behind bind_ready, rob_count), and
-mask_full is a flop beside expand. mask_pop, the AND of two flops in the
-kept area, crosses to expand in a cycle of its own. The worst
+mask_full is a flop beside expand. mask_pop, the AND of two flops of
+dhr_rebind, crosses to expand in a cycle of its own. The worst
 setup slack of these paths at global route is listed in the run record of
 the ECO.
 
@@ -1559,16 +1577,20 @@ The dedupe half models the shadow write queue as the RTL builds it (section
 10.2) and the emitter of section 10.3. It runs twice from one source, once as
 the frozen design and once with the late change of section 17. The late run
 keeps the change's storage as built. Each lane has its mask write register,
-its mask queue with write and read pointers, mask_pop, mask_head, and the
-count and mask_full of dhr_mask_write, and pending_clear collects the ring
-clears. A flagged marker loads the mask write register and raises its
-lane's count at its emission, and the queue takes the entry at the next
-edge. The entry at the read pointer matches when it is valid, its index
-equals mask_head and the head binding is a marker, and it is removed at the
-edge at which that marker leaves. The count falls at the edge after mask_pop
-is set, and the lane takes no binding while mask_full is set. The queue has
-one entry per lane, the smallest depth that fills at the model's size, so
-the hold is reached.
+its mask queue with write and read pointers, mask_head, leave_pending,
+match_pending, and the count and mask_full of dhr_mask_write, and
+pending_clear collects the ring clears. A flagged marker loads the mask
+write register and raises its lane's count at its emission, and the queue
+takes the entry at the next edge. The entry at the read pointer plus
+mask_pop matches when it is valid, its index equals mask_head plus
+leave_pending and the head binding is a marker. leave_pending and
+match_pending load the leave and the match at every edge, and mask_pop is
+their AND, not a register. At the next edge mask_head and the read pointer
+load the two sums, and when mask_pop is set the entry at the read pointer
+is cleared and the count falls. A write to that entry at the same edge wins
+over the clear. The lane takes no binding while mask_full is set. The queue
+has one entry per lane, the smallest depth that fills at the model's size,
+so the hold is reached.
 
 At E the clears update_older_clear and update_younger_clear load with the
 compare register. In the compare cycle each binding reads its valid bit from
@@ -1582,7 +1604,7 @@ reads mask_full through a copy that holds the register's value from before
 the edge, as expand reads it.
 
 The frozen runs are built from the same source without the lines of the late
-change, so their states are 246 bits wide against 352 bits in the late run.
+change, so their states are 246 bits wide against 356 bits in the late run.
 
 ``make model`` runs all four with Rumur outside CI. Each verifier is compiled
 with -O2 -mcx16, runs on four threads, and fails on an error, a crash or a
@@ -1602,7 +1624,7 @@ pipeline, dedupe  3 shadow slots in 2 stages (two rows of     3,678,048   130 to
                   one macro and one row of another), values
                   0 and 1, one write entry per macro, 2
                   credits
-pipeline, late    as the dedupe run, with a valid bit per     2,522,664   137 to 142 s
+pipeline, late    as the dedupe run, with a valid bit per     3,199,176   186 to 201 s
                   slot and the pair's clear registers,
                   clears of stage 0 by rebind bit or ring
                   command, values held at 0, one ROB entry
@@ -1612,9 +1634,13 @@ pipeline, late    as the dedupe run, with a valid bit per     2,522,664   137 to
 All four passed in every run. Two full runs of ``make model`` took 8 min 9 s
 and 9 min 8 s with their compilation before the mask queue. With the queue,
 one full run took 8 min 40 s with its compilation and a second 7 min 55 s
-without it, and the first three runs kept their states and times. About 70%
-of the dedupe and late runs' time goes to the liveness check. The times were
-taken on a shared machine with a load average of 9 to 15 on 15 cores.
+without it. With leave_pending and match_pending, the late run grew from
+2,522,664 states in 137 to 142 s to the figures above, in a run of its own
+and in a full run of 9 min 9 s with its compilation, and the first three
+runs kept their states and times. About 70% of the dedupe and late runs'
+time goes to the liveness check. The times were taken on a shared machine
+with a load average of 9 to 15 on 15 cores, and of 4 to 7 for the last two
+late runs.
 
 18.2 Checks
 -----------
@@ -1646,17 +1672,20 @@ Both models check ownership, data, order and deadlock.
   that the valid bits, with the update of the pair in the compare register
   applied, equal the clears since each slot's last binding, that after a
   clear of a stage the first binding of each slot of that stage to leave is
-  sent, and that mask_head equals the ROB head. The send decision is checked
-  at the edge that releases the pair, after any cycles of a credit stall.
+  sent, and that mask_head plus leave_pending equals the ROB head. The send
+  decision is checked at the edge that releases the pair, after any cycles
+  of a credit stall.
 * The late run checks the mask queues as listed below. An entry's index and
   mask are undefined while the entry is not valid, so a read of them fails.
 
-  * No mask is written into a full queue.
-  * A marker at the head matches the entry at the read pointer exactly when
-    its mask is flagged, and the matched entry holds that marker's mask.
-  * Every valid entry belongs to a flagged marker still in flight in its
-    lane, by ROB index and mask, so no entry is left behind by a marker that
-    has left.
+  * No mask is written into a full queue. The entry that mask_pop clears
+    at the same edge counts as free.
+  * A marker at the head matches the entry at the read pointer plus
+    mask_pop exactly when its mask is flagged, and the matched entry holds
+    that marker's mask.
+  * Every valid entry, apart from one that mask_pop clears at the next
+    edge, belongs to a flagged marker still in flight in its lane, by ROB
+    index and mask, so no entry is left behind by a marker that has left.
   * Every flagged marker in flight has its entry or its write in flight.
   * The count is never below the valid entries and the write in flight, and
     never above the queue depth.
@@ -1688,15 +1717,19 @@ The models leave out the following.
 * In the late run, a second ROB entry per lane and a mask queue of more than
   one entry. Its ROB and its queue have one entry per lane, the size at which
   the dedupe half reads the heads. mask_head therefore stays at 0, every
-  index matches, and the pointers do not move. The hold stops a binding
-  only in the two edges after a flagged marker leaves, before its count and
-  mask_full have fallen, and a write and a removal of one queue at one edge,
-  which four entries allow, are not reached. The write index, the advance of
-  mask_head, the index compare and the hold against a second binding of the
-  lane rest on the argument of section 17.3 and on cases E6, E7, E8 and E12
-  to E15, whose removals were run with two ROB entries (section 18.5). The
-  full run with two entries was stopped, with no error in the states that it
-  reached.
+  index matches, and the pointers do not move. The read pointer plus
+  mask_pop is the read pointer itself, and with one ROB entry no binding is
+  at the head of a lane in the cycle after a leave of that lane, so the
+  read of the next entry in that cycle is not reached. The hold stops a binding only in the two edges after
+  a flagged marker leaves, before its count and mask_full have fallen, and
+  a write and a clear of one queue at one edge, which four entries allow,
+  are not reached. The write index, the step of mask_head, the index
+  compare, the queue's head in the cycle after a leave and the hold against
+  a second binding of the lane rest on the argument of section 17.3 and on
+  the cases of section 18.5 whose removals were run with two ROB entries
+  (E6 to E8, E12 to E15, E17, E21 and E22) or with two ROB entries and a
+  queue of two entries (E18 and E19). The full run with two ROB entries
+  was stopped, with no error in the states that it reached.
 * The time from emission to the head. The model lets a binding leave from
   the second edge after its emission, and the RTL's first binding of a draw
   leaves at edge 5 at the earliest. The model's emission also sees the room
@@ -1711,7 +1744,8 @@ The models leave out the following.
 
 The late run sizes below were tried and stopped, each still growing. The
 first three were measured with the earlier storage of one mask per ROB entry,
-and the last with the mask queue.
+the fourth with the mask queue before the leave was registered, and the last
+with leave_pending and match_pending.
 
 ====================================================  ===========  =======
 Late run size tried                                   States seen  Time
@@ -1720,6 +1754,8 @@ clears of stages 0 and 1                              12,900,000   150 s
 values 0 and 1                                        15,280,000   150 s
 values 0 and 1, clears of stages 0 and 1              16,060,000   150 s
 two ROB entries per lane, queue of one entry          15,680,000   237 s
+two ROB entries per lane, queue of one entry,         15,680,000   240 s
+registered leave
 ====================================================  ===========  =======
 
 The model takes the read data of a shadow macro to hold from a read until the
@@ -1868,7 +1904,8 @@ counterexample of every case is a testbench case.
      - 17.3
      - the schedule of section 7 (edge 2 against edge 5)
    * - E6
-     - mask_head advances at each head_leave of its lane.
+     - mask_head takes a step at the edge after each head_leave of its lane
+       (leave_pending).
      - 17.3
      - late_lane_slip
    * - E7
@@ -1880,9 +1917,11 @@ counterexample of every case is a testbench case.
      - 17.3
      - late, case queue_full (Q1)
    * - E9
-     - The count falls at the edge after mask_pop is set. The model passes
-       without the lag. mask_pop is a register, so the count cannot fall
-       earlier, and the lag lengthens a hold by one cycle.
+     - The count falls at the edge after the leave, with the clear of the
+       entry (mask_pop). Only the check of the count against the valid
+       entries fails without the lag. head_leave reaches only
+       leave_pending, so the count cannot fall earlier, and the lag
+       lengthens a hold by one cycle.
      - 17.3
      - not covered yet
    * - E10
@@ -1890,11 +1929,13 @@ counterexample of every case is a testbench case.
      - 17.3
      - late, case reset_queue (Q4)
    * - E11
-     - An entry is removed only at the edge at which its marker leaves.
+     - An entry is cleared, and the read pointer steps past it, only at the
+       edge after its marker leaves (leave_pending with match_pending).
      - 17.3
      - not covered yet
    * - E12
-     - mask_pop is set by the removal, not by the match.
+     - The count falls on mask_pop, the AND of leave_pending and
+       match_pending, not on match_pending alone.
      - 17.3
      - not covered yet
    * - E13
@@ -1902,7 +1943,7 @@ counterexample of every case is a testbench case.
      - 17.3
      - not covered yet
    * - E14
-     - An entry matches only when its index equals mask_head.
+     - An entry matches only when its index equals the lane's head index.
      - 17.3
      - not covered yet
    * - E15
@@ -1913,6 +1954,37 @@ counterexample of every case is a testbench case.
      - The count falls after each removal, so the hold ends.
      - 17.3
      - late, case queue_full (Q1)
+   * - E17
+     - The match reads the lane's head index as mask_head plus
+       leave_pending.
+     - 17.3
+     - not covered yet
+   * - E18
+     - The match and the head marker's mask read the entry at the read
+       pointer plus mask_pop.
+     - 17.3
+     - not covered yet
+   * - E19
+     - At the edge after the leave, the clear takes the entry at the read
+       pointer, the one that matched, not the entry at the queue's head.
+     - 17.3
+     - not covered yet
+   * - E20
+     - A write to an entry at the edge of its clear wins over the clear. The
+       model passes without it. A write reaches that entry only when the
+       queue holds four entries with a fifth write in flight, which the
+       count prevents.
+     - 17.3
+     - not covered yet
+   * - E21
+     - A core reset clears leave_pending and match_pending.
+     - 17.7
+     - not covered yet
+   * - E22
+     - A leave clears an entry only when the entry matched in the leave's
+       cycle (match_pending).
+     - 17.3
+     - not covered yet
    * - Q1
      - A lane takes no binding while four flagged markers of the lane are in
        flight, so the fifth flagged marker of the lane waits.
@@ -1949,22 +2021,28 @@ counterexample of every case is a testbench case.
      - late, case config_held: a two-binding draw split by the hold of lane 0
        while ROOT_SIG[0] and ROOT_SIG[1] move to slot 6.
 
-Cases D5 to D8 were found on the queue as built and E1 to E16 on the late
+Cases D5 to D8 were found on the queue as built and E1 to E22 on the late
 change. Cases D5 to D8 and E1 to E3 are directed cases of the run named,
 whose expected updates come from the reference model like those of the rest
 of the run. Cases E1 to E3 are vectors of the late run, generated with the
 model's late_change option and played by the late change's testbench after a
 core reset. Cases E4 to E7 are exercised by the runs named but are not
 separate testbench cases. The faults of E8, E10 and E16 are caught by cases
-Q1 and Q4, as listed at the end of this section. Cases E11 to E15 are not
-yet testbench cases. Cases Q1 to Q5 were written from sections 12.3, 17.3
-and 17.7 for the mask queues, not found with the models, and are checked
-against the late run's own reference like the other late cases.
-Cases E6, E7, E8 and E12 to E15 were run with a second ROB entry per lane,
-which E6, E7 and E14 need. Two entries give their counterexamples within
-seconds, although the full run at that size was stopped, still growing. The check of the dedupe half that each
-removal trips is listed below, with the length of its counterexample in
-rule firings.
+Q1 and Q4, as listed at the end of this section. Cases E9, E11 to E15 and
+E17 to E22 are not yet testbench cases. Cases Q1 to Q5 were written from
+sections 12.3, 17.3 and 17.7 for the mask queues, not found with the
+models, and are checked against the late run's own reference like the other
+late cases.
+
+Cases E6 to E8, E12 to E15, E17, E21 and E22 were run with a second ROB
+entry per lane, which E6, E7, E14 and E17 need. Cases E18 and E19 need a
+second entry in the queue as well, and were run with two of each. Those
+sizes give their counterexamples within seconds, although the full run with
+two ROB entries was stopped, still growing. The removals of D1 to E5 were
+run before the leave was registered (section 17.3) and were not repeated,
+and those of E6 to E22 were run on the model with leave_pending and
+match_pending. The check of the dedupe half that each removal trips is
+listed below, with the length of its counterexample in rule firings.
 
 =====  ======================================================  =====
 Case   Check that fails                                        Steps
@@ -1982,32 +2060,43 @@ E2     first binding of a cleared slot dropped                 5
 E3     send decision differs from the table and the valid bit  5
 E4     first binding of a cleared slot dropped                 14
 E5     head marker finds its own mask                          1
-E6     mask_head follows the ROB head                          3
+E6     mask_head follows the ROB head                          4
 E7     head marker finds its own mask                          6
 =====  ======================================================  =====
 
-The removals of cases E8 to E16 are listed below. The first check is the one
+The removals of cases E8 to E22 are listed below. The first check is the one
 that fails with every check of the run. The second is the one that fails
-when the checks of the mask queues (section 18.2) are left out, with the
-count widened, and it is what the ports show.
+when the checks of the mask queues (section 18.2) and of mask_head are left
+out, with the count widened and each entry's index and mask kept through
+its clear, as the RTL's flops keep them (from zero at the start). It is
+what the ports show.
 
-=====  ===  ======================================  =====  ===============================  =====
-Case   ROB  Check that fails                        Steps  Without the queue checks         Steps
-=====  ===  ======================================  =====  ===============================  =====
-E8     2    count within the queue depth            4      valid bits follow the clears     8
-E9     1    none, the full run passes               none   none                             none
-E10    1    head marker finds its own mask          2      valid bits follow the clears     9
-E11    1    head marker finds its own mask          4      valid bits follow the clears     6
-E12    2    count never below the entries and the   5      valid bits follow the clears     13
-            write in flight
-E13    2    count never below the entries and the   1      valid bits follow the clears     8
-            write in flight
-E14    2    head marker finds its own mask          6      valid bits follow the clears     8
-E15    2    count within the queue depth            4      valid bits follow the clears     8
-E16    1    deadlock                                6      deadlock                         6
-=====  ===  ======================================  =====  ===============================  =====
+=====  ===  =====  ======================================  =====  ===============================  =====
+Case   ROB  Queue  Check that fails                        Steps  Without the queue checks         Steps
+=====  ===  =====  ======================================  =====  ===============================  =====
+E8     2    1      count within the queue depth            4      valid bits follow the clears     7
+E9     1    1      count never below the entries and the   3      none, the run passes             none
+                   write in flight
+E10    1    1      head marker finds its own mask          2      valid bits follow the clears     9
+E11    1    1      every flagged marker in flight is       4      valid bits follow the clears     6
+                   queued
+E12    2    1      count never below the entries and the   5      valid bits follow the clears     13
+                   write in flight
+E13    2    1      count never below the entries and the   1      valid bits follow the clears     7
+                   write in flight
+E14    2    1      head marker finds its own mask          6      valid bits follow the clears     8
+E15    2    1      count within the queue depth            4      valid bits follow the clears     7
+E16    1    1      deadlock                                6      deadlock                         6
+E17    2    1      head marker finds its own mask          5      valid bits follow the clears     6
+E18    2    2      head marker finds its own mask          5      valid bits follow the clears     6
+E19    2    2      no queue entry left behind by a marker  3      valid bits follow the clears     7
+E20    1    1      none, the full run passes               none   none                             none
+E21    2    1      mask_head follows the ROB head          0      valid bits follow the clears     3
+E22    2    1      count never below the entries and the   4      valid bits follow the clears     7
+                   write in flight
+=====  ===  =====  ======================================  =====  ===============================  =====
 
-The removals of cases E1 to E16 were run on one thread, so their
+The removals of cases E1 to E22 that fail were run on one thread, so their
 counterexamples are the shortest. The break of E4 needs a credit stall. A
 marker that clears stage 0 and the first binding of slot 1 of stage 0 after
 it take both credits. A second marker that clears stage 0 then waits in the
@@ -2016,22 +2105,27 @@ alone. With shadow_valid enabled at every edge, the slot's own set lands
 during the stall, and its first binding after the clear reads a set bit and
 is dropped at the release.
 
-The counterexamples of the queue cases are listed below in the order of
-their rule firings. Slot 0 and slot 1 are slots of stage 0, and a flagged
-marker clears stage 0.
+The break of E9 lowers the count at the leave edge, one edge before the
+entry is cleared, so the count is below the valid entries for one cycle.
+Without the queue checks it passes, with 5,493,908 states in 374 s on two
+threads, and the full run of E20 passes with the 3,199,176 states of the
+late run in 238 s on two threads. The break of E21 starts the run from every value of
+leave_pending and match_pending, and with leave_pending set it fails in the
+start state, before any rule fires.
 
-* E8, E13 and E15 (8 steps each). A binding on slot 0 enters lane 0 and,
-  one edge later, a flagged marker on slot 0 of stage 1 enters lane 1. The
-  lane 0 binding leaves alone, and the marker's mask is written. A binding
-  on slot 0 enters lane 0 and a second flagged marker, on slot 0, enters
-  lane 1, where the first marker holds the only entry. The first marker is
-  held at its head for one edge by the queued write of slot 0 to another
-  row of its macro, and at that edge the second marker's write replaces its
-  entry. At the next edge the first marker leaves with no match, and its
-  clear is lost. With only the count bound left out, the break of E8 fails
-  at that write, with mask written into a full queue, in 5 steps. With one
-  ROB entry it fails the count bound in 5 steps, when a second flagged
-  marker enters lane 0 after the first has left and before its count falls.
+The counterexamples of the queue cases without the queue checks are listed
+below in the order of their rule firings. Slot 0 and slot 1 are slots of
+stage 0, and a flagged marker clears stage 0.
+
+* E8, E13 and E15 (7 steps each). A flagged marker on slot 0 enters lane 0,
+  and its mask is written. A binding on slot 0 of stage 1 enters lane 1
+  and a second flagged marker, on slot 0 of stage 1, enters lane 0 behind
+  the first. The first marker leaves alone, and at that edge the second
+  marker's write replaces its entry, which is still valid. The clear of the
+  next edge then takes the second marker's mask. The lane 1 binding waits
+  one edge for the queued write of slot 0 to another row of its macro, and
+  the pair then leaves with no match for the second marker, so its clear
+  is lost.
 * E10 (9 steps). A flagged marker on slot 0 enters lane 0, leaves, and is
   sent. One edge later a binding on slot 0 enters lane 1 and an unflagged
   marker on slot 1 enters lane 0. They leave as a pair, and the marker
@@ -2040,15 +2134,18 @@ marker clears stage 0.
 * E11 (6 steps). A binding on slot 0 enters lane 0 and a flagged marker on
   slot 0 of stage 1 enters lane 1. The binding leaves alone, and the marker
   is held at its head for one edge by the queued write of slot 0. Its entry
-  is removed at that edge, and it leaves at the next with no mask.
-* E12 (13 steps). A binding on slot 0 of stage 1 enters lane 0 and a
-  flagged marker on slot 0 enters lane 1. The marker waits at its head for
-  two edges, first because the pair would read one macro twice and then for
-  the queued write of the lane 0 binding. mask_pop is set at both, so the
-  count falls while the entry is still valid, and below zero once the
-  marker has left. A second and a third flagged marker then enter lane 1
-  without a hold, and the third's write replaces the second's entry while
-  the second waits at its head, so its clear is lost.
+  is cleared at that edge, and it leaves at the next with no mask.
+* E12 (13 steps). A binding on slot 0 enters lane 0. A binding on slot 0
+  of stage 1 enters lane 1, and a flagged marker on slot 0 enters lane 0
+  behind the first binding. The first binding leaves alone. The marker then
+  waits at its head for three edges, behind the lane 1 binding, which waits
+  for the queued write of slot 0 to another row of its macro, then because
+  the pair would read one macro twice, and then for the queued write of the
+  lane 1 binding. match_pending is set at each, so the count falls below
+  zero while the entry is still valid. A second flagged marker then enters
+  lane 0 without a hold. The first marker leaves at the edge that writes
+  the second marker's mask over its entry, and the clear of the next edge
+  takes that mask, so the second marker's clear is lost.
 * E14 (8 steps). An unflagged marker on slot 0 of stage 1 waits at the head
   of lane 1 for the queued write of slot 0, with a flagged marker on slot 0
   behind it. The unflagged marker matches the entry of the flagged marker,
@@ -2057,6 +2154,32 @@ marker clears stage 0.
   binding on slot 0 of stage 1 enters lane 1. Both leave as a pair and are
   released. The next binding goes to lane 0, which stays held with its count
   at one, so a ring clear is the only input left.
+* E17 (6 steps). An unflagged binding on slot 0 enters lane 0. A binding on
+  slot 0 enters lane 1, and a flagged marker on slot 0 enters lane 0 with
+  ROB index 1. The first binding leaves alone, and in the next cycle the
+  marker leaves with the lane 1 binding. mask_head has not yet taken its
+  step, so the entry's index does not match it, and the clear is lost.
+* E18 (6 steps). A flagged marker on slot 0 enters lane 0. A binding on
+  slot 0 enters lane 1, and a second flagged marker, on slot 1, enters
+  lane 0, so the queue holds two entries. The first marker leaves alone. In
+  the next cycle the second marker leaves with the lane 1 binding. It reads
+  the first marker's entry at the read pointer, which is cleared only at
+  the end of that cycle, and finds no match.
+* E19 (7 steps). A flagged marker on slot 0 enters lane 0. A binding on
+  slot 0 of stage 1 enters lane 1, and a second flagged marker, on slot 0
+  of stage 1, enters lane 0. The first marker leaves alone, and the clear
+  at the next edge takes the second marker's entry at the queue's head,
+  leaving the first marker's entry behind. The second marker then leaves
+  with the lane 1 binding with no match.
+* E21 (3 steps). leave_pending of lane 0 starts set. A flagged marker on
+  slot 0 enters lane 0, and at the edge that writes its entry with index 0,
+  mask_head steps to 1. The marker leaves with no match.
+* E22 (7 steps). An unflagged binding on slot 0 enters lane 0. A binding on
+  slot 0 of stage 1 enters lane 1, and a flagged marker on slot 0 of stage
+  1 enters lane 0 behind the first binding. The first binding leaves alone
+  at the edge that writes the marker's entry. With mask_pop taken from
+  leave_pending alone, the next edge clears that entry, and the marker
+  leaves with the lane 1 binding with no mask.
 
 With detection of stuck states only, the break of D6 is found instead by the
 liveness check that every binding leaves, after the whole space of 6,005,088

@@ -207,7 +207,8 @@ type
     mask_queue    : array[LaneId] of array[QueueSlot] of MaskEntry;
     write_pointer : array[LaneId] of QueueSlot;
     read_pointer  : array[LaneId] of QueueSlot;
-    mask_pop      : array[LaneId] of boolean;
+    leave_pending : array[LaneId] of boolean;
+    match_pending : array[LaneId] of boolean;
     mask_write    : array[LaneId] of MaskWrite;
     mask_count    : array[LaneId] of MaskCount;
     mask_full     : array[LaneId] of boolean;
@@ -302,13 +303,38 @@ begin
   return entry.state != Empty & entry.marker & MaskSet(entry.mask);
 end;
 
--- The entry at the read pointer matches a marker at the head with its index
+-- The removal of the previous cycle, which the queue applies at this edge
+function MaskPop(lane : LaneId) : boolean;
+begin
+  return m.leave_pending[lane] & m.match_pending[lane];
+end;
+
+-- mask_head and the read pointer take their step one edge after the leave,
+-- so the match adds the pending step
+function HeadIndex(lane : LaneId) : RobSlot;
+begin
+  return (m.mask_head[lane] + (m.leave_pending[lane] ? 1 : 0)) % LATE_ROB_DEPTH;
+end;
+
+function HeadPointer(lane : LaneId) : QueueSlot;
+begin
+  return (m.read_pointer[lane] + (MaskPop(lane) ? 1 : 0)) % MASK_QUEUE_DEPTH;
+end;
+
+-- The entry at the queue's head matches a marker at the ROB head with its
+-- index
 function HeadMatch(lane : LaneId) : boolean;
 var entry : MaskEntry;
 begin
-  entry := m.mask_queue[lane][m.read_pointer[lane]];
+  entry := m.mask_queue[lane][HeadPointer(lane)];
   return m.rob[lane][0].state = Ready & m.rob[lane][0].marker &
-         entry.valid & entry.index = m.mask_head[lane];
+         entry.valid & entry.index = HeadIndex(lane);
+end;
+
+-- An entry that the edge clears counts until that edge
+function Popped(lane : LaneId; q : QueueSlot) : boolean;
+begin
+  return MaskPop(lane) & m.read_pointer[lane] = q;
 end;
 
 function QueueEntries(lane : LaneId) : MaskCount;
@@ -317,6 +343,18 @@ begin
   n := 0;
   for q : QueueSlot do
     if m.mask_queue[lane][q].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function LiveEntries(lane : LaneId) : MaskCount;
+var n : MaskCount;
+begin
+  n := 0;
+  for q : QueueSlot do
+    if m.mask_queue[lane][q].valid & !Popped(lane, q) then
       n := n + 1;
     end;
   end;
@@ -557,7 +595,8 @@ begin
     end;
     m.write_pointer[lane] := 0;
     m.read_pointer[lane] := 0;
-    m.mask_pop[lane] := false;
+    m.leave_pending[lane] := false;
+    m.match_pending[lane] := false;
     ClearMaskWrite(m.mask_write[lane]);
     m.mask_count[lane] := 0;
     m.mask_full[lane] := false;
@@ -935,7 +974,7 @@ var
   valid_read    : array[PairIndex] of boolean;
   mask          : array[PairIndex] of MaskBits;
   match         : array[LaneId] of boolean;
-  remove        : boolean;
+  leave         : boolean;
   slot          : QueueSlot;
   key           : KeyId;
   bit           : boolean;
@@ -1068,24 +1107,27 @@ begin
         mask[p][stage] := false;
       end;
       if go[p] & match[lane[p]] then
-        mask[p] := m.mask_queue[lane[p]][m.read_pointer[lane[p]]].bits;
+        mask[p] := m.mask_queue[lane[p]][HeadPointer(lane[p])].bits;
       end;
     end;
 
-    -- Queue removal when the marker leaves, and the write one edge after
-    -- the emission. A write into a full queue is an error, although the RTL
-    -- lets it win over a removal of the same entry.
+    -- The leave and the match are registered, and the queue takes the step
+    -- one edge later. The write one edge after the emission wins over a
+    -- clear of the same entry, but a write onto a valid entry that this
+    -- edge does not clear is an error.
     for l : LaneId do
-      remove := match[l] & ((go[0] & lane[0] = l) | (go[1] & lane[1] = l));
-      if remove then
+      leave := (go[0] & lane[0] = l) | (go[1] & lane[1] = l);
+      if MaskPop(l) then
         ClearMaskEntry(n.mask_queue[l][m.read_pointer[l]]);
-        n.read_pointer[l] := (m.read_pointer[l] + 1) % MASK_QUEUE_DEPTH;
       end;
-      n.mask_pop[l] := remove;
+      n.read_pointer[l] := HeadPointer(l);
+      n.mask_head[l] := HeadIndex(l);
+      n.leave_pending[l] := leave;
+      n.match_pending[l] := match[l];
 
       if m.mask_write[l].valid then
         slot := m.write_pointer[l];
-        assert !m.mask_queue[l][slot].valid "mask written into a full queue";
+        assert !m.mask_queue[l][slot].valid | Popped(l, slot) "mask written into a full queue";
         n.mask_queue[l][slot].valid := true;
         n.mask_queue[l][slot].index := m.mask_write[l].index;
         n.mask_queue[l][slot].bits := m.mask_write[l].bits;
@@ -1093,10 +1135,10 @@ begin
       end;
       ClearMaskWrite(n.mask_write[l]);
 
-      -- Flagged markers in flight fall one edge after the removal. The
-      -- emission rule of an edge follows its clock rule, so it reads
+      -- Flagged markers in flight fall at the edge that clears the entry.
+      -- The emission rule of an edge follows its clock rule, so it reads
       -- mask_full through full_seen, as it stood before the edge.
-      if m.mask_pop[l] then
+      if MaskPop(l) then
         n.mask_count[l] := m.mask_count[l] - 1;
       end;
       n.mask_full[l] := n.mask_count[l] = MASK_QUEUE_DEPTH;
@@ -1202,7 +1244,6 @@ begin
         -- Late change
         if DESIGN = ECO_DESIGN then
           n.rob_head[lane[p]] := (m.rob_head[lane[p]] + 1) % LATE_ROB_DEPTH;
-          n.mask_head[lane[p]] := (m.mask_head[lane[p]] + 1) % LATE_ROB_DEPTH;
         end;
         -- End of late change
       end;
@@ -1426,7 +1467,7 @@ invariant "valid bits follow the clears"
 
 invariant "mask_head follows the ROB head"
   DESIGN = FROZEN_DESIGN |
-  forall lane : LaneId do m.mask_head[lane] = m.rob_head[lane] end;
+  forall lane : LaneId do HeadIndex(lane) = m.rob_head[lane] end;
 
 invariant "head marker finds its own mask"
   DESIGN = FROZEN_DESIGN |
@@ -1434,13 +1475,13 @@ invariant "head marker finds its own mask"
     m.rob[lane][0].state = Ready ->
     (HeadMatch(lane) = Flagged(m.rob[lane][0]) &
      (HeadMatch(lane) ->
-      m.mask_queue[lane][m.read_pointer[lane]].bits = m.rob[lane][0].mask))
+      m.mask_queue[lane][HeadPointer(lane)].bits = m.rob[lane][0].mask))
   end;
 
 invariant "no queue entry left behind by a marker"
   DESIGN = FROZEN_DESIGN |
   forall lane : LaneId do forall q : QueueSlot do
-    m.mask_queue[lane][q].valid ->
+    (m.mask_queue[lane][q].valid & !Popped(lane, q)) ->
     exists i : RobIndex do
       Flagged(m.rob[lane][i]) &
       (m.rob_head[lane] + i) % LATE_ROB_DEPTH = m.mask_queue[lane][q].index &
@@ -1451,7 +1492,7 @@ invariant "no queue entry left behind by a marker"
 invariant "every flagged marker in flight is queued"
   DESIGN = FROZEN_DESIGN |
   forall lane : LaneId do
-    FlaggedInFlight(lane) = QueueEntries(lane) + (m.mask_write[lane].valid ? 1 : 0)
+    FlaggedInFlight(lane) = LiveEntries(lane) + (m.mask_write[lane].valid ? 1 : 0)
   end;
 
 invariant "count never below the entries and the write in flight"
