@@ -294,7 +294,7 @@ ECO_DB_ENV = ECO_INPUT=5_0_eco_start.odb ECO_OUTPUT=5_1_eco_grt.odb \
 eco-db: $(ECO_STAMPS)/db.done
 
 $(ECO_STAMPS)/db.done: $(ECO_STAMPS)/synth.done $(ECO_START_RESULTS)/$(ECO_START_STAGE).odb \
-		flow/eco.tcl scripts/eco_diff.py scripts/net_signatures.py
+		flow/eco.tcl flow/eco_procs.tcl flow/eco_repair.tcl flow/eco_timing.tcl scripts/eco_diff.py scripts/net_signatures.py
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START_RESULTS)/$(ECO_START_STAGE).odb $(ECO_RESULTS)/5_0_eco_start.odb
 	@# the floorplan check reads the floorplan beside the database it checks
@@ -308,6 +308,15 @@ $(ECO_STAMPS)/db.done: $(ECO_STAMPS)/synth.done $(ECO_START_RESULTS)/$(ECO_START
 		&& grep -q '^eco: wrote' $(ECO_BUILD)/eco.log \
 		|| (tail -30 $(ECO_BUILD)/eco.log; exit 1)
 	grep '^eco:' $(ECO_BUILD)/eco.log | grep -v '^eco: removed'
+	$(ECO_DB_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_1_eco_repair \
+		> $(ECO_BUILD)/eco_repair.log 2>&1 \
+		&& grep -q '^eco: wrote' $(ECO_BUILD)/eco_repair.log \
+		|| (tail -30 $(ECO_BUILD)/eco_repair.log; exit 1)
+	grep '^eco:' $(ECO_BUILD)/eco_repair.log
+	$(ECO_DB_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_1_eco_timing \
+		> $(ECO_BUILD)/eco_timing.log 2>&1 \
+		&& grep '^eco_timing:' $(ECO_BUILD)/eco_timing.log \
+		|| (tail -30 $(ECO_BUILD)/eco_timing.log; exit 1)
 	touch $@
 
 # The detailed route keeps the wires of every net that the ECO left alone.

@@ -4,63 +4,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 1_synth.sdc
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-proc report_round {label} {
-    foreach corner {slow fast} {
-        puts [format "eco: %-9s %-4s setup %8.2f ps  hold %8.2f ps  tns %10.2f ps" $label $corner \
-            [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min] \
-            [sta::total_negative_slack -corner $corner -max]]
-    }
-}
-
-# Worst setup and hold slack over the scan, data and enable inputs of the
-# added flops and gates and the changed registers, and the count of those
-# below zero
-proc report_endpoints {label} {
-    set setup inf
-    set hold inf
-    set setup_count 0
-    set hold_count 0
-    foreach inst $::endpoint_cells {
-        foreach pin {D SI ENA} {
-            if {[$inst findITerm $pin] eq "NULL"} {
-                continue
-            }
-            set sta_pin [get_pins "[$inst getName]/$pin"]
-            set slack [get_property $sta_pin slack_max]
-            if {$slack ne "INF"} {
-                set setup [expr {min($setup, $slack)}]
-                incr setup_count [expr {$slack < 0}]
-            }
-            set slack [get_property $sta_pin slack_min]
-            if {$slack ne "INF"} {
-                set hold [expr {min($hold, $slack)}]
-                incr hold_count [expr {$slack < 0}]
-            }
-        }
-    }
-    puts [format "eco: %-9s added logic setup %8.2f ps (%d failing)  hold %8.2f ps (%d failing)" \
-        $label $setup $setup_count $hold $hold_count]
-}
-
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    lsort $pins
-}
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -121,12 +69,13 @@ foreach net [$block getNets] {
 }
 
 # A routed start keeps its guides, and only the nets changed below are
-# routed again. A start before global route is routed in full at the end.
+# routed again. A start before global route is routed in full.
 source $::env(FASTROUTE_TCL)
 set routed [grt::have_routes]
 if {$routed} {
     global_route -start_incremental
 }
+
 
 # ----------------------------------------------------------------------------
 # Cells and nets from the edit list
@@ -1284,49 +1233,90 @@ puts "eco: $isolated frozen nets drive their added loads through a buffer"
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Each added flop joins the chain of the nearest frozen flop of its domain,
-# right after it. The frozen flop's scan successor, found through the hold
-# buffers on its output, moves behind the added flops. No frozen flop takes
-# more than a few, so that the added length spreads over the chains.
-set anchor_limit 4
-set bucket [expr {20 * $dbu}]
-set anchors [dict create]
-foreach inst $locked {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [[$inst findITerm SI] getNet] eq "NULL"} {
+# The added flops go to the tails of the chains of their domain, between
+# the last frozen flop and the scan-out gate, so that no frozen flop takes
+# its scan input from an added one. Stitched after the nearest frozen flop
+# instead, added flops on their own clock branches drove the scan inputs of
+# frozen flops behind later gated clocks, and hold missed by 52.7 ps at FF
+# after extraction (run eco-10d), where the repair at global route had not
+# seen it. The flops of a domain are cut into one group per chain, in order
+# of distance from the die's origin, and each group takes the nearest free
+# tail. Within a group the gated flops come first and each flop then takes
+# the nearest one left, so that a scan input rarely sits on a clock later
+# than its driver's.
+proc chain_tail {gate} {
+    set net [[$gate findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|HB)} $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+set tails [dict create]
+foreach inst [$block getInsts] {
+    if {![string match scan_out_gate_* [$inst getName]]} {
         continue
     }
+    set tail [chain_tail $inst]
+    if {$tail eq ""} {
+        error "eco: no chain tail before [$inst getName]"
+    }
+    set domain [lindex [clock_root [[$tail findITerm CLK] getNet]] 0]
+    dict lappend tails $domain [list $tail {*}[location $tail]]
+}
+
+set domain_flops [dict create]
+foreach inst $added_flops {
+    lassign [clock_root [[$inst findITerm CLK] getNet]] domain gated
     lassign [location $inst] x y
-    set domain [lindex [clock_root [[$inst findITerm CLK] getNet]] 0]
-    dict lappend anchors "$domain [expr {$x / $bucket}] [expr {$y / $bucket}]" [list $inst $x $y]
+    dict lappend domain_flops $domain [list $inst $x $y $gated]
 }
 
 set assigned [dict create]
-foreach inst $added_flops {
-    lassign [location $inst] x y
-    set domain [lindex [clock_root [[$inst findITerm CLK] getNet]] 0]
-    set column [expr {$x / $bucket}]
-    set row    [expr {$y / $bucket}]
-    set best ""
-    for {set reach 1} {$best eq "" && $reach < 40} {incr reach} {
-        set candidates {}
-        for {set i [expr {$column - $reach}]} {$i <= $column + $reach} {incr i} {
-            for {set j [expr {$row - $reach}]} {$j <= $row + $reach} {incr j} {
-                if {[dict exists $anchors "$domain $i $j"]} {
-                    foreach candidate [dict get $anchors "$domain $i $j"] {
-                        set name [[lindex $candidate 0] getName]
-                        if {![dict exists $assigned $name] || [llength [dict get $assigned $name]] < $anchor_limit} {
-                            lappend candidates $candidate
-                        }
-                    }
-                }
+dict for {domain flops} $domain_flops {
+    if {![dict exists $tails $domain]} {
+        error "eco: no scan chain on $domain"
+    }
+    set open_tails [dict get $tails $domain]
+    set flops [lsort -integer -index 0 [lmap entry $flops {list [expr {[lindex $entry 1] + [lindex $entry 2]}] {*}$entry}]]
+    set flops [lmap entry $flops {lrange $entry 1 end}]
+    set groups [llength $open_tails]
+    set group_size [expr {([llength $flops] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $flops]} {incr first $group_size} {
+        set group [lrange $flops $first [expr {$first + $group_size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach entry $group {
+            incr sum_x [lindex $entry 1]
+            incr sum_y [lindex $entry 2]
+        }
+        set tail [nearest $open_tails [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        set open_tails [lmap entry $open_tails {if {[lindex $entry 0] eq $tail} continue; set entry}]
+        lassign [location $tail] x y
+        set order {}
+        foreach kind {1 0} {
+            set left [lmap entry $group {if {[lindex $entry 3] != $kind} continue; set entry}]
+            while {[llength $left]} {
+                set next [nearest [lmap entry $left {lrange $entry 0 2}] $x $y]
+                lappend order $next
+                set left [lmap entry $left {if {[lindex $entry 0] eq $next} continue; set entry}]
+                lassign [location $next] x y
             }
         }
-        set best [nearest $candidates $x $y]
+        dict set assigned [$tail getName] $order
     }
-    if {$best eq ""} {
-        error "eco: no scan anchor of $domain near [$inst getName]"
-    }
-    dict lappend assigned [$best getName] $inst
 }
 
 # Returns the scan input that follows a flop, through the buffers on its
@@ -1362,14 +1352,15 @@ dict for {name flops} $assigned {
     $successor disconnect
 
     # A scan input on a net with frozen loads could not get a hold buffer,
-    # so the added flops enter the chain through a buffer of their own.
+    # so the added flops enter the chain through a buffer of their own,
+    # placed at the net's driver so that the frozen net keeps its wire.
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [dict exists $cells_before [[$iterm getInst] getName]]} {
             set buffer [odb::dbInst_create $block $fanout_buffer "eco_scan_buffer_$scan_buffers"]
             set entry [odb::dbNet_create $block "eco_scan_net_$scan_buffers"]
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $entry
-            $buffer setLocation {*}[location [lindex $flops 0]]
+            $buffer setLocation {*}[net_location $net]
             $buffer setPlacementStatus PLACED
             lappend added_cells $buffer
             incr scan_buffers
@@ -1377,15 +1368,13 @@ dict for {name flops} $assigned {
             break
         }
     }
-    set order [lmap flop $flops {list $flop [lindex [location $flop] 0]}]
-    foreach entry [lsort -integer -index 1 $order] {
-        set flop [lindex $entry 0]
+    foreach flop $flops {
         [$flop findITerm SI] connect $net
         set net [[$flop findITerm QN] getNet]
     }
     $successor connect $net
 }
-puts "eco: [llength $added_flops] flops stitched behind [dict size $assigned] frozen flops, $scan_buffers scan entry buffers"
+puts "eco: [llength $added_flops] flops stitched at the tails of [dict size $assigned] chains, $scan_buffers scan entry buffers"
 
 # ----------------------------------------------------------------------------
 # Fan-out trees
@@ -1471,149 +1460,6 @@ puts "eco: $tree_nets nets of the added logic buffered as trees, $tree_buffers b
 global_connect
 detailed_placement
 check_placement -verbose
-write_db $::env(RESULTS_DIR)/5_1_eco_place.odb
-
-# ----------------------------------------------------------------------------
-# Repair of the added logic
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -placement
-report_round placed
-report_endpoints placed
-
-set_dont_use $::env(DONT_USE_CELLS)
-foreach master {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L} {
-    unset_dont_use [get_lib_cells */$master]
-}
-
-# Frozen nets are out of reach of the repair, unless the edits left only
-# added cells on them. Frozen cells are too, apart from those on a net
-# that the repair may buffer, since the resizer stops on a buffer in front
-# of a load that it must not touch. Such frozen cells are listed.
-set free_nets 0
-set held_nets 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial]} {
-        continue
-    }
-    set frozen_loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [dict exists $cells_before [[$iterm getInst] getName]]} {
-            set frozen_loads 1
-            break
-        }
-    }
-    if {[dict exists $nets_before $name] && $frozen_loads} {
-        $net setDoNotTouch 1
-        incr held_nets
-    } else {
-        incr free_nets
-    }
-}
-set free_cells {}
-foreach inst $locked {
-    set free 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
-            set free 1
-        }
-    }
-    if {$free} {
-        lappend free_cells $inst
-    } else {
-        $inst setDoNotTouch 1
-    }
-}
-foreach inst $isolation_buffers {
-    $inst setDoNotTouch 1
-}
-puts "eco: $held_nets frozen nets held, $free_nets nets free, [llength $free_cells] frozen cells on free nets"
-
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-# Pin swaps, clones and buffer removal would rewire held nets, which the
-# database refuses (ODB-0372), so only sizing and buffering are used.
-set repair_args {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
-repair_timing -setup -repair_tns 100 {*}$repair_args
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$repair_args
-report_round repaired
-report_endpoints repaired
-
-# A frozen cell keeps its place, so a resize that changes its width, which
-# the legalizer could only mend by moving it, is taken back.
-foreach inst $free_cells {
-    set name [$inst getName]
-    set before [lindex [dict get $cells_before $name] 0]
-    set after [[$inst getMaster] getName]
-    if {$before eq $after} {
-        continue
-    }
-    set master [$db findMaster $before]
-    if {[$master getWidth] != [[$inst getMaster] getWidth]} {
-        $inst swapMaster $master
-        puts "eco: kept frozen $name at $before, which repair had made $after"
-    } else {
-        puts "eco: resized frozen $name $before to $after"
-    }
-}
-
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-    $net setDoNotTouch 0
-}
-
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Density of the tiles that the groups took, frozen and added cells together
-set region_tiles [dict create]
-dict for {group entries} $tiles_of {
-    foreach entry $entries {
-        dict set region_tiles [lindex $entry 0] 1
-    }
-}
-set rows_area [dict create]
-set cells_area [dict create]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y [expr {[$box yMin] / $size}]
-    for {set x [expr {[$box xMin] / $size}]} {$x * $size < [$box xMax]} {incr x} {
-        if {[dict exists $region_tiles "$x $y"]} {
-            set left  [expr {max([$box xMin], $x * $size)}]
-            set right [expr {min([$box xMax], ($x + 1) * $size)}]
-            dict incr rows_area "$x $y" [expr {($right - $left) * ([$box yMax] - [$box yMin])}]
-        }
-    }
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
-        continue
-    }
-    lassign [location $inst] x y
-    set tile "[expr {$x / $size}] [expr {$y / $size}]"
-    if {[dict exists $region_tiles $tile]} {
-        dict incr cells_area $tile [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
-    }
-}
-set region_rows 0.0
-set region_cells 0.0
-set densest 0.0
-set over 0
-dict for {tile area} $rows_area {
-    set cells [expr {[dict exists $cells_area $tile] ? [dict get $cells_area $tile] : 0}]
-    set region_rows [expr {$region_rows + $area}]
-    set region_cells [expr {$region_cells + $cells}]
-    set densest [expr {max($densest, double($cells) / $area)}]
-    incr over [expr {double($cells) / $area > $density_limit}]
-}
-puts [format "eco: region of %d tiles, %.1f um2 of rows, density %.3f, densest tile %.3f, %d tiles above the limit %.3f" \
-    [dict size $rows_area] [expr {$region_rows / $dbu / $dbu}] [expr {$region_cells / $region_rows}] $densest $over $density_limit]
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -1622,52 +1468,26 @@ puts [format "eco: region of %d tiles, %.1f um2 of rows, density %.3f, densest t
 global_connect
 if {$routed} {
     global_route -end_incremental
-
-    # A net keeps its wires only when it has exactly its old pins and none
-    # of its cells was moved or resized.
-    set cleared 0
-    set kept 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        set name [$net getName]
-        set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-        foreach iterm [$net getITerms] {
-            if {$changed} {
-                break
-            }
-            set inst [$iterm getInst]
-            set changed [expr {[dict get $cells_before [$inst getName]] ne [cell_state $inst]}]
-        }
-        if {$changed} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        } else {
-            incr kept
-        }
-    }
-    puts "eco: wires of $cleared changed nets removed, $kept nets kept"
+    clear_changed_wires
 } else {
     global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 }
-estimate_parasitics -global_routing
-report_round routed
-report_endpoints routed
+write_db $::env(RESULTS_DIR)/5_1_eco_place.odb
 
-# worst paths into the added logic
-set endpoint_pins {}
-foreach inst $endpoint_cells {
-    foreach pin {D SI ENA} {
-        if {[$inst findITerm $pin] ne "NULL"} {
-            lappend endpoint_pins [get_pins "[$inst getName]/$pin"]
-        }
-    }
-}
-report_checks -path_delay max -corner slow -to $endpoint_pins -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner fast -to $endpoint_pins -fields {slew cap fanout} -digits 1
-
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-write_sdc -no_timestamp $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
-puts "eco: wrote $::env(ECO_OUTPUT)"
-
+# The repair runs in a session of its own on the placed and globally
+# routed database, with the frozen state below. In this session the timer kept no arcs into the
+# frozen pins that the edits moved to new nets: it found no path at all to
+# the scan inputs of frozen flops behind added flops, which extraction put
+# 52.7 ps below zero (run eco-10d), and its setup figures left out the
+# send-all splice.
+set file [open $::env(RESULTS_DIR)/5_1_eco_state.tcl w]
+puts $file [list set cells_before $cells_before]
+puts $file [list set nets_before $nets_before]
+puts $file [list set locked_names [lmap inst $locked {$inst getName}]]
+puts $file [list set isolation_names [lmap inst $isolation_buffers {$inst getName}]]
+puts $file [list set endpoint_names [lmap inst $endpoint_cells {$inst getName}]]
+puts $file [list set tiles_of $tiles_of]
+puts $file [list set density_limit $density_limit]
+puts $file [list set size $size]
+close $file
+puts "eco: wrote 5_1_eco_place.odb"

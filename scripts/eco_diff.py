@@ -8,7 +8,7 @@ from collections import Counter
 
 import odb
 
-from net_signatures import MASK, Signatures, kit_libraries, read_functions
+from net_signatures import MASK, WIDTH, Signatures, kit_libraries, read_functions
 
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -105,32 +105,30 @@ for pair in sys.argv[4].split() if len(sys.argv) > 4 else []:
 # Both databases are simulated from one random assignment of the registers,
 # ports and macro outputs, which keep their names. A patched net with the
 # value of a frozen net is taken to be that net, and the equivalence check
-# of the final netlist proves the match.
+# of the final netlist proves the match. The patched netlist runs with its
+# added state acting, and the frozen one with every spliced net carrying
+# the value of the patched net that takes over its readers. A frozen net
+# that reaches a spliced signal's function by another way, as a gate that
+# ANDs lane_open's two terms with a third does, then keeps the old value,
+# so the registers behind it compare as changed and get cones of their own.
+# With the splices taken as the old signals instead, such a gate had kept
+# the lane hold from 18 registers of expand.
 functions, stateful = read_functions(kit_libraries())
-frozen_values = Signatures(frozen, functions, stateful)
-
-
-def register_value(net, inverted):
-    return lambda values: values[net] ^ MASK if inverted else values[net]
-
-
-overrides = {name: register_value(*ends["patched"]) for name, ends in splices.items()}
-overrides.update({name: register_value(signal, False) for name, signal in net_splices.items()})
-patched_values = Signatures(patched, functions, stateful, overrides=overrides)
-for label, values in (("frozen", frozen_values), ("patched", patched_values)):
+plain_frozen = Signatures(frozen, functions, stateful)
+patched_values = Signatures(patched, functions, stateful)
+for label, values in (("frozen", plain_frozen), ("patched", patched_values)):
     if values.unknown:
         fail(f"the {label} database has cells without a Liberty function: {' '.join(values.unknown[:5])}")
     if values.unsettled:
         fail(f"the {label} database has {len(values.unsettled)} cells on a combinational loop")
-frozen_by_value = frozen_values.index()
-matched_by_value = []
+plain_index = plain_frozen.index()
 
 # Every frozen net with the signal's value, or its inverse, is spliced
 # unless its driver reads another such net, whose splice carries it along.
 for name, signal in sorted(net_splices.items()):
     value = patched_values.values.get(signal)
-    carriers = {net: False for net in frozen_by_value.get(value, [])}
-    carriers.update({net: True for net in frozen_by_value.get(value ^ MASK, []) if value is not None})
+    carriers = {net: False for net in plain_index.get(value, [])}
+    carriers.update({net: True for net in plain_index.get(value ^ MASK, []) if value is not None})
     if not any(not inverted for inverted in carriers.values()):
         fail(f"splice {name}: no frozen net carries the value of {signal}")
     for net, inverted in sorted(carriers.items()):
@@ -141,6 +139,35 @@ for name, signal in sorted(net_splices.items()):
             continue
         splices[f"{name}#{net}"] = {"frozen": (net, inverted), "patched": None, "new": name}
 
+
+def spliced_values(patched_run):
+    def carry(new, inverted):
+        return lambda values: patched_run.values[new] ^ MASK if inverted else patched_run.values[new]
+    return {ends["frozen"][0]: carry(ends.get("new", name), ends["frozen"][1]) for name, ends in splices.items()}
+
+
+frozen_values = Signatures(frozen, functions, stateful, overrides=spliced_values(patched_values))
+frozen_by_value = frozen_values.index()
+
+# A nearly constant match must also hold in further passes from other
+# random assignments, which are simulated when first needed.
+EXTRA_PASSES = 8
+extra = []
+
+
+def extra_passes():
+    if not extra:
+        for number in range(1, EXTRA_PASSES + 1):
+            salt = f"#{number}"
+            patched_run = Signatures(patched, functions, stateful, salt=salt)
+            extra.append((patched_run, Signatures(frozen, functions, stateful,
+                                                  overrides=spliced_values(patched_run), salt=salt)))
+    return extra
+
+
+matched_by_value = []
+weak_matches = []
+
 splice_sources = {ends.get("new", name) for name, ends in splices.items()}
 
 
@@ -149,16 +176,37 @@ def buffered(net):
     return isinstance(source, odb.dbITerm) and bool(re.match(r"^(BUF|HB)", source.getInst().getMaster().getName()))
 
 
+# Every net driven inside a kept module is new logic and is never matched:
+# an internal net of dhr_rebind (go_younger ANDed with two queue terms) was
+# taken for a shadow data net with the same nearly constant signature. A
+# nearly constant net outside them may still match a wrong frozen net, so
+# each such match is listed, and the equivalence check of the database
+# settles it.
 def signature_match(net):
+    source = driver(net)
+    if isinstance(source, odb.dbITerm) and "/" in source.getInst().getName():
+        return None
     value = patched_values.values.get(net.getName())
+    if value is None:
+        return None
     candidates = frozen_by_value.get(value)
     if not candidates:
         return None
+    ones = bin(value).count("1")
+    if min(ones, WIDTH - ones) < 32:
+        weak_matches.append(net.getName())
+        candidates = [name for name in candidates
+                      if all(patched_pass.values.get(net.getName()) == frozen_pass.values.get(name)
+                             for patched_pass, frozen_pass in extra_passes())]
+        if not candidates:
+            print(f"rebuild: {net.getName()} ({ones} of {WIDTH} ones), no frozen net equal in every pass")
+            return None
     # Of several frozen nets with the value, the one with the fewest cells
     # behind it, which is most often the earliest
     nets = sorted((frozen.findNet(name) for name in candidates),
                   key=lambda item: (frozen_values.depth.get(item.getName(), 0), buffered(item), item.getName()))
     matched_by_value.append(net.getName())
+    print(f"match: {net.getName()} as {nets[0].getName()} ({ones} of {WIDTH} ones, {len(nets)} candidates)")
     return nets[0].getName()
 
 # ----------------------------------------------------------------------------
@@ -339,7 +387,7 @@ def input_net(inst, pin):
 
 
 # A frozen register or gate has changed when its next state or enable has a
-# value other than its twin's in the frozen database. One that the clock
+# value other than its twin's in the frozen database with the splices in. One that the clock
 # tree split has no twin and is judged by whether it reads added state.
 DATA_PIN = {"register": "D", "gate": "ENA"}
 changed = []
@@ -352,9 +400,9 @@ for inst in patched_state:
     if twin_pin is not None and twin_pin.getNet() is not None:
         if patched_values.values.get(net.getName()) == frozen_values.values.get(twin_pin.getNet().getName()):
             continue
+        # With the splices acting, the new next state may already be a
+        # frozen net's, and the register is then only rewired.
         resolve(net)
-        if not reads_added[net.getName()]:
-            fail(f"the next state of {inst.getName()} differs from the frozen one without reading added state")
         changed.append(inst)
         continue
     resolve(net)
@@ -496,7 +544,8 @@ counts = Counter(kind(inst) for inst in added)
 print(f"eco_diff: {counts['register']} added registers, {counts['gate']} added clock gates, "
       f"{len(changed)} changed, {len(cone_cells)} cone cells, "
       f"{len({line[1] for line in lines if line[0] == 'net'})} new nets")
-print(f"eco_diff: {len(set(matched_by_value))} patched nets taken as frozen nets by their signature")
+print(f"eco_diff: {len(set(matched_by_value))} patched nets taken as frozen nets by their signature, "
+      f"{len(set(weak_matches))} of them nearly constant")
 for name, ends in sorted(splices.items()):
     print(f"eco_diff: splice {ends.get('new', name)} onto the readers of {ends['frozen'][0]}"
           f"{' through an inverter' if ends['frozen'][1] else ''}")

@@ -76,9 +76,21 @@ def kit_libraries():
 # Simulation
 # ----------------------------------------------------------------------------
 
-def source_value(*key):
-    digest = hashlib.blake2b("\0".join(key).encode(), digest_size=WIDTH // 8).digest()
-    return int.from_bytes(digest, "little")
+# Half of the vectors set each source with probability 1/2, a quarter with
+# 7/8 and a quarter with 1/8, so that wide ANDs and ORs also toggle and
+# their signatures tell them apart.
+EVEN = (1 << (WIDTH // 2)) - 1
+HIGH = ((1 << (3 * WIDTH // 4)) - 1) ^ EVEN
+LOW = MASK ^ EVEN ^ HIGH
+
+
+def source_value(*key, salt=""):
+    words = []
+    for word in ("", "\1", "\2"):
+        digest = hashlib.blake2b(("\0".join(key) + salt + word).encode(), digest_size=WIDTH // 8).digest()
+        words.append(int.from_bytes(digest, "little"))
+    first, second, third = words
+    return (first & EVEN) | ((first | second | third) & HIGH) | ((first & second & third) & LOW)
 
 
 class Signatures:
@@ -88,9 +100,10 @@ class Signatures:
     share names get the same source values, so a net of one equals a net of
     the other where both compute the same function of those sources. An
     override gives a combinational net its value from the others instead.
-    depth counts the cells between a net and its sources."""
+    depth counts the cells between a net and its sources. An override of a
+    source net replaces its random value."""
 
-    def __init__(self, block, functions, stateful, cell_name=None, overrides=None):
+    def __init__(self, block, functions, stateful, cell_name=None, overrides=None, salt=""):
         self.values = {}
         self.depth = {}
         overrides = overrides or {}
@@ -103,7 +116,7 @@ class Signatures:
 
         for port in block.getBTerms():
             if port.getIoType() == "INPUT" and port.getNet() is not None:
-                self.values[port.getNet().getName()] = source_value("port", port.getName())
+                self.values[port.getNet().getName()] = source_value("port", port.getName(), salt=salt)
 
         for inst in block.getInsts():
             master = inst.getMaster()
@@ -116,11 +129,11 @@ class Signatures:
             if master.isBlock() or name in stateful or name not in functions:
                 if not master.isBlock() and name not in stateful:
                     unknown.add(name)
-                base = source_value("state", cell_name(inst))
+                base = source_value("state", cell_name(inst), salt=salt)
                 for term in outputs:
                     pin = term.getMTerm().getName()
                     if master.isBlock():
-                        value = source_value("macro", cell_name(inst), pin)
+                        value = source_value("macro", cell_name(inst), pin, salt=salt)
                     else:
                         value = base ^ MASK if pin.startswith("QN") else base
                     self.values[term.getNet().getName()] = value
@@ -143,6 +156,9 @@ class Signatures:
             pending[inst.getName()] = (inputs, entry, needed)
 
         self.unknown = sorted(unknown)
+        for net, value in overrides.items():
+            if net in self.values:
+                self.values[net] = value(self.values)
 
         # An undriven net reads 0
         driven = set(self.values)
