@@ -147,7 +147,13 @@ def spliced_values(patched_run):
 
 
 frozen_values = Signatures(frozen, functions, stateful, overrides=spliced_values(patched_values))
-frozen_by_value = frozen_values.index()
+
+# A spliced net keeps its old value in the database, where only its readers
+# moved, so it is no match for a patched net: bind_valid[0] of expand had
+# taken the lane_open net for the held lane_open this way.
+spliced_nets = {ends["frozen"][0] for ends in splices.values()}
+frozen_by_value = {value: kept for value, nets in frozen_values.index().items()
+                   if (kept := [net for net in nets if net not in spliced_nets])}
 
 # A nearly constant match must also hold in further passes from other
 # random assignments, which are simulated when first needed.

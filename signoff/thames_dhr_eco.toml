@@ -29,7 +29,14 @@ gds   = "build/eco/thames_dhr/results/asap7/thames_dhr/base/6_final.gds"
 [frozen]
 start  = "$start"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the late change adds logic, puts its send-all term between compare_send_all and its readers, and joins the scan chains, clock leaves and scan enable tree, so only the ports, pins, outline and placement are held"
+reason = "the late change adds logic, puts its send-all term between compare_send_all and its readers, puts its lane hold between lane_open and its readers, gives nine registers and a clock gate of expand new next-state logic, removes the 30 frozen gates that drove only their old inputs (listed in except), and joins the scan chains, clock leaves and scan enable tree, so only the ports, pins, outline and placement are held"
+except = [
+    "_097453_", "_097454_", "_097455_", "_097456_", "_107379_", "_107380_",
+    "_107384_", "_107385_", "_107386_", "_107387_", "_107388_", "_107389_",
+    "_107390_", "_107392_", "_107393_", "_107394_", "_107395_", "_107396_",
+    "_107397_", "_107398_", "_107399_", "_107400_", "_112720_", "_112721_",
+    "_112722_", "_112723_", "_113018_", "_113019_", "_113020_", "_113021_",
+]
 
 # ----------------------------------------------------------------------------
 # Modes
