@@ -1898,20 +1898,25 @@ counterexample of every case is a testbench case.
        the pair, so a credit stall holds the bits that the compare cycle
        reads.
      - 17.4, rule 3
-     - late_pairs, the random draws with 1 and 2 credits
+     - late, case credit_hold: a flagged draw on six slots of stage 0 with
+       two credits and a table latency of six cycles, whose third pair waits
+       in the compare register while the second waits for a credit
    * - E5
      - A marker's mask is written before the marker reaches the head.
      - 17.3
-     - the schedule of section 7 (edge 2 against edge 5)
+     - late, case consecutive (Q6): the first flagged marker after an idle
+       block, sent seven edges after its header
    * - E6
      - mask_head takes a step at the edge after each head_leave of its lane
        (leave_pending).
      - 17.3
-     - late_lane_slip
+     - late, case head_index: a flagged two-binding draw right behind an
+       unflagged one, after unflagged draws in both lanes
    * - E7
      - A mask is written with its own binding's ROB index.
      - 17.3
-     - late_lane_slip
+     - late, case both_lanes (Q8): as lane 1 reopens, a flagged marker in
+       lane 0 emitted as the younger of a cycle whose older is in lane 1
    * - E8
      - A lane takes no binding while its mask_full is set.
      - 17.3
@@ -1923,7 +1928,8 @@ counterexample of every case is a testbench case.
        leave_pending, so the count cannot fall earlier, and the lag
        lengthens a hold by one cycle.
      - 17.3
-     - not covered yet
+     - late, case full_arrival (Q7), which checks the edge of the fifth
+       flagged marker's first update
    * - E10
      - An entry matches only while its valid bit is set.
      - 17.3
@@ -1932,24 +1938,26 @@ counterexample of every case is a testbench case.
      - An entry is cleared, and the read pointer steps past it, only at the
        edge after its marker leaves (leave_pending with match_pending).
      - 17.3
-     - not covered yet
+     - late, case held_marker: a flagged marker on slot 0 of stage 0 that
+       waits at its head for the queued writes of slot 0 of stages 0 and 1
    * - E12
      - The count falls on mask_pop, the AND of leave_pending and
        match_pending, not on match_pending alone.
      - 17.3
-     - not covered yet
+     - late, case held_marker: the lane of that marker then filled behind a
+       held miss, with exactly twelve headers before the release
    * - E13
      - The count rises at the emission edge, not at the queue write.
      - 17.3
-     - not covered yet
+     - late, case full_arrival (Q7)
    * - E14
      - An entry matches only when its index equals the lane's head index.
      - 17.3
-     - not covered yet
+     - late, case head_index
    * - E15
      - mask_full takes the count after the edge, with that edge's emission.
      - 17.3
-     - not covered yet
+     - late, case full_arrival (Q7)
    * - E16
      - The count falls after each removal, so the hold ends.
      - 17.3
@@ -1958,12 +1966,13 @@ counterexample of every case is a testbench case.
      - The match reads the lane's head index as mask_head plus
        leave_pending.
      - 17.3
-     - not covered yet
+     - late, case consecutive (Q6), whose second marker of a lane loses
+       its mask without the pending step
    * - E18
      - The match and the head marker's mask read the entry at the read
        pointer plus mask_pop.
      - 17.3
-     - not covered yet
+     - late, case consecutive (Q6), as for E17
    * - E19
      - At the edge after the leave, the clear takes the entry at the read
        pointer, the one that matched, not the entry at the queue's head.
@@ -1975,11 +1984,11 @@ counterexample of every case is a testbench case.
        queue holds four entries with a fifth write in flight, which the
        count prevents.
      - 17.3
-     - not covered yet
+     - no counterexample, so no testbench case applies
    * - E21
      - A core reset clears leave_pending and match_pending.
      - 17.7
-     - not covered yet
+     - late, case reset_leave (Q9)
    * - E22
      - A leave clears an entry only when the entry matched in the leave's
        cycle (match_pending).
@@ -2020,19 +2029,55 @@ counterexample of every case is a testbench case.
      - 12.3, 17.3
      - late, case config_held: a two-binding draw split by the hold of lane 0
        while ROOT_SIG[0] and ROOT_SIG[1] move to slot 6.
+   * - Q6
+     - Flagged markers of one lane leave the head in consecutive cycles. Each
+       is matched in the cycle after the leave of the one before, through
+       the pending step of mask_head and the read pointer.
+     - 7, 17.3
+     - late, case consecutive: runs of two to four flagged two-binding draws
+       on hits in each lane after an idle block, whose first updates are
+       sampled one edge apart.
+   * - Q7
+     - A fifth flagged marker that arrives at the intake as the oldest of
+       four leaves is emitted two edges after that leave, or at its own edge
+       1 when that is later.
+     - 7, 17.3
+     - late, case full_arrival: four flagged two-binding draws on hits in
+       each lane, the fifth header swept from the edge before the oldest
+       marker's leave to two edges after it, and six flagged draws behind.
+   * - Q8
+     - Flagged markers of both lanes leave the head in one pair, each with
+       its own mask.
+     - 10.1, 17.3
+     - late, case both_lanes: two flagged one-binding draws emitted together
+       as lane 0 or lane 1 reopens after a hold, whose first updates are
+       sampled at one edge, and a probe draw for the stages of their masks.
+   * - Q9
+     - A core reset whose first edge follows a flagged marker's leave drops
+       the pending step with the queue, so the first flagged draw after the
+       reset finds its mask.
+     - 17.7
+     - late, case reset_leave: four core resets with flagged markers of both
+       lanes in flight and a draw of five beats in transfer, swept from the
+       cycle before the first marker's leave to two cycles after it, each
+       followed at once by zero-line draws on ROB entry 0 of both lanes and
+       a flagged zero draw.
 
 Cases D5 to D8 were found on the queue as built and E1 to E22 on the late
 change. Cases D5 to D8 and E1 to E3 are directed cases of the run named,
 whose expected updates come from the reference model like those of the rest
 of the run. Cases E1 to E3 are vectors of the late run, generated with the
 model's late_change option and played by the late change's testbench after a
-core reset. Cases E4 to E7 are exercised by the runs named but are not
-separate testbench cases. The faults of E8, E10 and E16 are caught by cases
-Q1 and Q4, as listed at the end of this section. Cases E9, E11 to E15 and
-E17 to E22 are not yet testbench cases. Cases Q1 to Q5 were written from
-sections 12.3, 17.3 and 17.7 for the mask queues, not found with the
-models, and are checked against the late run's own reference like the other
-late cases.
+core reset. Cases E4, E6, E11, E12 and E14 are directed cases of the late
+run, written from their counterexamples, and the faults of E5, E7, E9, E13
+and E15 are caught by cases Q6 to Q8. The faults of E8, E10 and E16 are
+caught by cases Q1 and Q4. All are listed at the end of this section.
+The faults of E17, E18 and E21 are caught by cases Q6 and Q9. E20 has no
+counterexample, and E19 and E22 are not yet testbench cases. Cases Q1 to Q5 were written
+from sections 12.3, 17.3 and 17.7 for the mask queues, and Q6 to Q9 from
+sections 7, 10, 12.3 and 17 for the pending step of mask_head and the read
+pointer. None of them was found with the models, and all are checked
+against the late run's own reference like the other late cases.
 
 Cases E6 to E8, E12 to E15, E17, E21 and E22 were run with a second ROB
 entry per lane, which E6, E7, E14 and E17 need. Cases E18 and E19 need a
@@ -2226,6 +2271,42 @@ Q4     a match without the valid bit                     zero bindings sent, oth
 Q4     the flagged-marker count not reset                draw_ready low for 20000 cycles
 Q5     the image applied while the lane is held          the split draw's second binding sent on
                                                          slot 6
+=====  ================================================  =========================================
+
+Each of the cases Q6 to Q9 and of the directed cases of E4 to E14 fails on
+a copy of the patched RTL with a fault in the mask queues or the valid bits,
+as listed below, when its case runs alone. The result is the first error
+that the run reports. The faults of E5, E9, E13, E15 and E7 are in the third
+to sixth and the eighth rows.
+
+=====  ================================================  =========================================
+Case   Fault in the RTL                                  Testbench result
+=====  ================================================  =========================================
+Q6     the match reads mask_head without the pending     the second flagged marker of a run in
+       step                                              lane 0 not sent, and the lane stalls
+Q6     the match reads the read pointer without the      the second flagged marker of a run in
+       pending removal                                   lane 0 not sent, and the lane stalls
+Q6     the queue write made four edges late              the first flagged marker after an idle
+                                                         block not sent
+Q7     mask_pop taken from head_leave and the match at   the fifth flagged marker, header one edge
+       the leave edge                                    before the leave, sent one edge early
+Q7     the count raised at the queue write               the same marker sent two edges early
+Q7     mask_full taken from the count before the edge    the same marker sent two edges early
+Q8     the younger's clear taken from the older's mask   the unflagged younger of a pair on one
+                                                         slot sent with the older's clear
+Q8     the younger marker written with the older's ROB   stage 2 not sent by the probe draw after
+       index                                             the hold of lane 1, then the lanes stall
+Q9     leave_pending and match_pending held through the  the flagged zero draw after the reset
+       reset                                             not sent, and the lane stalls
+E4     shadow_valid enabled at every edge                the third pair of the flagged draw not
+                                                         sent after the credit stall
+E6     mask_head advanced only by a removal              the flagged marker behind the unflagged
+                                                         draw not sent
+E11    an entry removed by its match alone               the held flagged marker not sent
+E12    mask_pop taken from the match                     a flagged marker behind the held miss not
+                                                         sent, and 13 headers behind the miss
+E14    a match without the index compare                 the unflagged marker ahead of the flagged
+                                                         draw sent with its mask
 =====  ================================================  =========================================
 
 The faults were switched on one at a time in a single scratch copy of the
