@@ -109,7 +109,7 @@ while {[gets $edits line] >= 0} {
         }
         changed {
             set iterm [[$block findInst $name] findITerm $field]
-            lappend changed_nets [$iterm getNet]
+            lappend changed_nets [[$iterm getNet] getName]
             lappend changed_cells [$block findInst $name]
             $iterm disconnect
             $iterm connect [$block findNet $value]
@@ -161,12 +161,14 @@ close $edits
 set added_flops [lmap inst $added_cells {if {[is_register $inst]} {set inst} else continue}]
 set endpoint_cells [concat $changed_cells [lmap inst $added_cells {if {[$inst findITerm CLK] ne "NULL"} {set inst} else continue}]]
 
-# Frozen logic that drove only the old inputs of the changed registers
+# Frozen logic that drove only the old inputs of the changed registers. The
+# nets go by name, since the copies of a split clock gate share their old
+# enable and a net is destroyed only once.
 set removed 0
 while {[llength $changed_nets]} {
-    set net [lindex $changed_nets end]
+    set net [$block findNet [lindex $changed_nets end]]
     set changed_nets [lrange $changed_nets 0 end-1]
-    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
         continue
     }
     set driver [net_driver $net]
@@ -177,7 +179,7 @@ while {[llength $changed_nets]} {
         }
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend changed_nets [$iterm getNet]
+                lappend changed_nets [[$iterm getNet] getName]
             }
         }
         puts "eco: removed [$inst getName]"

@@ -148,12 +148,60 @@ def spliced_values(patched_run):
 
 frozen_values = Signatures(frozen, functions, stateful, overrides=spliced_values(patched_values))
 
+# ----------------------------------------------------------------------------
+# Logic that the change reaches
+# ----------------------------------------------------------------------------
+
+# Equal signatures do not make equal functions. A net that reads the change
+# can differ from a frozen net in states that random vectors seldom reach:
+# the intake's skid and header enables differed in 3 and 4 of 4,608
+# vectors, and the frozen lane_register[0].load, which reads lane_open's
+# terms in a gate of its own, kept its name. So a patched net whose cone
+# reaches added state or a kept module is always built, and a frozen net
+# after a moved reader of a signal splice is never a match. A register
+# splice is exact, since a register's value leaves it only on its outputs,
+# whose readers all move, so its new net counts as the register here.
+def combinational_reach(block, starts, is_cut, stops=()):
+    """Nets driven by logic in the fanout of starts, stopping at state"""
+    reached = set()
+    stack = list(starts)
+    while stack:
+        inst = stack.pop()
+        for term in signal_terms(inst):
+            net = term.getNet()
+            if not term.isOutputSignal() or net is None or net.getName() in reached or net.getName() in stops:
+                continue
+            reached.add(net.getName())
+            for load in net.getITerms():
+                if load.isInputSignal() and not is_cut(load.getInst()):
+                    stack.append(load.getInst())
+    return reached
+
+
+def is_state(inst):
+    return kind(inst) != "logic"
+
+
+def new_source(inst):
+    return "/" in inst.getName() or (is_state(inst) and inst.getName() not in frozen_state_names)
+
+
+frozen_state_names = {inst.getName() for inst in frozen.getInsts() if is_state(inst)}
+register_splices = {name for name, ends in splices.items() if ends["patched"] is not None}
+patched_reach = combinational_reach(
+    patched, [inst for inst in patched.getInsts() if new_source(inst)],
+    lambda inst: is_state(inst) and not new_source(inst), register_splices)
+
 # A spliced net keeps its old value in the database, where only its readers
 # moved, so it is no match for a patched net: bind_valid[0] of expand had
 # taken the lane_open net for the held lane_open this way.
 spliced_nets = {ends["frozen"][0] for ends in splices.values()}
+spliced_readers = {load.getInst() for ends in splices.values() if ends["patched"] is None
+                   for load in frozen.findNet(ends["frozen"][0]).getITerms()
+                   if load.isInputSignal() and load.getMTerm().getName() != "SI" and not is_state(load.getInst())}
+frozen_reach = combinational_reach(frozen, spliced_readers, is_state)
 frozen_by_value = {value: kept for value, nets in frozen_values.index().items()
-                   if (kept := [net for net in nets if net not in spliced_nets])}
+                   if (kept := [net for net in nets if net not in spliced_nets and net not in frozen_reach])}
 
 # A nearly constant match must also hold in further passes from other
 # random assignments, which are simulated when first needed.
@@ -238,7 +286,8 @@ if dropped:
 # gate or macro pin of the same name, enters at a port, or carries an RTL
 # signal name that the frozen database still drives. Synthesis and repair
 # keep a named signal's value on its net, so the cone stops there rather
-# than rebuild logic that the block already has.
+# than rebuild logic that the block already has. Neither holds for a net
+# that reads the change, whose name may stay while its function moves.
 new_net_names = {}
 
 
@@ -262,8 +311,10 @@ def frozen_net(net):
     inst = source.getInst()
     if kind(inst) == "logic":
         name = net.getName()
+        if name in patched_reach:
+            return None
         match = None if GENERATED_NET.match(name) else frozen.findNet(name)
-        if match is not None and driver(match) is not None:
+        if match is not None and driver(match) is not None and name not in frozen_reach:
             return ("frozen", name)
         twin = signature_match(net)
         if twin is not None:
@@ -324,7 +375,7 @@ for inst in frozen.getInsts():
         continue
     outputs = [term for term in signal_terms(inst) if term.isOutputSignal() and term.getNet() is not None]
     inputs = [term for term in signal_terms(inst) if term.isInputSignal() and term.getNet() is not None]
-    if len(outputs) == 1 and inputs:
+    if len(outputs) == 1 and inputs and outputs[0].getNet().getName() not in frozen_reach:
         pins = [(term.getMTerm().getName(), root(term.getNet().getName())) for term in inputs]
         frozen_cells.setdefault(match_key(family(inst), pins), outputs[0].getNet().getName())
 
@@ -392,8 +443,9 @@ def input_net(inst, pin):
     return term.getNet()
 
 
-# A frozen register or gate has changed when its next state or enable has a
-# value other than its twin's in the frozen database with the splices in. One that the clock
+# A frozen register or gate has changed when its next state or enable reads
+# the change, follows a moved reader of a splice, or has a value other than
+# its twin's in the frozen database with the splices in. One that the clock
 # tree split has no twin and is judged by whether it reads added state.
 DATA_PIN = {"register": "D", "gate": "ENA"}
 changed = []
@@ -404,16 +456,26 @@ for inst in patched_state:
     twin = frozen.findInst(inst.getName())
     twin_pin = twin.findITerm(DATA_PIN[kind(inst)]) if twin is not None else None
     if twin_pin is not None and twin_pin.getNet() is not None:
-        if patched_values.values.get(net.getName()) == frozen_values.values.get(twin_pin.getNet().getName()):
+        twin_net = twin_pin.getNet().getName()
+        if net.getName() not in patched_reach and twin_net not in frozen_reach and \
+                patched_values.values.get(net.getName()) == frozen_values.values.get(twin_net):
             continue
-        # With the splices acting, the new next state may already be a
-        # frozen net's, and the register is then only rewired.
         resolve(net)
         changed.append(inst)
         continue
     resolve(net)
     if reads_added[net.getName()]:
         changed.append(inst)
+
+# The clock tree stage split each clock gate into copies named after it
+# (u_cell_split973), which the patched netlist lacks. Every copy of a
+# changed gate takes the new enable, or the flops on it keep the old one.
+SPLIT = re.compile(r"^(.*)_split\d+$")
+copies = {}
+for inst in frozen.getInsts():
+    match = SPLIT.match(inst.getName())
+    if kind(inst) == "gate" and match and patched.findInst(match.group(1)) is not None:
+        copies.setdefault(match.group(1), []).append(inst.getName())
 
 # The scan outputs are stitched after synthesis, so only the others compare.
 for port in patched.getBTerms():
@@ -500,7 +562,8 @@ for inst in added:
 
 for inst in changed:
     data = DATA_PIN[kind(inst)]
-    lines.append(("changed", inst.getName(), data, resolve(input_net(inst, data))))
+    for name in [inst.getName()] + sorted(copies.get(inst.getName(), [])):
+        lines.append(("changed", name, data, resolve(input_net(inst, data))))
 
 # A register read through its inverted output needs the new value inverted
 for index, (name, ends) in enumerate(sorted(splices.items())):
@@ -556,5 +619,6 @@ for name, ends in sorted(splices.items()):
     print(f"eco_diff: splice {ends.get('new', name)} onto the readers of {ends['frozen'][0]}"
           f"{' through an inverter' if ends['frozen'][1] else ''}")
 for inst in changed:
-    print(f"eco_diff: changed {inst.getName()}")
+    split = len(copies.get(inst.getName(), []))
+    print(f"eco_diff: changed {inst.getName()}{f' and its {split} copies' if split else ''}")
 print(f"eco_diff: wrote {out_path}")
