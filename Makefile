@@ -249,7 +249,7 @@ ECO_ORFS = $(FLOW_ORFS) \
 	SDC_FILE=$(abspath $(ECO_TREE)/constraints/thames_dhr_func.sdc) \
 	CTS_SDC_FILE=$(abspath $(ECO_TREE)/constraints/thames_dhr_func.sdc)
 
-.PHONY: eco eco-synth eco-db eco-route eco-vtswap eco-finish eco-instances
+.PHONY: eco eco-synth eco-db eco-route eco-vtswap eco-hold eco-finish eco-instances
 
 eco: eco-finish eco-instances
 
@@ -342,13 +342,48 @@ eco-vtswap: $(ECO_STAMPS)/vtswap.done
 
 $(ECO_STAMPS)/vtswap.done: $(ECO_STAMPS)/route.done flow/vt_swap.tcl flow/repair_route.tcl
 	$(call vtswap_steps,$(ECO_ORFS),$(ECO_BUILD))
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_swapped.odb
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_swapped.sdc
+	touch $@
+
+# The hold misses that the swaps leave get a buffer each on the routed
+# database (flow/eco_hold.tcl), whose touched nets are then routed again and
+# the whole extracted. It starts from the swaps' database, which vtswap
+# keeps as 5_route_swapped.odb. ECO_HOLD_MARGIN is the swaps' hold margin.
+ECO_HOLD_MARGIN      ?= 2
+ECO_HOLD_SETUP_LIMIT ?= 30
+ECO_HOLD_BUFFER      ?= BUFx2_ASAP7_75t_L
+
+eco-hold: $(ECO_STAMPS)/hold.done
+
+$(ECO_STAMPS)/hold.done: $(ECO_STAMPS)/vtswap.done flow/eco_hold.tcl flow/repair_route.tcl
+	REPAIR_INPUT=5_route_swapped.odb REPAIR_INPUT_SDC=5_route_swapped.sdc REPAIR_STEP=before \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_7_eco_hold_extract \
+		> $(ECO_BUILD)/hold_extract.log 2>&1 \
+		&& grep -q '^repair: extracted' $(ECO_BUILD)/hold_extract.log \
+		|| (tail -30 $(ECO_BUILD)/hold_extract.log; exit 1)
+	HOLD_INPUT=5_route_swapped.odb HOLD_SPEF=$(abspath $(ECO_RESULTS))/5_repair_before.spef \
+	HOLD_OUTPUT=5_7_eco_hold_grt.odb HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	HOLD_SETUP_LIMIT=$(ECO_HOLD_SETUP_LIMIT) HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_7_eco_hold \
+		> $(ECO_BUILD)/hold.log 2>&1 \
+		&& grep -q '^eco_hold: wrote' $(ECO_BUILD)/hold.log \
+		|| (tail -30 $(ECO_BUILD)/hold.log; exit 1)
+	grep '^eco_hold:' $(ECO_BUILD)/hold.log
+	REPAIR_GUIDED=5_7_eco_hold_grt.odb REPAIR_INPUT_SDC=5_route_swapped.sdc REPAIR_STEP=after \
+	REPAIR_OUTPUT=5_route.odb \
+		$(ECO_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_7_eco_hold_route \
+		> $(ECO_BUILD)/hold_route.log 2>&1 \
+		&& grep -q '^repair: routed and wrote' $(ECO_BUILD)/hold_route.log \
+		|| (tail -30 $(ECO_BUILD)/hold_route.log; exit 1)
+	grep '^repair:' $(ECO_BUILD)/hold_route.log
 	touch $@
 
 # Extraction, the final netlist and the GDS come from the frozen flow's own
 # finishing steps.
 eco-finish: $(ECO_STAMPS)/finish.done
 
-$(ECO_STAMPS)/finish.done: $(ECO_STAMPS)/vtswap.done flow/final.tcl
+$(ECO_STAMPS)/finish.done: $(ECO_STAMPS)/hold.done flow/final.tcl
 	$(ECO_ORFS) do-finish do-gds > $(ECO_BUILD)/finish.log 2>&1 \
 		|| (tail -30 $(ECO_BUILD)/finish.log; exit 1)
 	touch $@
