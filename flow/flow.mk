@@ -237,7 +237,10 @@ CLOCK_TAG        ?=
 CLOCK_DB_cts      = $(FLOW_RESULTS)/4_cts.odb
 CLOCK_DB_finish   = $(FLOW_RESULTS)/6_final.odb
 # Every flop's arrival is written beside the report, and with
-# CLOCK_REFERENCE compared with another run's file of the same corner
+# CLOCK_REFERENCE compared with another run's file of the same corner. The
+# script reads it as CLOCK_REFERENCE_FILE, since a CLOCK_REFERENCE given on
+# make's command line reaches the flow's own make and would override the
+# per-corner name.
 CLOCK_REFERENCE   ?=
 CLOCK_SHIFT_LIMIT ?= 1.0
 
@@ -247,7 +250,7 @@ check-clocks: $(FLOW_STAMPS)/$(CLOCK_STAGE).done
 	for corner in slow fast; do \
 		CLOCK_DB=$(CLOCK_DB_$(CLOCK_STAGE)) CLOCK_CORNER=$$corner CLOCK_WINDOW_PCT=$(CLOCK_WINDOW_PCT) \
 			CLOCK_ARRIVALS=$(abspath $(FLOW_BUILD))/clock_arrivals$(CLOCK_TAG)_$$corner.txt \
-			CLOCK_REFERENCE=$(if $(CLOCK_REFERENCE),$(abspath $(CLOCK_REFERENCE))_$$corner.txt) \
+			CLOCK_REFERENCE_FILE=$(if $(CLOCK_REFERENCE),$(abspath $(CLOCK_REFERENCE))_$$corner.txt) \
 			CLOCK_SHIFT_LIMIT=$(CLOCK_SHIFT_LIMIT) \
 			$(FLOW_ORFS) $(if $(CLOCK_SDC),CTS_SDC_FILE=$(CLOCK_SDC)) \
 			run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report$(CLOCK_TAG)_$$corner \

@@ -226,7 +226,7 @@ if {$worst_pin ne ""} {
 # ----------------------------------------------------------------------------
 
 # CLOCK_ARRIVALS names a file of every flop's early and late arrival. With
-# CLOCK_REFERENCE, the flops found in both must keep their arrivals within
+# CLOCK_REFERENCE_FILE, the flops found in both must keep their arrivals within
 # CLOCK_SHIFT_LIMIT ps of the reference, as the late change's frozen flops
 # must keep the frozen database's.
 set shifted 0
@@ -241,16 +241,16 @@ if {[info exists ::env(CLOCK_ARRIVALS)] && $::env(CLOCK_ARRIVALS) ne ""} {
     }
     close $out
 }
-if {[info exists ::env(CLOCK_REFERENCE)] && $::env(CLOCK_REFERENCE) ne ""} {
+if {[info exists ::env(CLOCK_REFERENCE_FILE)] && $::env(CLOCK_REFERENCE_FILE) ne ""} {
     set limit $::env(CLOCK_SHIFT_LIMIT)
     set reference [dict create]
-    set in [open $::env(CLOCK_REFERENCE)]
+    set in [open $::env(CLOCK_REFERENCE_FILE)]
     # split, not list parsing, keeps the escapes in the names
     while {[gets $in line] >= 0} {
         set fields [split [string trim $line] " "]
         if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]]
                 || ![string is double -strict [lindex $fields 2]]} {
-            puts "FAIL: unreadable line in $::env(CLOCK_REFERENCE): $line"
+            puts "FAIL: unreadable line in $::env(CLOCK_REFERENCE_FILE): $line"
             exit 1
         }
         dict set reference [lindex $fields 0] [lrange $fields 1 2]
@@ -281,11 +281,11 @@ if {[info exists ::env(CLOCK_REFERENCE)] && $::env(CLOCK_REFERENCE) ne ""} {
         }
     }
     if {!$compared} {
-        puts "FAIL: no flop of $::env(CLOCK_REFERENCE) found in [file tail $database]"
+        puts "FAIL: no flop of $::env(CLOCK_REFERENCE_FILE) found in [file tail $database]"
         exit 1
     }
     puts [format "\nFlops against %s: %d of %d in both, %d moved by more than %.1f ps, worst %.2f ps at %s" \
-        [file tail $::env(CLOCK_REFERENCE)] $compared [dict size $reference] $shifted $limit $worst $worst_pin]
+        [file tail $::env(CLOCK_REFERENCE_FILE)] $compared [dict size $reference] $shifted $limit $worst $worst_pin]
     foreach entry [lrange [lsort -real -decreasing -index 0 $lines] 0 19] {
         puts [format "  %-70s %+7.2f ps" [lindex $entry 1] [lindex $entry 0]]
     }
