@@ -395,44 +395,57 @@ total                               454
 
 The ECO also adds four dhr_clock_gate cells, one per stage of shadow_valid,
 and the logic that reads, sets and clears the bits. All new flops are scan
-flops, stitched into the chains of their own clock, so the block keeps 16
-chains. A lane of expand is held while four flagged draws' markers of that
-lane are in flight (specification, section 17.3), which slows only runs of
-flagged draws of one or two bindings. Each unit's added flops hang on a
-clock branch of their own, rooted on a BUFx2 at the driver of a net three
-buffers below the clock port.
+flops, placed at the tails of the chains of their own clock, so the block
+keeps 16 chains. A lane of expand is held while four flagged draws' markers
+of that lane are in flight (specification, section 17.3), which slows only
+runs of flagged draws of one or two bindings. Each unit's added flops hang
+on a clock branch of their own, rooted on a BUFx2 at the driver of a net
+three buffers below the clock port.
 
-On the final database of run signoff-10, run eco-10d (runs/eco-10.rst)
-added 3,103 instances and 456.2 µm² up to its global route, removed none
-and rewired 188 frozen cells. The added logic of dedupe sits in the free
-rows west of the west shadow column, between 20 and 41 µm in x and 239 and
-297 µm in y, because the band over the kept area and the channel between
-the shadow columns could not route it (runs eco-10a and eco-10c). No
-frozen flop's clock moved by more than 1 ps at placement. The following
-table gives the added instances by unit.
+The best routed ECO database is run eco-11e (runs/eco-11.rst) on the final
+database of run signoff-10. Its final database adds 3,113 instances and
+463.1 µm², removes 30 frozen gates, resizes 5 cells by threshold swaps and
+rewires 34. The added logic of dedupe sits in the free rows west of the
+west shadow column, between 20 and 41 µm in x and 239 and 297 µm in y. The
+following table gives the added instances by unit.
 
 ==================  =========
 Unit                Instances
 ==================  =========
-u_dedupe            2,236
-fan-out buffers     290
-repair buffers      197
-u_expand            192
-scan entry buffers  125
+u_dedupe            2,313
+fan-out buffers     361
+u_expand            275
+repair buffers      85
 clock buffers       46
 u_config_cdc        17
-total               3,103
+scan buffers        16
+total               3,113
 ==================  =========
 
-At its global route eco-10d missed setup by up to 41.5 ps on 11 registers
-of the mask queues, which load on head_leave. Its full detailed route ended
-with no violation, and the sign-off command's run on its final database
-failed on setup (-6.2 ps), on hold at the scan inputs of frozen flops that
-follow added flops (-52.7 ps at FF) and on a netlist naming fault since
-corrected. The ECO database is not signed off and has no views, and the
-figures above rest on its global route.
-``make eco-instances`` writes the list of every instance that the ECO added,
-removed or changed.
+The sign-off command's run on eco-11e's final database gave the figures
+below. Setup meets at every corner, and the worst paths are frozen
+register-file address paths.
+
+=====  ======  ==========  ========  ========  =============
+Mode   Corner  Setup       Hold      clk mean  ring_clk mean
+=====  ======  ==========  ========  ========  =============
+func   SS      +4.4 ps     +18.4 ps  333.2 ps  153.1 ps
+func   TT      +158.7 ps   +8.1 ps   247.4 ps  110.7 ps
+func   FF      +202.7 ps   -2.0 ps   200.2 ps  87.8 ps
+shift  SS      +5467.3 ps  +18.4 ps  333.2 ps  153.1 ps
+shift  TT      +5590.0 ps  +8.1 ps   247.4 ps  110.7 ps
+shift  FF      +5650.8 ps  -2.0 ps   200.2 ps  87.8 ps
+=====  ======  ==========  ========  ========  =============
+
+The ECO database is not signed off. Hold misses by 2.0 ps at FF on one
+frozen path, frozen clock arrivals move by up to 14.0 ps from signoff-10's
+after the full reroute, and the netlist is not equivalent to the patched
+RTL, so that the lane hold does not reach all of the intake and expand;
+its views must not be taken as the late change's. The edit list of commit
+eeb583d is proved equivalent at global route (run eco-11f) but has not been
+routed. ``make eco-instances`` writes the list of every instance that the
+ECO added, removed or changed, and ``make views-eco`` the views of its final
+database.
 
 For the chip, the change gives ring command code 2 (shadow invalidate, with
 a stage argument) and the rebind_all bits [23:20] of the draw header their
