@@ -128,6 +128,11 @@ share check.
   (runs/release-plan.rst).
 - Hold at FF of the frozen block is met by 0.3 ps only, after threshold
   swaps; the command's DRC draws 100 of 496 windows a run.
+- `duplicates --change --base 54f4cbe` lists 30 pairs, most in the queue
+  proof's miter (two port lists, and the reference module's copy of
+  dhr_rebind's ports) or same-shape port lists of the RTL; flow/eco_procs.tcl's
+  record of cells and nets repeats flow/repair.tcl's. They are left as they
+  are.
 - Weaknesses recorded before release 1.0 are kept in runs/history.rst.
 - Limits that misstate the requirements: the locked `cells = 100000` is
   twice the requirements' estimate of about 50,000 cells, and the locked
