@@ -422,9 +422,10 @@ scan buffers        16
 total               3,113
 ==================  =========
 
-The sign-off command's run on eco-11e's final database gave the figures
-below. Setup meets at every corner, and the worst paths are frozen
-register-file address paths.
+``make views-eco`` wrote the views of eco-11e's final database, as section
+9.1 lists them, and their read-back gave the figures below, each equal to
+the sign-off command's on the same database. Setup meets at every corner,
+and the worst paths are frozen register-file address paths.
 
 =====  ======  ==========  ========  ========  =============
 Mode   Corner  Setup       Hold      clk mean  ring_clk mean
@@ -441,7 +442,7 @@ The ECO database is not signed off. Hold misses by 2.0 ps at FF on one
 frozen path, frozen clock arrivals move by up to 14.0 ps from signoff-10's
 after the full reroute, and the netlist is not equivalent to the patched
 RTL, so that the lane hold does not reach all of the intake and expand;
-its views must not be taken as the late change's. The edit list of commit
+its views, though complete, must not be taken as the late change's. The edit list of commit
 eeb583d is proved equivalent at global route (run eco-11f) but has not been
 routed. ``make eco-instances`` writes the list of every instance that the
 ECO added, removed or changed, and ``make views-eco`` the views of its final
