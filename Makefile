@@ -56,9 +56,20 @@ include flow/flow.mk
 # ECO database on the frozen final one, the command's run on that, and the
 # same own checks on its final database (SIGNOFF_ECO=0 leaves it out). Every
 # step runs, and any failure fails the target. RECORD=1 renews
-# runs/signoff.csv.
+# runs/signoff.csv; RELEASE=1 applies the command's release bars in the same
+# runs, so that no second run of either level is needed.
+#
+# Steps that share no file run side by side: the ECO database is built
+# (4 threads) while the command judges the frozen level; the frozen own
+# checks (4 threads, a few GB) run beside the ECO's route and later stages;
+# the ECO's own checks run beside the command's run of the ECO level. The
+# ECO's detailed route never starts before the frozen run has ended. Each
+# background step's output goes to a log under build/signoff-logs, printed
+# when it ends.
 SIGNOFF_OWN = check-scan check-xprop check-vt check-floorplan check-clocks
 SIGNOFF_ECO ?= 1
+SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
+SIGNOFF_LOGS  = $(BUILD)/signoff-logs
 
 ECO_FINAL      = $(BUILD)/eco/thames_dhr/results/asap7/thames_dhr/base/6_final
 SIGNOFF_ECO_DB = CHECK_DB_finish=$(ECO_FINAL).odb CLOCK_DB_finish=$(ECO_FINAL).odb \
@@ -68,19 +79,38 @@ SIGNOFF_ECO_DB = CHECK_DB_finish=$(ECO_FINAL).odb CLOCK_DB_finish=$(ECO_FINAL).o
 	XPROP_NETLIST=$(ECO_FINAL).v XPROP_BUILD=$(BUILD)/xprop-eco
 
 signoff: finish defs
-	@status=0; \
-	signoff run $(CONFIG) $(if $(RECORD),--record) || status=1; \
+	@status=0; logs=$(SIGNOFF_LOGS); mkdir -p $$logs; rm -f $$logs/*; \
+	stamp() { echo "make signoff: $$(date -u +%H:%M:%S) $$*"; }; \
+	if [ "$(SIGNOFF_ECO)" = 1 ]; then \
+		stamp "ECO database started beside the frozen run"; \
+		$(MAKE) --no-print-directory eco-db > $$logs/eco-db.log 2>&1 & dbpid=$$!; \
+	fi; \
+	stamp "signoff run $(CONFIG) $(SIGNOFF_FLAGS)"; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	stamp "frozen run ended"; \
+	if [ "$(SIGNOFF_ECO)" = 1 ]; then \
+		wait $$dbpid; dbstatus=$$?; cat $$logs/eco-db.log; \
+		[ $$dbstatus = 0 ] || { echo "make signoff: the ECO database failed"; exit 1; }; \
+		stamp "ECO database ended; ECO route and later stages started"; \
+		$(MAKE) --no-print-directory eco > $$logs/eco.log 2>&1 & ecopid=$$!; \
+	fi; \
 	for target in $(SIGNOFF_OWN); do \
 		$(MAKE) --no-print-directory $$target CHECK_STAGE=finish CLOCK_STAGE=finish \
 			|| { echo "make signoff: $$target failed"; status=1; }; \
 	done; \
+	stamp "frozen own checks ended"; \
 	if [ "$(SIGNOFF_ECO)" = 1 ]; then \
-		$(MAKE) --no-print-directory eco || { echo "make signoff: the ECO database failed"; exit 1; }; \
-		signoff run $(ECO_CONFIG) $(if $(RECORD),--record) || status=1; \
-		for target in $(SIGNOFF_OWN); do \
+		wait $$ecopid; ecostatus=$$?; cat $$logs/eco.log; \
+		[ $$ecostatus = 0 ] || { echo "make signoff: the ECO database failed"; exit 1; }; \
+		stamp "ECO stages ended; ECO run and its own checks started"; \
+		( ownstatus=0; for target in $(SIGNOFF_OWN); do \
 			$(MAKE) --no-print-directory $$target CHECK_STAGE=finish CLOCK_STAGE=finish $(SIGNOFF_ECO_DB) \
-				|| { echo "make signoff: $$target on the ECO database failed"; status=1; }; \
-		done; \
+				|| { echo "make signoff: $$target on the ECO database failed"; ownstatus=1; }; \
+		  done; exit $$ownstatus ) > $$logs/eco-own.log 2>&1 & ownpid=$$!; \
+		signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+		stamp "ECO run ended"; \
+		wait $$ownpid || status=1; cat $$logs/eco-own.log; \
+		stamp "ECO own checks ended"; \
 	fi; \
 	exit $$status
 
