@@ -1977,7 +1977,9 @@ counterexample of every case is a testbench case.
      - At the edge after the leave, the clear takes the entry at the read
        pointer, the one that matched, not the entry at the queue's head.
      - 17.3
-     - not covered yet
+     - late, case lone_leave: a flagged draw on slot 0 of stages 0 and 1,
+       whose marker leaves alone, and a flagged one-binding draw on the
+       marker's slot and line one to three edges behind it, in each lane
    * - E20
      - A write to an entry at the edge of its clear wins over the clear. The
        model passes without it. A write reaches that entry only when the
@@ -1993,7 +1995,10 @@ counterexample of every case is a testbench case.
      - A leave clears an entry only when the entry matched in the leave's
        cycle (match_pending).
      - 17.3
-     - not covered yet
+     - late, case plain_leave: an unflagged binding on slot 0 of stage 0
+       that leaves alone, and a flagged marker of its lane on slot 0 of
+       stage 1 behind a binding of the other lane on that slot, whose mask
+       is written from three edges before that leave to two edges after it
    * - Q1
      - A lane takes no binding while four flagged markers of the lane are in
        flight, so the fifth flagged marker of the lane waits.
@@ -2068,15 +2073,14 @@ change. Cases D5 to D8 and E1 to E3 are directed cases of the run named,
 whose expected updates come from the reference model like those of the rest
 of the run. Cases E1 to E3 are vectors of the late run, generated with the
 model's late_change option and played by the late change's testbench after a
-core reset. Cases E4, E6, E11, E12 and E14 are directed cases of the late
-run, written from their counterexamples, and the faults of E5, E7, E9, E13
-and E15 are caught by cases Q6 to Q8. The faults of E8, E10 and E16 are
-caught by cases Q1 and Q4. All are listed at the end of this section.
+core reset. Cases E4, E6, E11, E12, E14, E19 and E22 are directed cases of
+the late run, written from their counterexamples, and the faults of E5, E7,
+E9, E13 and E15 are caught by cases Q6 to Q8. The faults of E8, E10 and E16
+are caught by cases Q1 and Q4. All are listed at the end of this section.
 The faults of E17, E18 and E21 are caught by cases Q6 and Q9. E20 has no
-counterexample, and E19 and E22 are not yet testbench cases. Cases Q1 to Q5 were written
-from sections 12.3, 17.3 and 17.7 for the mask queues, and Q6 to Q9 from
-sections 7, 10, 12.3 and 17 for the pending step of mask_head and the read
-pointer. None of them was found with the models, and all are checked
+counterexample. Cases Q1 to Q5 were written from sections 12.3, 17.3 and
+17.7 for the mask queues, and Q6 to Q9 from sections 7, 10, 12.3 and 17 for
+the pending step of mask_head and the read pointer. None of them was found with the models, and all are checked
 against the late run's own reference like the other late cases.
 
 Cases E6 to E8, E12 to E15, E17, E21 and E22 were run with a second ROB
@@ -2273,7 +2277,7 @@ Q5     the image applied while the lane is held          the split draw's second
                                                          slot 6
 =====  ================================================  =========================================
 
-Each of the cases Q6 to Q9 and of the directed cases of E4 to E14 fails on
+Each of the cases Q6 to Q9 and of the directed cases of E4 to E22 fails on
 a copy of the patched RTL with a fault in the mask queues or the valid bits,
 as listed below, when its case runs alone. The result is the first error
 that the run reports. The faults of E5, E9, E13, E15 and E7 are in the third
@@ -2307,10 +2311,23 @@ E12    mask_pop taken from the match                     a flagged marker behind
                                                          sent, and 13 headers behind the miss
 E14    a match without the index compare                 the unflagged marker ahead of the flagged
                                                          draw sent with its mask
+E19    the clear after a leave taken at the read         the second flagged marker, on the first
+       pointer plus mask_pop                             marker's slot and line, not sent
+E22    mask_pop taken from leave_pending alone           draw_ready low for 20000 cycles before
+                                                         the first trial's draws are taken
 =====  ================================================  =========================================
 
 The faults were switched on one at a time in a single scratch copy of the
 patched RTL, each by its own simulator option.
+
+The fault of E22 does not show at the ports as the lost mask of its
+counterexample. Every leave then lowers the 3-bit flagged-marker count, so
+the count of a lane wraps at its first unflagged leave after a reset and
+reads four after the fourth, and mask_full holds the lane with no flagged
+marker in flight. Case plain_leave fails in this way after its warm-up
+draws, before the first binding of its first trial is taken, as the
+model's first check (the count against the entries) fails.
+Cases held_marker and rebind_source also fail on the faults of E19 and E22.
 
 The RTL settles some rules of the lookup half differently, as listed below.
 The differences are safe by the arguments given in sections 8 and 9, but the

@@ -120,9 +120,8 @@ share check.
   draws in six cycles per lane (specification section 17.3).
 - The ring_clk branch of the two added command-crossing flops arrives 45 ps
   after its frozen partners.
-- Late Murphi cases E19 and E22 have no testbench case yet; the queue proof
-  (`make eco-equiv-queue`) assumes, as the count holds, that no write meets
-  a full queue.
+- The queue proof (`make eco-equiv-queue`) assumes, as the count holds,
+  that no write meets a full queue.
 - The release run is estimated at about 6 h 20 min, above a session's six
   hours of work; the ECO's hold round spends 30 minutes routing six buffers
   (runs/release-plan.rst).
