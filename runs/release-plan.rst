@@ -52,3 +52,26 @@ ECO's own detailed route, would cut most of its 38 minutes; neither is
 made yet, so the release run as planned needs a session to itself from
 its first minute and ends within the session's eight hours only if
 nothing else runs.
+
+Changes made before the release run
+===================================
+
+Two changes cut the release's wall time without changing any stage's
+result (commit 3db9cbc):
+
+* ``make signoff`` runs the steps that share no file side by side. The ECO
+  synthesis and database (15.4 min) run while the command judges the frozen
+  level, the frozen own checks (10 min) run beside the ECO's route, and the
+  ECO's own checks (15 min) beside the command's run of the ECO level. The
+  ECO's detailed route starts only after the frozen run has ended, so no
+  run of the command shares the machine with a detailed route.
+* ``RELEASE=1`` gives both sign-off runs the release bars (``--release``),
+  so that the two further ``signoff run --release`` runs (about 27 min
+  each) are not needed: a release run is the full run with the bars
+  applied.
+
+With these the plan's serial 380 minutes, plus the two further runs, come
+to about 340 minutes on the critical path (frozen flow 172, frozen run 26,
+ECO route 61, swaps 10, hold round 38, finishing 6, ECO run 27). The hold
+round's route is not cut; it stays the largest time spent for a small
+result.
