@@ -56,8 +56,10 @@ include flow/flow.mk
 # ECO database on the frozen final one, the command's run on that, and the
 # same own checks on its final database (SIGNOFF_ECO=0 leaves it out). Every
 # step runs, and any failure fails the target. RECORD=1 renews
-# runs/signoff.csv; RELEASE=1 applies the command's release bars in the same
-# runs, so that no second run of either level is needed.
+# runs/signoff.csv; RELEASE=1 adds a run of each level with the command's
+# release bars, which compare the figures with that record. The command
+# takes no --record in a release run, so with both a level is run twice,
+# first to write the record and then with the bars.
 #
 # Steps that share no file run side by side: the ECO database is built
 # (4 threads) while the command judges the frozen level; the frozen own
@@ -68,7 +70,7 @@ include flow/flow.mk
 # when it ends.
 SIGNOFF_OWN = check-scan check-xprop check-vt check-floorplan check-clocks
 SIGNOFF_ECO ?= 1
-SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
+SIGNOFF_PASSES = $(if $(RECORD),--record) $(if $(RELEASE),--release)
 SIGNOFF_LOGS  = $(BUILD)/signoff-logs
 
 ECO_FINAL      = $(BUILD)/eco/thames_dhr/results/asap7/thames_dhr/base/6_final
@@ -81,13 +83,16 @@ SIGNOFF_ECO_DB = CHECK_DB_finish=$(ECO_FINAL).odb CLOCK_DB_finish=$(ECO_FINAL).o
 signoff: finish defs
 	@status=0; logs=$(SIGNOFF_LOGS); mkdir -p $$logs; rm -f $$logs/*; \
 	stamp() { echo "make signoff: $$(date -u +%H:%M:%S) $$*"; }; \
+	judge() { result=0; for pass in $(or $(strip $(SIGNOFF_PASSES)),plain); do \
+		flag=$$pass; [ $$pass = plain ] && flag=; \
+		stamp "signoff run $$1 $$flag"; signoff run $$1 $$flag || result=1; \
+		stamp "signoff run $$1 $$flag ended"; \
+	done; return $$result; }; \
 	if [ "$(SIGNOFF_ECO)" = 1 ]; then \
 		stamp "ECO database started beside the frozen run"; \
 		$(MAKE) --no-print-directory eco-db > $$logs/eco-db.log 2>&1 & dbpid=$$!; \
 	fi; \
-	stamp "signoff run $(CONFIG) $(SIGNOFF_FLAGS)"; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	stamp "frozen run ended"; \
+	judge $(CONFIG) || status=1; \
 	if [ "$(SIGNOFF_ECO)" = 1 ]; then \
 		wait $$dbpid; dbstatus=$$?; cat $$logs/eco-db.log; \
 		[ $$dbstatus = 0 ] || { echo "make signoff: the ECO database failed"; exit 1; }; \
@@ -107,8 +112,7 @@ signoff: finish defs
 			$(MAKE) --no-print-directory $$target CHECK_STAGE=finish CLOCK_STAGE=finish $(SIGNOFF_ECO_DB) \
 				|| { echo "make signoff: $$target on the ECO database failed"; ownstatus=1; }; \
 		  done; exit $$ownstatus ) > $$logs/eco-own.log 2>&1 & ownpid=$$!; \
-		signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-		stamp "ECO run ended"; \
+		judge $(ECO_CONFIG) || status=1; \
 		wait $$ownpid || status=1; cat $$logs/eco-own.log; \
 		stamp "ECO own checks ended"; \
 	fi; \
