@@ -65,13 +65,17 @@ result (commit 3db9cbc):
   ECO's own checks (15 min) beside the command's run of the ECO level. The
   ECO's detailed route starts only after the frozen run has ended, so no
   run of the command shares the machine with a detailed route.
-* ``RELEASE=1`` gives both sign-off runs the release bars (``--release``),
-  so that the two further ``signoff run --release`` runs (about 27 min
-  each) are not needed: a release run is the full run with the bars
-  applied.
+* ``RELEASE=1`` was meant to give both sign-off runs the release bars
+  (``--release``) beside ``--record``, so that no further run was needed.
+  The command refuses the two together ("CI and releases compare figures
+  with the record; write it in a run of your own"), which ended both of the
+  release run's sign-off calls at once; the runs were then made by hand in
+  the release clone (runs/release-1.0.rst). Since commit 66f31b2,
+  ``RECORD=1 RELEASE=1`` runs each level twice, the release pass last.
 
-With these the plan's serial 380 minutes, plus the two further runs, come
-to about 340 minutes on the critical path (frozen flow 172, frozen run 26,
-ECO route 61, swaps 10, hold round 38, finishing 6, ECO run 27). The hold
+With the first change, the plan's serial 380 minutes come to about 340
+on the critical path (frozen flow 172, frozen run 26, ECO route 61, swaps
+10, hold round 38, finishing 6, ECO run 27), and each release pass adds
+about 27 minutes a level. The hold
 round's route is not cut; it stays the largest time spent for a small
 result.
