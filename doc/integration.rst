@@ -402,51 +402,53 @@ runs of flagged draws of one or two bindings. Each unit's added flops hang
 on a clock branch of their own, rooted on a BUFx2 at the driver of a net
 three buffers below the clock port.
 
-The best routed ECO database is run eco-11e (runs/eco-11.rst) on the final
-database of run signoff-10. Its final database adds 3,113 instances and
-463.1 µm², removes 30 frozen gates, resizes 5 cells by threshold swaps and
-rewires 34. The added logic of dedupe sits in the free rows west of the
-west shadow column, between 20 and 41 µm in x and 239 and 297 µm in y. The
-following table gives the added instances by unit.
+The ECO database of release 1.0 (run release-1.0, runs/release-1.0.rst)
+is built on the frozen final database of that run, which equals run
+signoff-10's. Its final database adds 3,419 instances and 490.4 µm²,
+removes 145 frozen gates, whose logic it builds anew, resizes 5 cells by
+threshold swaps and rewires 74. The added logic of dedupe sits in the free
+rows west of the west shadow column. The following table gives the added
+instances by unit (``make eco-instances``).
 
 ==================  =========
 Unit                Instances
 ==================  =========
 u_dedupe            2,313
-fan-out buffers     361
-u_expand            275
-repair buffers      85
+fan-out buffers     467
+u_expand            266
+u_intake            211
+repair buffers      83
 clock buffers       46
 u_config_cdc        17
 scan buffers        16
-total               3,113
+total               3,419
 ==================  =========
 
-``make views-eco`` wrote the views of eco-11e's final database, as section
-9.1 lists them, and their read-back gave the figures below, each equal to
-the sign-off command's on the same database. Setup meets at every corner,
-and the worst paths are frozen register-file address paths.
+``make views-eco`` wrote the views of release 1.0's ECO final database, as
+section 9.1 lists them, in the release clone after its ECO stages, and
+their read-back gave the figures below. Setup meets at every corner; the
+worst setup paths are frozen register-file address paths.
 
 =====  ======  ==========  ========  ========  =============
 Mode   Corner  Setup       Hold      clk mean  ring_clk mean
 =====  ======  ==========  ========  ========  =============
-func   SS      +4.4 ps     +18.4 ps  333.2 ps  153.1 ps
-func   TT      +158.7 ps   +8.1 ps   247.4 ps  110.7 ps
-func   FF      +202.7 ps   -2.0 ps   200.2 ps  87.8 ps
-shift  SS      +5467.3 ps  +18.4 ps  333.2 ps  153.1 ps
-shift  TT      +5590.0 ps  +8.1 ps   247.4 ps  110.7 ps
-shift  FF      +5650.8 ps  -2.0 ps   200.2 ps  87.8 ps
+func   SS      +2.8 ps     +18.9 ps  333.5 ps  152.9 ps
+func   TT      +154.4 ps   +7.9 ps   247.7 ps  110.5 ps
+func   FF      +198.0 ps   -2.6 ps   200.5 ps  87.6 ps
+shift  SS      +5463.7 ps  +18.9 ps  333.5 ps  152.9 ps
+shift  TT      +5584.5 ps  +7.9 ps   247.7 ps  110.5 ps
+shift  FF      +5642.2 ps  -2.6 ps   200.5 ps  87.6 ps
 =====  ======  ==========  ========  ========  =============
 
-The ECO database is not signed off. Hold misses by 2.0 ps at FF on one
-frozen path, frozen clock arrivals move by up to 14.0 ps from signoff-10's
-after the full reroute, and the netlist is not equivalent to the patched
-RTL, so that the lane hold does not reach all of the intake and expand;
-its views, though complete, must not be taken as the late change's. The edit list of commit
-eeb583d is proved equivalent at global route (run eco-11f) but has not been
-routed. ``make eco-instances`` writes the list of every instance that the
-ECO added, removed or changed, and ``make views-eco`` the views of its final
-database.
+The ECO database is not signed off. Hold misses by 2.6 ps at FF on one
+frozen path (u_lookup.lane_result[0].data[85] to
+reorder[0].u_rob.bypass_data[85]), which the hold round's route left
+worse than the swaps had, and the full detailed route moves frozen clock
+arrivals by up to 10.4 ps at SS and 6.6 ps at FF from signoff-10's. The
+command proves the final netlist equivalent to the ECO synthesis. Its
+views are complete, but they are the views of a database that is not
+signed off. ``make eco-instances`` writes the list of every instance that
+the ECO added, removed or changed.
 
 For the chip, the change gives ring command code 2 (shadow invalidate, with
 a stage argument) and the rebind_all bits [23:20] of the draw header their

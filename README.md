@@ -20,58 +20,64 @@ files in the centre, shadow sets in the north.
 
 ## Status
 
-The frozen block is **signed off**: run signoff-10, one `make signoff
-SIGNOFF_ECO=0 RECORD=1` from a clean checkout of commit 94f1bf3, ended
-**SIGNOFF PASS** with every own check passing (runs/signoff-10.rst). Its
-hand-off views are built and read back by `make views` (integration notes,
-section 9).
+Release 1.0 is run release-1.0 (runs/release-1.0.rst): one `make signoff
+RECORD=1 RELEASE=1` from a fresh clone of commit 3db9cbc with an empty
+build folder, both levels, started at the session's sixth minute. The
+command refused that commit's combined `--record --release` calls, so the
+sign-off runs were made by hand in the same clone on the same databases
+(fixed in commit 66f31b2, which runs the record and the release bars in
+runs of their own).
 
-The late change (`thames_dhr_eco`) is **not signed off**. Its best routed
-database is eco-11e (runs/eco-11.rst, ECO files of commit 91100a6 with the
-hold round of c0cc1d4): it routes with no violation and meets setup at
-every corner, but `signoff run signoff/thames_dhr_eco.toml` ends SIGNOFF
-FAIL. Hold misses by 2.0 ps at FF on one frozen path, the full reroute
-moves frozen clock arrivals by up to 14.0 ps, and its netlist is not
-equivalent to the patched RTL: the lane hold does not reach all of the
-intake and expand, and the late bench fails on the final netlist. The
-committed ECO flow (commit eeb583d and later) builds a database that the
-command proves equivalent at global route (eco-11f), which has not been
-routed. signoff/pending lists each miss with its figure and cause.
+The frozen block is **signed off**, with the release bars: `signoff run
+signoff/thames_dhr.toml --release` ended **SIGNOFF PASS** (29 passed, its
+record check 22 of 22 against signoff-10's figures), and every own check
+passed. The release rebuilt run signoff-10's databases stage by stage
+(same cells, places, connections and wire lengths).
 
-Release 1.0 has not been made: its run needs a session of its own from the
-first minute (plan in runs/release-plan.rst). The frozen figures come from
-commit 94f1bf3 (run signoff-10) and the late change's from commits 91100a6
-and c0cc1d4 (run eco-11e) and eeb583d (run eco-11f).
+The late change (`thames_dhr_eco`) is **not signed off**. Release 1.0's
+ECO database is the first route of the edit list of commit eeb583d: it
+routes with no violation, meets setup at every corner (+2.8 ps at SS) and
+its final netlist is proved equivalent to the ECO synthesis by the
+command, but `signoff run signoff/thames_dhr_eco.toml --record` ended
+without a verdict: it and the `--release` run of the level were stopped
+46 minutes in, before gatesim, mutants and drc had ended, so that the
+session could land. Every check that ended passed except hold at FF and
+two stale pending rows (equiv and rtl, which now prove the netlist). Hold misses by 2.6 ps at FF on one frozen path, and
+check-clocks finds frozen clock arrivals moved by up to 10.4 ps at SS,
+since the full detailed route lays every frozen clock net anew.
+signoff/pending lists each miss with its figure and cause.
 
 ## Targets and results
 
-Each figure names the run that made it. The frozen level is run
-signoff-10 (commit 94f1bf3); the late change's level is run eco-11e
-(commit 91100a6 with c0cc1d4's hold round, runs/eco-11.rst).
+Each figure names the run that made it. Both columns are run release-1.0
+(commit 3db9cbc, runs/release-1.0.rst). Its frozen figures equal run
+signoff-10's (commit 94f1bf3) one by one, apart from a run time and the
+bench's shortest run; the late change's figures are its first routed
+database of the edit list of commit eeb583d.
 
-| Target | Specification | Frozen (signoff-10) | Late change (eco-11e) |
+| Target | Specification | Frozen (release-1.0) | Late change (release-1.0) |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1176 ps | met, +15.6 ps | met, +4.4 ps |
+| Core clock, setup at SS with 5% OCV | 1176 ps | met, +15.6 ps | met, +2.8 ps |
 | Ring clock | 5 ns | met | met |
-| Hold at SS, TT and FF | met | met, +0.3 ps at FF after six swaps | **-2.0 ps at FF** on one frozen path; +18.4 ps SS, +8.1 ps TT |
-| Shift mode | 10 ns, setup and hold | met | setup met; hold -2.0 ps at FF (the same path) |
-| Port registers | within 58.8 ps of the mean arrival | -33.4 to +23.6 ps at SS (check-clocks) | all within the window at SS and FF (check-clocks); port skew 36.0 ps (command) |
-| Frozen clock arrivals (late change) | within 1 ps of signoff-10 | n/a | **up to +14.0 ps at SS, +8.7 ps at FF** (8,173 and 6,467 flops over 1 ps; check-clocks) |
+| Hold at SS, TT and FF | met | met, +0.3 ps at FF after six swaps | **-2.6 ps at FF** on one frozen path; +18.9 ps SS, +7.9 ps TT |
+| Shift mode | 10 ns, setup and hold | met | setup met; hold -2.6 ps at FF (the same path) |
+| Port registers | within 58.8 ps of the mean arrival | -33.4 to +23.6 ps at SS (check-clocks) | all within the window at SS and FF (check-clocks) |
+| Frozen clock arrivals (late change) | within 1 ps of signoff-10 | n/a | **up to +10.4 ps at SS, +6.6 ps at FF** (8,834 and 6,648 flops over 1 ps; check-clocks) |
 | Slew, capacitance, fan-out | Liberty's limits | met | met |
 | 64-binding all-hit draw | at most 32 cycles | 32 | 32; flagged draw 32 |
 | Hit latency | at most 8 cycles | 7 | 7 |
-| Testbench on the RTL | every run passes | 15 of 15 | 16 of 16 (late cases Q1 to Q9 included) |
-| Testbench on the netlists | every run passes | 22 of 22 | **late run fails on the final netlist** (23 of 24) |
-| Mutants, coverage | 85%/70% of mutants, 90% of lines and branches | pass | pass |
-| Equivalence | final netlist equals synthesis and RTL | pass | **191 registers differ** (eco-11f at global route: all proved) |
+| Testbench on the RTL | every run passes | 15 of 15 | 16 of 16 (late cases Q1 to Q9, lone_leave and plain_leave included) |
+| Testbench on the netlists | every run passes | 22 of 22 | **not decided**: the run was stopped before gatesim ended (eco-11e: late run failed) |
+| Mutants, coverage | 85%/70% of mutants, 90% of lines and branches | pass | coverage pass; mutants not decided (run stopped) |
+| Equivalence | final netlist equals synthesis and RTL | pass | pass (12,139 registers) |
 | Control outputs after reset | never unknown | 10 of 10 (check-xprop) | 10 of 10 (check-xprop) |
 | Scan shift | every chain shifts | 16 of 16 (check-scan) | 16 of 16 (check-scan) |
-| SLVT share | at most 32% of cells | 7.9% (check-vt) | 8.0% of 87,684 (check-vt) |
+| SLVT share | at most 32% of cells | 7.9% (check-vt) | 8.0% of 87,875 (check-vt) |
 | Outline | 1:2 at 53% utilization | core 151.2 x 302.4 um, 52.8% | same outline |
-| Size | about 50,000 cells | 65,632 synthesized | 68,041 synthesized; 3,113 added cells, 463.1 um2 |
-| Power | reported | 125.2 mW at TT | 126.6 mW at TT |
-| Static IR drop | at most 3% per rail | VDD 2.33%, VSS 2.07% | 2.33% on the worse rail |
-| Routing, DRC, LVS | clean | pass | pass (0 router violations) |
+| Size | about 50,000 cells | 65,632 synthesized | 3,419 added cells, 490.4 um2; 87,875 cells (check-vt) |
+| Power | reported | 125.2 mW at TT | power check passed; figure not recorded (run stopped) |
+| Static IR drop | at most 3% per rail | VDD 2.33%, VSS 2.07% | ir 2 of 2 passed |
+| Routing, DRC, LVS | clean | pass | routing and LVS pass (0 router violations); **DRC not decided** (run stopped) |
 | Antennas | clean | not applicable (no kit rules) | not applicable |
 
 ## Build, test and sign off
@@ -99,14 +105,14 @@ share check.
 | `make eco` | the late change's database: `eco-synth`, `eco-db` (edit list, placement and global route, then repair and timing in sessions of their own), `eco-route`, `eco-vtswap`, `eco-hold` (one hold round on the routed database), `eco-finish` and `eco-instances` |
 | `make views`, `make views-eco` | hand-off views of either final database, read back (integration notes, section 9) |
 | `make check-scan`, `make check-xprop`, `make check-vt`, `make check-floorplan`, `make check-clocks` | the project's own checks of what the command does not measure |
-| `make signoff` | both levels from an empty build folder: the frozen flow, `signoff run signoff/thames_dhr.toml`, the own checks, then `make eco`, `signoff run signoff/thames_dhr_eco.toml` and the same own checks; RECORD=1 renews runs/signoff.csv |
+| `make signoff` | both levels from an empty build folder: the frozen flow, `signoff run signoff/thames_dhr.toml`, the own checks, then `make eco`, `signoff run signoff/thames_dhr_eco.toml` and the same own checks, with steps that share no file side by side; RECORD=1 renews runs/signoff.csv, and RELEASE=1 adds a run of each level with the release bars |
 
 ## Known weaknesses and open items
 
-- thames_dhr_eco is not signed off (signoff/pending): hold -2.0 ps at FF,
-  equivalence, RTL comparison and the late gate-level run fail on eco-11e's
-  netlist, and its frozen clock arrivals move by up to 14 ps. The fixed edit
-  list (eco-11f) is proved equivalent at global route only.
+- thames_dhr_eco is not signed off (signoff/pending): hold -2.6 ps at FF on
+  one frozen path, frozen clock arrivals moved by up to 10.4 ps, and the
+  command's gatesim, mutants and drc checks undecided on release-1.0's ECO
+  database, whose runs were stopped before they ended.
 - The ECO binds its cones to frozen nets by simulated value and structure.
   Only the command's equivalence check proves the result, and on eco-11e it
   did not: random vectors missed differences in rarely reached states, a
@@ -114,7 +120,7 @@ share check.
   their old enables (runs/eco-11.rst, section 4).
 - The late change's full detailed route lays every frozen net anew, frozen
   clock nets included; a route that keeps them has not been made.
-- eco-11f adds 489.9 um2 (target about 450) and 244 buffers that shield
+- The late change adds 490.4 um2 (target about 450) and 244 buffers that shield
   frozen nets, which cost frozen paths a few picoseconds each.
 - The lane hold slows runs of flagged draws of one or two bindings to four
   draws in six cycles per lane (specification section 17.3).
@@ -122,9 +128,12 @@ share check.
   after its frozen partners.
 - The queue proof (`make eco-equiv-queue`) assumes, as the count holds,
   that no write meets a full queue.
-- The release run is estimated at about 6 h 20 min, above a session's six
-  hours of work; the ECO's hold round spends 30 minutes routing six buffers
-  (runs/release-plan.rst).
+- Both levels from an empty folder took 5 h 10 min in release-1.0, and the
+  ECO level's two sign-off runs side by side did not end within the
+  session; the ECO's hold round spends 29 minutes routing seven buffers
+  over the whole die (runs/release-1.0.rst).
+- Bench case plain_leave (E22) catches its fault as a stalled lane, not as
+  the lost mask of its counterexample (specification section 18.5).
 - Hold at FF of the frozen block is met by 0.3 ps only, after threshold
   swaps; the command's DRC draws 100 of 496 windows a run.
 - `duplicates --change --base 54f4cbe` lists 30 pairs, most in the queue
