@@ -275,9 +275,11 @@ reads a copy of the sequential libraries without that condition, made under
 VIEWS_OUT/work at run time, and a top that times shift mode in OpenSTA needs
 the same. Early views have no SPEF and are timed without parasitics.
 
-The read-back of the final database of run signoff-9 gave the figures
-below. Setup and hold are the worst slack of the mode, and the mean clock
-arrival is the reference of the port delays.
+The read-back of the frozen final database of run release-1.0, which
+rebuilt signoff-9's and signoff-10's databases unchanged, gave the figures
+below, the same as those of signoff-9's views. Setup and hold are the
+worst slack of the mode, and the mean clock arrival is the reference of
+the port delays.
 
 =====  ======  ==========  ========  ========  =============
 Mode   Corner  Setup       Hold      clk mean  ring_clk mean
@@ -292,7 +294,7 @@ shift  FF      +5651.1 ps  +0.3 ps   198.5 ps  86.2 ps
 
 Both modes are fully constrained at every corner, with no negative slack,
 and every setup and hold figure equals the sign-off command's slack of that
-run.
+run to 0.1 ps.
 
 9.2 Clock and port timing
 -------------------------
@@ -324,8 +326,8 @@ The Liberty views carry the same timing as arcs of the block's pins. The
 read-back step of ``make views`` prints, for each corner, the earliest and
 latest clock arrival at the block's registers and SRAM clock pins, the
 clock-to-output at the 4 fF load of the SDC, and the largest setup and hold
-over the inputs of each clock. Those of signoff-9's final database are
-listed below (clk).
+over the inputs of each clock. Those of the frozen views of run
+release-1.0 are listed below (clk); signoff-9's views gave the same.
 
 =======  =================  ==================  ==================  ===============
 Corner   Clock arrival      Clock to output     Setup               Hold
@@ -445,7 +447,9 @@ frozen path (u_lookup.lane_result[0].data[85] to
 reorder[0].u_rob.bypass_data[85]), which the hold round's route left
 worse than the swaps had, and the full detailed route moves frozen clock
 arrivals by up to 10.4 ps at SS and 6.6 ps at FF from signoff-10's. The
-command proves the final netlist equivalent to the ECO synthesis. Its
+sign-off command proves the final netlist equivalent to the ECO synthesis
+and to the patched RTL, and every gate-level run of the bench passes on
+it; DRC, LVS, power (126.7 mW at TT) and static drop (2.33%) pass. Its
 views are complete, but they are the views of a database that is not
 signed off. ``make eco-instances`` writes the list of every instance that
 the ECO added, removed or changed.

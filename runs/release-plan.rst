@@ -79,3 +79,19 @@ on the critical path (frozen flow 172, frozen run 26, ECO route 61, swaps
 about 27 minutes a level. The hold
 round's route is not cut; it stays the largest time spent for a small
 result.
+
+What the release run took
+=========================
+
+Run release-1.0 (runs/release-1.0.rst) made every stage of both levels
+and their own checks in 5 h 10 min, with its sign-off calls refused, and
+a second ``make signoff RECORD=1`` in the same folder in a later session
+remade no stage and ran both levels' ``--record`` runs and own checks in
+1 h 1 min (frozen run 20.9 min, ECO run 26.7 min). The frozen level's
+``--release`` run took 17.4 min more. Had the first invocation's sign-off
+runs not been refused, they would have added about 15 minutes to its
+critical path (the frozen run outlasts the ECO database beside it by about
+5 minutes, and the ECO run its own checks by about 10), so one ``make
+signoff RECORD=1`` from an empty folder comes to about 5 h 25 min; the
+release passes of both levels would add about 45 minutes more, above the
+six hours that a session allows.

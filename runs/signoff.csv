@@ -32,16 +32,16 @@ thames_dhr_eco,bench_miss_head_cycles_lost,26
 thames_dhr_eco,bench_nonconforming_draw_cycles,56
 thames_dhr_eco,bench_workload_end_ns,5183
 thames_dhr_eco,bench_workload_start_ns,1976
-thames_dhr_eco,cell_area_um2,12178.8
+thames_dhr_eco,cell_area_um2,12195.1
 thames_dhr_eco,core_area_um2,45722.9
 thames_dhr_eco,die_area_um2,47038.6
 thames_dhr_eco,excepted_endpoints,2676
 thames_dhr_eco,exceptions,14
-thames_dhr_eco,hold_slack_ns,-0.002023
+thames_dhr_eco,hold_slack_ns,-0.002617
 thames_dhr_eco,max_delays_ns,16.176
 thames_dhr_eco,period_ns,1.176
-thames_dhr_eco,power_mw,126.63
-thames_dhr_eco,setup_slack_ns,0.004448
+thames_dhr_eco,power_mw,126.663
+thames_dhr_eco,setup_slack_ns,0.002783
 thames_dhr_eco,synth_cells,68041
 thames_dhr_eco,timed_endpoints,58613
-thames_dhr_eco,wire_length_um,1.0251e+06
+thames_dhr_eco,wire_length_um,1.02749e+06

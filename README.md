@@ -12,48 +12,58 @@ clock. The block is one flat level, `thames_dhr`, in ASAP7 at 850 MHz, with
 20 SRAM macros. A late change (specification section 17) adds rebind masks
 for flagged draws as an ECO on the signed-off database.
 
-<img src="runs/signoff-9-layout.png" alt="Final layout of run signoff-9" width="300">
+<img src="runs/release-1.0-eco-layout.png" alt="Final late-change layout of run release-1.0" width="300">
 
-The picture is the frozen block's final database (run signoff-9, which
-signoff-10 rebuilt unchanged): cache macros in the south-west, ROB register
-files in the centre, shadow sets in the north.
+The picture is the late change's final database of run release-1.0
+(`make eco-image`): the frozen cells in grey, the 3,419 cells that the
+ECO added in black (most in the free rows of the north-west), the SRAM
+macros hatched and the late change's placement blockage in green.
 
-## Status
+## Release 1.0
 
-Release 1.0 is run release-1.0 (runs/release-1.0.rst): one `make signoff
-RECORD=1 RELEASE=1` from a fresh clone of commit 3db9cbc with an empty
-build folder, both levels, started at the session's sixth minute. The
-command refused that commit's combined `--record --release` calls, so the
-sign-off runs were made by hand in the same clone on the same databases
-(fixed in commit 66f31b2, which runs the record and the release bars in
-runs of their own).
+Release 1.0 is run release-1.0 (runs/release-1.0.rst): `make signoff` of
+both levels in one fresh clone of commit 3db9cbc, with a build folder
+that was empty when it began. The run spanned two sessions in the same
+clone and folder. The first (`make signoff RECORD=1 RELEASE=1`, 5 h 10
+min) made every stage of both levels and the own checks, but the command
+refused that commit's combined `--record --release` calls; the second
+(`make signoff RECORD=1`, 1 h 1 min) remade no stage and ran both
+levels' `--record` runs and own checks. Commit 66f31b2 runs the record
+and the release bars as separate passes.
 
 The frozen block is **signed off**, with the release bars: `signoff run
-signoff/thames_dhr.toml --release` ended **SIGNOFF PASS** (29 passed, its
-record check 22 of 22 against signoff-10's figures), and every own check
-passed. The release rebuilt run signoff-10's databases stage by stage
-(same cells, places, connections and wire lengths).
+signoff/thames_dhr.toml --record` ended SIGNOFF PASS (28 passed), and the
+`--release` run that followed ended **SIGNOFF PASS** with its record
+check passing. Every own check passed. The release rebuilt run
+signoff-10's databases stage by stage (same cells, places, connections
+and wire lengths) and recorded signoff-10's figures value for value.
 
-The late change (`thames_dhr_eco`) is **not signed off**. Release 1.0's
-ECO database is the first route of the edit list of commit eeb583d: it
-routes with no violation, meets setup at every corner (+2.8 ps at SS) and
-its final netlist is proved equivalent to the ECO synthesis by the
-command, but `signoff run signoff/thames_dhr_eco.toml --record` ended
-without a verdict: it and the `--release` run of the level were stopped
-46 minutes in, before gatesim, mutants and drc had ended, so that the
-session could land. Every check that ended passed except hold at FF and
-two stale pending rows (equiv and rtl, which now prove the netlist). Hold misses by 2.6 ps at FF on one frozen path, and
-check-clocks finds frozen clock arrivals moved by up to 10.4 ps at SS,
-since the full detailed route lays every frozen clock net anew.
+The late change (`thames_dhr_eco`) is **not signed off**. `signoff run
+signoff/thames_dhr_eco.toml --record` ended SIGNOFF FAIL: hold misses by
+2.6 ps at FF on one frozen path in func and shift mode (the open slack
+item), and three stale pending rows of commit 3db9cbc (equiv, rtl,
+gatesim) failed because their checks now pass; those rows are removed.
+Its database is the first route of the edit list of commit eeb583d: it
+routes with no violation, meets setup at every corner (+2.8 ps at SS),
+is proved equivalent to the ECO synthesis and the patched RTL, passes
+every gate-level run, the mutants, DRC, LVS, power and IR checks. The
+project's check-clocks fails on it: frozen clock arrivals move by up to
+10.4 ps at SS, since the full detailed route lays every frozen clock net
+anew. Its release bars were not run, since its open item fails them.
 signoff/pending lists each miss with its figure and cause.
+
+The hand-off views of both final databases were written from the run's
+databases and read back (`make views`, `make views-eco`; integration
+notes, sections 9.1 and 9.4); each read-back's setup and hold equal the
+command's slack of its level.
 
 ## Targets and results
 
 Each figure names the run that made it. Both columns are run release-1.0
-(commit 3db9cbc, runs/release-1.0.rst). Its frozen figures equal run
-signoff-10's (commit 94f1bf3) one by one, apart from a run time and the
-bench's shortest run; the late change's figures are its first routed
-database of the edit list of commit eeb583d.
+(commit 3db9cbc, runs/release-1.0.rst), from its second session's
+`--record` runs and own checks. Its frozen figures equal run signoff-10's
+(commit 94f1bf3); the late change's figures are its first routed database
+of the edit list of commit eeb583d.
 
 | Target | Specification | Frozen (release-1.0) | Late change (release-1.0) |
 |---|---|---|---|
@@ -66,18 +76,18 @@ database of the edit list of commit eeb583d.
 | Slew, capacitance, fan-out | Liberty's limits | met | met |
 | 64-binding all-hit draw | at most 32 cycles | 32 | 32; flagged draw 32 |
 | Hit latency | at most 8 cycles | 7 | 7 |
-| Testbench on the RTL | every run passes | 15 of 15 | 16 of 16 (late cases Q1 to Q9, lone_leave and plain_leave included) |
-| Testbench on the netlists | every run passes | 22 of 22 | **not decided**: the run was stopped before gatesim ended (eco-11e: late run failed) |
-| Mutants, coverage | 85%/70% of mutants, 90% of lines and branches | pass | coverage pass; mutants not decided (run stopped) |
-| Equivalence | final netlist equals synthesis and RTL | pass | pass (12,139 registers) |
+| Testbench on the RTL | every run passes | 11 of 11 tests (bench 15 of 15 items) | 12 of 12 tests (bench 16 of 16 items; late cases Q1 to Q9; lone_leave and plain_leave joined after the run's commit) |
+| Testbench on the netlists | every run passes | 22 of 22 (11 tests on each netlist, four seeds) | 24 of 24 (12 tests on the synthesized and the final netlist, four seeds) |
+| Mutants, coverage | 85%/70% of mutants, 90% of lines and branches | pass | pass (mutants 100%, lines and branches 100%) |
+| Equivalence | final netlist equals synthesis and RTL | pass | pass (12,139 registers against synthesis, 12,405 against the RTL) |
 | Control outputs after reset | never unknown | 10 of 10 (check-xprop) | 10 of 10 (check-xprop) |
 | Scan shift | every chain shifts | 16 of 16 (check-scan) | 16 of 16 (check-scan) |
 | SLVT share | at most 32% of cells | 7.9% (check-vt) | 8.0% of 87,875 (check-vt) |
 | Outline | 1:2 at 53% utilization | core 151.2 x 302.4 um, 52.8% | same outline |
 | Size | about 50,000 cells | 65,632 synthesized | 3,419 added cells, 490.4 um2; 87,875 cells (check-vt) |
-| Power | reported | 125.2 mW at TT | power check passed; figure not recorded (run stopped) |
-| Static IR drop | at most 3% per rail | VDD 2.33%, VSS 2.07% | ir 2 of 2 passed |
-| Routing, DRC, LVS | clean | pass | routing and LVS pass (0 router violations); **DRC not decided** (run stopped) |
+| Power | reported | 125.2 mW at TT | 126.7 mW at TT |
+| Static IR drop | at most 3% per rail | VDD 2.33%, VSS 2.07% | 2.33% at worst (ir 2 of 2 passed) |
+| Routing, DRC, LVS | clean | pass | pass (0 router violations) |
 | Antennas | clean | not applicable (no kit rules) | not applicable |
 
 ## Build, test and sign off
@@ -110,9 +120,10 @@ share check.
 ## Known weaknesses and open items
 
 - thames_dhr_eco is not signed off (signoff/pending): hold -2.6 ps at FF on
-  one frozen path, frozen clock arrivals moved by up to 10.4 ps, and the
-  command's gatesim, mutants and drc checks undecided on release-1.0's ECO
-  database, whose runs were stopped before they ended.
+  one frozen path in func and shift mode, which the hold round's own route
+  left worse than the threshold swaps had, and frozen clock arrivals moved
+  by up to 10.4 ps (check-clocks). No second hold round and no hold margin
+  on the hold round's route have been tried.
 - The ECO binds its cones to frozen nets by simulated value and structure.
   Only the command's equivalence check proves the result, and on eco-11e it
   did not: random vectors missed differences in rarely reached states, a
@@ -128,10 +139,13 @@ share check.
   after its frozen partners.
 - The queue proof (`make eco-equiv-queue`) assumes, as the count holds,
   that no write meets a full queue.
-- Both levels from an empty folder took 5 h 10 min in release-1.0, and the
-  ECO level's two sign-off runs side by side did not end within the
-  session; the ECO's hold round spends 29 minutes routing seven buffers
-  over the whole die (runs/release-1.0.rst).
+- The release run does not fit one session: both levels' stages and own
+  checks from an empty folder took 5 h 10 min, and its sign-off runs were
+  made by a second `make signoff RECORD=1` in a second session (1 h 1 min,
+  no stage remade). The ECO's hold round spends 29 minutes routing seven
+  buffers over the whole die (runs/release-1.0.rst).
+- Release 1.0's bench is commit 3db9cbc's, without the late cases
+  lone_leave and plain_leave, which CI runs on later commits.
 - Bench case plain_leave (E22) catches its fault as a stalled lane, not as
   the lost mask of its counterexample (specification section 18.5).
 - Hold at FF of the frozen block is met by 0.3 ps only, after threshold
@@ -142,10 +156,12 @@ share check.
   record of cells and nets repeats flow/repair.tcl's. They are left as they
   are.
 - Weaknesses recorded before release 1.0 are kept in runs/history.rst.
-- Limits that misstate the requirements: the locked `cells = 100000` is
-  twice the requirements' estimate of about 50,000 cells, and the locked
-  port budgets give the scan ports a budget in shift mode only (the project
-  adds the intake's 530 ps in func mode).
+- Two locked limits are not what they may seem, though neither misstates
+  the requirements. `cells = 100000` is a ceiling at twice the
+  requirements' estimate of about 50,000 cells, not a target; the block
+  synthesizes to 65,632 cells. The scan ports' locked budgets cover shift
+  mode only and leave func mode to the project, whose func configuration
+  gives scan_* the intake's 530 ps.
 
 ## Repository
 
