@@ -316,11 +316,11 @@ port registers from the mean        -33.4 to +23.6 ps      -22.4 to +15.7 ps
 SRAM clock pins ahead of the mean   13.1 to 70.9 ps        2.5 to 38.7 ps
 ==================================  =====================  ====================
 
-These figures were measured on the final database of run signoff-9, which
-run signoff-10 rebuilt unchanged, whose port registers all lie within the
-58.8 ps. Two shadow-set SRAMs lead the
-mean by 70.9 and 70.4 ps at SS, more than the plan's ~50 ps; the paths into
-them keep +53.6 and +22.9 ps of setup.
+These figures were measured on the frozen final database of run
+release-1.0, which rebuilt signoff-9's and signoff-10's unchanged and gave
+their figures; its port registers all lie within the 58.8 ps. Two
+shadow-set SRAMs lead the mean by 70.9 and 70.4 ps at SS, more than the
+plan's ~50 ps; the paths into them keep +53.6 and +22.9 ps of setup.
 
 The Liberty views carry the same timing as arcs of the block's pins. The
 read-back step of ``make views`` prints, for each corner, the earliest and
@@ -359,12 +359,14 @@ signoff-1, grid of that run         4.46% (31.2 mV)              4.04% (28.3 mV)
 signoff-1, present grid (probe)     2.64% (18.5 mV)              2.13% (14.9 mV)
 signoff-6, present grid             2.33% (16.3 mV)              2.07% (14.5 mV)
 signoff-9, -10, present grid        2.33% (16.3 mV)              2.07% (14.5 mV)
+release-1.0, frozen                 2.33% (16.3 mV)              2.07% (14.5 mV)
+release-1.0, late change            2.33% (16.3 mV)              2.07% (14.5 mV)
 ==================================  ===========================  ==============
 
 The probe row is the signoff-1 database with the present grid rebuilt on
-it (run drop-probe-1). The limit is 3% per rail. In signoff-6 and
-signoff-9 the worst drop sits at the cache tag macros of ways 0 and 1 in
-the south-west.
+it (run drop-probe-1). The limit is 3% per rail. In signoff-6, signoff-9
+and both levels of release-1.0 the worst drop sits at the cache tag macros
+of ways 0 and 1 in the south-west.
 
 9.4 Late change
 ---------------

@@ -86,7 +86,7 @@ of the edit list of commit eeb583d.
 | Outline | 1:2 at 53% utilization | core 151.2 x 302.4 um, 52.8% | same outline |
 | Size | about 50,000 cells | 65,632 synthesized | 3,419 added cells, 490.4 um2; 87,875 cells (check-vt) |
 | Power | reported | 125.2 mW at TT | 126.7 mW at TT |
-| Static IR drop | at most 3% per rail | VDD 2.33%, VSS 2.07% | 2.33% at worst (ir 2 of 2 passed) |
+| Static IR drop | at most 3% per rail | VDD 2.33%, VSS 2.07% | VDD 2.33%, VSS 2.07% |
 | Routing, DRC, LVS | clean | pass | pass (0 router violations) |
 | Antennas | clean | not applicable (no kit rules) | not applicable |
 
