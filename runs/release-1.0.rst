@@ -33,9 +33,9 @@ bars in one call when RECORD=1 and RELEASE=1 are given together; commit
 66f31b2 runs them as separate passes.
 
 What else ran on the machine: in the first session, two CI runs of later
-commits (7a14852 and 8dfe526, on 7 of the 15 cores) and a testbench
-helper's late-bench runs, all before the frozen detailed route's memory
-rose, and a process that raised the out-of-memory priority of every other
+commits (7a14852 and 8dfe526, on 7 of the 15 cores) and short runs of
+the late bench for its new cases, all before the frozen detailed route's
+memory rose, and a process that raised the out-of-memory priority of every other
 tool process so that none could take the routes' memory; in the second,
 that process again, and nothing else until the make had ended.
 
