@@ -187,12 +187,14 @@ lines are stale rows of commit 3db9cbc's signoff/pending, each of which
 now names a check with nothing left to fail: the final netlist is proved
 equal to the ECO synthesis and the patched RTL (eco-11e's differed in 191
 and 189 registers), and every gate-level run passes on the synthesized
-and the final netlist, 12 tests from four seeds each (eco-11e's late run
+and the final netlist, 12 tests each from the starts seed1, seed2, seed3
+and ones (eco-11e's late run
 failed with 25 errors from the lane hold). The three rows are removed
 from signoff/pending; its hold row stays. With them removed the level
 would still not be signed off, since its slack check stays open.
 
-Its figures against eco-11e's, the edit list's previous route
+Its figures against eco-11e's, the previous routed ECO database (the
+edit list before commit eeb583d's fix)
 (``scripts/compare_figures.py``, 72 equal, 60 differ): setup +2.8 ps at
 SS (+4.4), hold -2.6 ps at FF (-2.0), cells added 3,419 (3,113) and
 removed 145 (30), cell area 12,195.1 um2 (12,178.8), wire length

@@ -77,7 +77,7 @@ of the edit list of commit eeb583d.
 | 64-binding all-hit draw | at most 32 cycles | 32 | 32; flagged draw 32 |
 | Hit latency | at most 8 cycles | 7 | 7 |
 | Testbench on the RTL | every run passes | 11 of 11 tests (bench 15 of 15 items) | 12 of 12 tests (bench 16 of 16 items; late cases Q1 to Q9; lone_leave and plain_leave joined after the run's commit) |
-| Testbench on the netlists | every run passes | 22 of 22 (11 tests on each netlist, four seeds) | 24 of 24 (12 tests on the synthesized and the final netlist, four seeds) |
+| Testbench on the netlists | every run passes | 22 of 22 (11 tests on each netlist, four starts each) | 24 of 24 (12 tests on the synthesized and the final netlist, four starts each) |
 | Mutants, coverage | 85%/70% of mutants, 90% of lines and branches | pass | pass (mutants 100%, lines and branches 100%) |
 | Equivalence | final netlist equals synthesis and RTL | pass | pass (12,139 registers against synthesis, 12,405 against the RTL) |
 | Control outputs after reset | never unknown | 10 of 10 (check-xprop) | 10 of 10 (check-xprop) |
