@@ -651,9 +651,11 @@ The configuration lives in ring_clk flops. A write to any configuration
 register marks the image dirty, and the ring side then sends the whole image
 to clk. The core holds a received image as staged and applies it only between
 draws. Expand takes it in a cycle in which its next binding is the first of a
-draw, holding that binding for the cycle, or in which the intake holds no
-beat. The first image after a core reset is applied as soon as it is
-captured. Expand reads the heap base, the root signature and dedupe_enable
+draw, with both the argument position and the descriptor cursor at 0. If that
+binding is already in the intake, it is held for the cycle. An intake that
+runs empty between two beats of one draw is not a draw boundary, so the image
+waits for the end of the draw. The first image after a core reset is applied
+as soon as it is captured. Expand reads the heap base, the root signature and dedupe_enable
 when it generates a binding, so all bindings of a draw use one image even
 while older bindings are still in flight.
 

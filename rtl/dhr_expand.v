@@ -74,10 +74,10 @@ module dhr_expand (
     // Draw boundary and configuration apply
     // ------------------------------------------------------------------------
     // A pending image holds the first binding of the next draw. It is applied
-    // once nothing of that draw has left, for exactly one cycle.
+    // only at a draw start, never while the intake waits for a later beat.
     wire hold_draw = cfg_pending && !apply_done;
 
-    assign cfg_apply = hold_draw && (!arg_valid[0] || first0);
+    assign cfg_apply = hold_draw && first0;
 
     // ------------------------------------------------------------------------
     // Lane availability
