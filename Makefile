@@ -359,17 +359,17 @@ $(ECO_STAMPS)/db.done: $(ECO_STAMPS)/synth.done $(ECO_START_RESULTS)/$(ECO_START
 # scripts/held_route.py), whose routed wires scripts/splice_wires.py copies
 # back into the database:
 #   clock   every clock net whose pins and cells the ECO did not change; all
-#           signal nets are routed anew (the default)
+#           signal nets are routed anew
 #   signal  as clock, and every frozen signal net that the ECO did not change
 #           and that has no wire on M1 to M3 over a cell that it added, moved
-#           or resized
+#           or resized (the default)
 #   none    no net: the router runs on the database itself, every signal net
 #           loses its wires with ECO_ROUTE_FULL = 1, and ECO_CLEAR_NETS names
 #           kept nets whose wires are removed too, for a router stop on a pin
 #           without an access point (DRT-1231)
 # The route runs on ECO_ROUTE_THREADS threads, and every other step on
 # ECO_CORES.
-ECO_ROUTE_HOLD    ?= clock
+ECO_ROUTE_HOLD    ?= signal
 ECO_ROUTE_THREADS ?= 8
 # The held route's last pass; release-1.0's and eco-11e's routes ended clean
 # after their eighth.
