@@ -402,7 +402,7 @@ and the logic that reads, sets and clears the bits. All new flops are scan
 flops, placed at the tails of the chains of their own clock, so the block
 keeps 16 chains. A lane of expand is held while four flagged draws' markers
 of that lane are in flight (specification, section 17.3), which slows only
-runs of flagged draws of one or two bindings. Each unit's added flops hang
+runs of flagged draws of two bindings. Each unit's added flops hang
 on a clock branch of their own, rooted on a BUFx2 at the driver of a net
 three buffers below the clock port.
 

@@ -241,7 +241,8 @@ Address   Name          Access  Reset       Fields
                                             read 0
 0x00C     HEAP_BASE_HI  RW      0           [7:0] heap base [39:32]
 0x010     CREDITS       RW      16          [5:0] credits the table holds,
-                                            1 to 63, 0 taken as 1
+                                            1 to 63, 0 reads back 0 and is
+                                            used as 1
 0x014     STATUS        R       \-          bit fields in section 6.2
 0x018     COMMAND       W       \-          [3:0] code, [5:4] stage, codes in
                                             section 6.3
@@ -253,7 +254,8 @@ Address   Name          Access  Reset       Fields
                                             c = 0 to 11
 ========  ============  ======  ==========  ===================================
 
-A write to CONTROL, HEAP_BASE_LO, HEAP_BASE_HI, CREDITS or a ROOT_SIG entry
+Every bit outside the listed fields reads 0, and writes to it are ignored. A
+write to CONTROL, HEAP_BASE_LO, HEAP_BASE_HI, CREDITS or a ROOT_SIG entry
 marks the image dirty, and the whole image is then sent to the core. A
 root-signature entry of 0 is one descriptor of stage 0 at slot 0.
 
@@ -322,8 +324,10 @@ configuration.
 ===========
 
 The counters are 32 bits in clk, cleared by the core reset, and wrap. Each
-rises by at most two per cycle, one clk cycle after its event. Their exact
-definitions are listed below.
+rises by at most two per cycle, one edge after the edge at which its event is
+seen at the ports (updates_sent, for example, one edge after the table samples
+``update_valid``). The errors counter is the exception given in its row. Their
+exact definitions are listed below.
 
 ===  ==================  ======================================================
 c    Counter             Counts
@@ -340,7 +344,9 @@ c    Counter             Counts
 6    refetches           gathers loaded into the AR registers again after a
                          refetch drop
 7    errors              read beats with ``l2_rresp`` of 2 or 3, dropped ones
-                         included
+                         included. A beat is counted, and sets axi_error, at
+                         the edge at which ``l2_rready`` rises again after it,
+                         and errors rises one edge later.
 8    updates_sent        updates on the port, one per set bit of update_valid
 9    updates_suppressed  bindings dropped by dedupe
 10   credit_stalls       cycles in which a changed update waited in the output

@@ -425,9 +425,12 @@ the earliest.
 
 A response with SLVERR or DECERR enters the fill buffer but is not written to
 the cache. Its waiters receive an all-zero descriptor, and the entry is freed
-when they are written. The response is counted in the errors counter and sets
-the sticky axi_error bit, which ring command 3 clears. An error response that
-is dropped for a refetch mark is counted too.
+when they are written. The response is counted in the errors counter, and
+sets the sticky axi_error bit, when it leaves the response register (into the
+fill buffer, or dropped), which is the edge at which ``l2_rready`` rises again.
+While the fill buffer still holds an earlier line, that edge can come many
+cycles after the beat. Ring command 3 clears axi_error. An error response
+that is dropped for a refetch mark is counted too.
 
 9. Heap-write hazard
 ====================
@@ -437,7 +440,8 @@ The copy engine reports each heap write twice on the notification port, with
 The pending-write table holds the byte range [base, base + bytes - 1] of up to
 eight writes, one per id, and a range of zero bytes meets no line. A range
 that runs past the top of the address space is clipped there.
-``notify_ready`` is high whenever the core is out of reset. A notification is
+``notify_ready`` rises after the third edge that follows the rise of
+``rst_n`` and stays high until the next core reset. A notification is
 registered as it transfers and takes effect at the next edge. The rules below
 keep stale descriptors out of the cache and out of later lookups.
 
@@ -445,9 +449,11 @@ keep stale descriptors out of the cache and out of later lookups.
    bytes included. It wins over a fill's valid-bit write on the same edge.
 2. A start sets its bit in the overlap vector of each entry whose line meets
    the range, whatever the entry's state. A new entry's vector is computed at
-   allocation against all pending ranges, with a start on the same edge
-   included and an end on the same edge taken out, per id. An end clears its
-   bit in all entries.
+   allocation against all pending ranges, with a start that takes effect at
+   the allocation edge included and an end that takes effect there taken out,
+   per id. Such a notification transferred one edge before the allocation. A
+   start that transfers at the allocation edge sets the bit at the next edge,
+   like any start. An end clears its bit in all entries.
 3. Only entries with a clear overlap vector become the issue candidate. An
    entry that is the candidate, or in the AR registers, when a start meets it
    is still sent on AR.
@@ -1235,10 +1241,10 @@ The markers in flight never wait for emission, so the hold cannot deadlock.
 A flagged marker is counted from its emission edge until the edge after
 its leave, which on hits is five edges. Because emit1 needs emit0 and each
 binding has a fixed lane, a held lane stops all emission of expand within a
-cycle. On hits only draws that are all flagged and bind one or two slots
-meet the hold. Draws of two bindings, every one flagged, then run at four
-draws in six cycles against one draw a cycle in the frozen design, and
-draws of one binding at eight in six cycles against two a cycle. A draw
+cycle. On hits only flagged draws of two bindings are slowed by the hold.
+They run at four draws in six cycles against one draw a cycle in the frozen
+design. The intake takes one beat per edge, so draws of one binding run at
+one a cycle at most, flagged or not, and the hold does not slow them. A draw
 holds one marker, so the hit latency of 7 cycles and the 32-cycle draw,
 flagged or not, are those of the frozen design. Misses, credit stalls and
 split pairs keep a marker in flight for longer and make the hold more

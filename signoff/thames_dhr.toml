@@ -94,7 +94,7 @@ reason = "the command is held in ring_clk while cmd_code loads on the synchroniz
 scheme = "qualified"
 from   = ["u_counters.snapshot"]
 to     = ["u_counters.counter_values"]
-reason = "the counter snapshot is held in clk while its ring_clk copy is clocked by a gate that the synchronized snapshot request enables"
+reason = "the counter snapshot is held in clk while its ring_clk copy is clocked by a gate that the ring side's own snapshot request enables together with the acknowledge synchronized from clk"
 
 # ----------------------------------------------------------------------------
 # Macros

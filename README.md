@@ -149,8 +149,9 @@ share check.
   route the nets that it names again, the held ones among them last.
 - The late change adds 490.4 um2 (target about 450) and 244 buffers that shield
   frozen nets, which cost frozen paths a few picoseconds each.
-- The lane hold slows runs of flagged draws of one or two bindings to four
-  draws in six cycles per lane (specification section 17.3).
+- The lane hold slows runs of flagged draws of two bindings to four draws in
+  six cycles (specification section 17.3). Draws of one binding run at one
+  a cycle, flagged or not.
 - The ring_clk branch of the two added command-crossing flops arrives 45 ps
   after its frozen partners.
 - The queue proof (`make eco-equiv-queue`) assumes, as the count holds,
