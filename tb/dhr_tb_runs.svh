@@ -51,10 +51,14 @@ task automatic set_knobs(int s);
                 table_latency_max = 6;
             end
         end
-        "order": begin
+        "order", "config_gap": begin
             if (knob == KNOB_SLOW_TABLE) begin
                 table_latency_min = 10;
                 table_latency_max = 14;
+            end else if (knob == KNOB_FIXED) begin
+                l2_latency_min = 4;
+                l2_latency_max = 8;
+                arready_stall_percent = 0;
             end
         end
         "axi": begin
@@ -540,6 +544,14 @@ task automatic run_order();
     check_counters("end of order vectors");
     boundary_image_trials(first);
     order_config_boundary();
+
+    // The gap trials run here, from a core reset and with vectors of their
+    // own, because the late change's bench already has the twelve runs that
+    // sign-off allows.
+    wait_quiesce();
+    core_reset();
+    load_vectors("config_gap");
+    run_config_gap();
 endtask
 
 task automatic run_axi();
@@ -752,14 +764,7 @@ task automatic boundary_image_trial(int s, output int next, output int taken, ou
 
     prepare_segment(s);
     send_draws(seg_first_draw(s), seg_draws(s), ok);
-    choice_count = last - choice + 1;
-    for (int i = 0; i < choice_count; i++) begin
-        choice_first[i] = seg_first_expect(choice + i);
-        choice_end[i]   = seg_first_expect(choice + i) + seg_expects(choice + i);
-    end
-    choice_open  = 1;
-    choice_taken = 0;
-    expect_limit = choice_end[choice_count - 1];
+    open_choice(choice, last);
 
     draw_b     = seg_first_draw(choice);
     write_edge = -1;
@@ -791,6 +796,19 @@ task automatic boundary_image_trial(int s, output int next, output int taken, ou
                         s, taken, images, header_time[draw_b], clear_edge));
     $display("boundary segment %0d: B at %0d cycles after the write, image %0d of %0d, read clear %0d cycles after the write",
              s, offset, taken, images, clear_edge - write_edge);
+endtask
+
+// Expected blocks of a draw that may take the image of any segment in
+// [choice, last]
+task automatic open_choice(int choice, int last);
+    choice_count = last - choice + 1;
+    for (int i = 0; i < choice_count; i++) begin
+        choice_first[i] = seg_first_expect(choice + i);
+        choice_end[i]   = seg_first_expect(choice + i) + seg_expects(choice + i);
+    end
+    choice_open  = 1;
+    choice_taken = 0;
+    expect_limit = choice_end[choice_count - 1];
 endtask
 
 task automatic boundary_image_trials(int first);
@@ -839,6 +857,104 @@ task automatic boundary_image_trials(int first);
             error($sformatf("boundary kind %0d: the trials do not straddle the image load", k));
     end
     check_counters("end of boundary trials");
+endtask
+
+// ----------------------------------------------------------------------------
+// Configuration written inside a draw
+// ----------------------------------------------------------------------------
+
+localparam int GAP_WRITE_CYCLES = 20;
+localparam int GAP_HOLD_CYCLES  = 400;
+
+// W under the old image, then draw D, whose header beat transfers alone.
+// The heap base and CONTROL are written while D waits for its second beat,
+// which is offered GAP_HOLD_CYCLES after the header, and N follows D at
+// once under the new image. config_busy covers the write and the crossing
+// only, so it must read clear while D still waits. D may take any image of
+// its choice blocks, but one for all its bindings.
+task automatic config_gap_trial(int s, output int next);
+    int          choice;
+    int          last;
+    int          c;
+    int          draw_d;
+    int          draw_n;
+    int          beats;
+    logic [39:0] base;
+    longint      write_edge;
+    longint      clear_edge;
+    longint      resume_edge;
+    bit          ok;
+    choice = s + 1;
+    last   = choice;
+    while (last + 1 < segment_count && (seg_flags(last + 1) & FLAG_ALTERNATIVE) != 0)
+        last++;
+    c    = last + 1;
+    next = c + 1;
+    if ((seg_flags(choice) & FLAG_CHOICE) == 0 || last - choice + 1 > MAX_CHOICES || c >= segment_count) begin
+        error($sformatf("bench: segment %0d does not start a configuration gap trial", s));
+        next = segment_count;
+        return;
+    end
+
+    prepare_segment(s);
+    send_draws(seg_first_draw(s), seg_draws(s), ok);
+    wait_quiesce();
+
+    open_choice(choice, last);
+    draw_d = seg_first_draw(choice);
+    draw_n = seg_first_draw(c);
+    beats  = 1;
+    while (!beat_mem[draw_first_beat[draw_d] + beats - 1][145])
+        beats++;
+    base        = seg_heap_base(c);
+    write_edge  = NEVER;
+    clear_edge  = NEVER;
+    resume_edge = NEVER;
+    fork
+        begin
+            send_beats(draw_d, 0, 0, 0);
+            while (cycle + 1 < header_time[draw_d] + GAP_HOLD_CYCLES)
+                @(negedge clk);
+            resume_edge = cycle + 1;
+            if (clear_edge == NEVER)
+                error($sformatf("STATUS config_busy still set %0d cycles after the first write, while draw %0d waits for its second beat",
+                                resume_edge - write_edge, draw_d));
+            send_beats(draw_d, 1, beats - 1, 1);
+            open_segment(c);
+            send_draws(draw_n, seg_draws(c), ok);
+        end
+        begin
+            wait (header_time[draw_d] >= 0);
+            repeat (GAP_WRITE_CYCLES) @(negedge clk);
+            write_edge = cycle + 1;
+            ring_write(REG_HEAP_BASE_LO, {base[31:5], 5'd0});
+            ring_write(REG_HEAP_BASE_HI, {24'd0, base[39:32]});
+            ring_write(REG_CONTROL, {31'd0, seg_dedupe(c)});
+            wait_status_clear(STATUS_CONFIG_BUSY, "config_busy", 1, CONFIG_BUSY_LIMIT);
+            clear_edge = cycle + 1;
+            wait_config_idle();
+        end
+    join
+    wait_quiesce();
+
+    if (choice_open)
+        error($sformatf("configuration gap: no update of draw %0d", draw_d));
+    if (header_time[draw_n] <= clear_edge)
+        error($sformatf("configuration gap: the header of draw %0d transferred before config_busy read clear", draw_n));
+    $display("configuration gap: draw %0d of %0d beats, header at edge %0d, writes from edge %0d, config_busy read clear at edge %0d, second beat offered at edge %0d, image %0d of %0d",
+             draw_d, beats, header_time[draw_d], write_edge, clear_edge, resume_edge, choice_taken, choice_count);
+endtask
+
+task automatic run_config_gap();
+    int s;
+    int next;
+    s = 0;
+    while (s < segment_count) begin
+        config_gap_trial(s, next);
+        s = next;
+    end
+    choice_count = 0;
+    check_counters("end of config_gap");
 endtask
 
 // ----------------------------------------------------------------------------

@@ -259,6 +259,7 @@ module thames_dhr_tb;
             "ring":          run_ring();
             "order":         run_order();
             "nonconforming": run_nonconforming();
+            "config_gap":    run_config_gap();
             "reset_core":    run_reset_core();
             "reset_ring":    run_reset_ring();
             "reset_both":    run_reset_both();

@@ -232,14 +232,19 @@ def config_of(registers):
     return Config(heap_base, signature, values[REG_CREDITS], bool(values[REG_CONTROL] & 1))
 
 
-def images_between(old, new):
+def images_between(old, new, order=None):
     # Images that the core may apply while the testbench writes the changed
-    # registers one by one, in the order of Config.registers
+    # registers one by one, in the order of Config.registers unless order
+    # lists the addresses
     registers = old.registers()
+    wanted = dict(new.registers())
+    if order is None:
+        order = [address for address, _ in registers]
     images = [old.copy()]
-    for i, (address, value) in enumerate(new.registers()):
-        if registers[i][1] != value:
-            registers[i] = (address, value)
+    for address in order:
+        i = [a for a, _ in registers].index(address)
+        if registers[i][1] != wanted[address]:
+            registers[i] = (address, wanted[address])
             images.append(config_of(registers))
     return images
 
@@ -659,6 +664,61 @@ def boundary_trial(run, base, kind, trial, offset, line):
         assert all(sent) and model.shadow == run.model.shadow
 
 
+# Configuration written while a draw waits for its second beat. W leaves a
+# known value in every slot that D binds, D's header beat transfers alone,
+# and the heap base and CONTROL change before D's other beats follow, with
+# N right behind. D may take any image from the old to the new one, the
+# same for all its bindings, and N only the new one. Argument r of D finds
+# in its slots, by r mod 3:
+#   0  the new image's descriptors, sent by the new image only because its
+#      dedupe_enable is 0
+#   1  the old image's descriptors, dropped by the old image
+#   2  descriptors of neither image
+# N reads the arguments of kind 1 from D's lines under the old image and the
+# others from D's lines under the new one, so that after either image some
+# of N's bindings equal the shadow.
+GAP_ARGUMENTS = (3, 6, 16)
+GAP_OLD_BASE = 0x01_F000_0000
+GAP_NEW_BASE = 0x02_1000_0000
+
+
+def run_config_gap(heap):
+    run = Run("config_gap", heap, 13)
+    signature = [RootArgument(r % 4, 4 * r, 4) for r in range(ROOT_ARGS)]
+    old = Config(GAP_OLD_BASE, signature, dedupe_enable=True)
+    new = Config(GAP_NEW_BASE, signature, dedupe_enable=False)
+    new_dedupe = Config(GAP_NEW_BASE, signature, dedupe_enable=True)
+    images = images_between(old, new, [REG_HEAP_BASE_LO, REG_HEAP_BASE_HI, REG_CONTROL])
+    shift = (GAP_NEW_BASE - GAP_OLD_BASE) >> 5
+
+    for trial, arguments in enumerate(GAP_ARGUMENTS):
+        kinds = [r % 3 for r in range(arguments)]
+        held = [shift + 128 * trial + 4 * r for r in range(arguments)]
+        warm = [i + (shift, 0, 512)[k] for i, k in zip(held, kinds)]
+        after = [i - shift if k == 1 else i for i, k in zip(held, kinds)]
+        each = [k for k in kinds for _ in range(4)]
+
+        run.segment(old, knob=KNOB_FIXED)
+        run.draw(warm)
+        for image, dropped in ((old, 1), (new_dedupe, 0), (new, None)):
+            model = copy.deepcopy(run.model)
+            sent = [b.sent for b in model.draw(image, draw_beats(0, held))]
+            assert sent == [k != dropped for k in each]
+        others = run.choice(held, images, knob=KNOB_FIXED)
+
+        # With dedupe_enable 1, N would drop some bindings after either image
+        for model, dropped in ((others[0], (1,)), (run.model, (0, 2))):
+            model = copy.deepcopy(model)
+            sent = [b.sent for b in model.draw(new_dedupe, draw_beats(0, after))]
+            assert sent == [k not in dropped for k in each]
+        run.segment(new, knob=KNOB_FIXED)
+        run.draw(after)
+        for model in others:
+            sent = [b.sent for b in model.draw(new, draw_beats(0, after))]
+            assert all(sent) and model.shadow == run.model.shadow
+    return run
+
+
 def run_nonconforming(heap):
     run = Run("nonconforming", heap, 8)
     # Counts 3 and 5 on even indices put 40 bindings in one bank, and each
@@ -833,7 +893,7 @@ def main():
     write_heap(heap)
     runs = [run_workload, run_misses, run_hazard, run_credits, run_axi, run_ring,
             run_order, run_nonconforming, run_reset_core, run_reset_ring, run_reset_both,
-            run_late]
+            run_late, run_config_gap]
     for make in runs:
         run = make(heap)
         run.write()
