@@ -81,7 +81,7 @@ SIGNOFF_ECO_DB = CHECK_DB_finish=$(ECO_FINAL).odb CLOCK_DB_finish=$(ECO_FINAL).o
 	SCAN_DB=$(ECO_FINAL).odb SCAN_BUILD=$(BUILD)/scan-eco \
 	XPROP_NETLIST=$(ECO_FINAL).v XPROP_BUILD=$(BUILD)/xprop-eco
 
-signoff: finish defs
+signoff: finish fix-synth defs
 	@status=0; logs=$(SIGNOFF_LOGS); mkdir -p $$logs; rm -f $$logs/*; \
 	stamp() { echo "make signoff: $$(date -u +%H:%M:%S) $$*"; }; \
 	judge() { result=0; for pass in $(or $(strip $(SIGNOFF_PASSES)),plain); do \

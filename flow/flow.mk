@@ -13,18 +13,36 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_7
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/thames_dhr/base
 FLOW_STAMPS  = $(FLOW_BUILD)/stamps
 
+# ----------------------------------------------------------------------------
+# Base RTL
+# ----------------------------------------------------------------------------
+
+# The database is laid out from the RTL before the configuration-apply fix,
+# which flow/fix.patch holds, and the fix stage below makes that change as
+# an ECO on the routed database. The base RTL is rtl/ with the patch taken
+# back, in a copy.
+FLOW_BASE     = $(FLOW_BUILD)/base
+FLOW_BASE_RTL = $(patsubst rtl/%,$(FLOW_BASE)/rtl/%,$(wildcard rtl/*.v))
+
+$(FLOW_BASE)/rtl.done: $(wildcard rtl/*.v) flow/fix.patch
+	rm -rf $(FLOW_BASE)
+	mkdir -p $(FLOW_BASE)
+	cp -r rtl $(FLOW_BASE)/
+	patch -R -p1 -s -d $(FLOW_BASE) < flow/fix.patch
+	touch $@
+
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_BUILD)) \
 	NUM_CORES=8 \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	VERILOG_FILES='$(abspath $(FLOW_BASE_RTL))'
 
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-FLOW_INPUTS_synth     = $(or $(VERILOG_FILES),$(wildcard rtl/*.v)) \
-                        $(wildcard constraints/*.sdc) flow/config.mk flow/scan_flops.v
+FLOW_INPUTS_synth     = $(wildcard constraints/*.sdc) flow/config.mk flow/scan_flops.v
 FLOW_INPUTS_floorplan = $(FLOW_STAMPS)/synth.done flow/setup.tcl flow/scan.tcl \
                         flow/floorplan.tcl flow/pdn.tcl flow/layer_rc.tcl
 FLOW_INPUTS_place     = $(FLOW_STAMPS)/floorplan.done flow/scan.tcl flow/place.tcl \
@@ -37,14 +55,18 @@ FLOW_INPUTS_grt       = $(FLOW_STAMPS)/cts.done flow/config.mk flow/layer_rc.tcl
 FLOW_INPUTS_route     = $(FLOW_STAMPS)/grt.done flow/config.mk
 FLOW_INPUTS_repair    = $(FLOW_STAMPS)/route.done flow/config.mk flow/repair.tcl flow/repair_route.tcl flow/scan_out.tcl \
                         $(wildcard constraints/*.sdc)
-FLOW_INPUTS_finish    = $(FLOW_STAMPS)/$(FLOW_BEFORE_FINISH).done flow/config.mk flow/final.tcl
+FLOW_INPUTS_finish    = $(FLOW_STAMPS)/fix.done flow/config.mk flow/final.tcl
 
 # ORFS decides by file dates. Each stage here is redone only when the
 # checksum of its inputs changes, and then runs the ORFS steps unconditionally.
+# Synthesis reads the base RTL, summed by its names under rtl/.
 $(FLOW_STAMPS)/%.sum: flow-force
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out %.done,$(FLOW_INPUTS_$*)) > $@.new
+	@rm -f $@.new
+	@$(if $(filter synth,$*),cd $(FLOW_BASE) && sha256sum rtl/*.v > $(abspath $@.new))
+	@sha256sum $(filter-out %.done,$(FLOW_INPUTS_$*)) >> $@.new
 	@$(if $(FLOW_SETTINGS_$*),echo '$(FLOW_SETTINGS_$*)' >> $@.new)
+	@$(if $(FLOW_STAMP_$*),echo '$(FLOW_STAMP_$*)' >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: flow-force
@@ -53,6 +75,8 @@ flow-force:
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
+
+$(FLOW_STAMPS)/synth.sum: $(FLOW_BASE)/rtl.done
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum
 	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth > $(FLOW_BUILD)/synth.log 2>&1 \
@@ -100,11 +124,13 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/grt.done
 # port step.
 REPAIR_IN_FLOW ?= 0
 ifeq ($(REPAIR_IN_FLOW),1)
-FLOW_BEFORE_FINISH = repair
-REPAIR_OUTPUT      = 5_route.odb
+FLOW_BEFORE_FIX = repair
+REPAIR_OUTPUT   = 5_5_repair.odb
+FIX_INPUT       = 5_5_repair.odb
 else
-FLOW_BEFORE_FINISH = vtswap
-REPAIR_OUTPUT      = 5_5_repair.odb
+FLOW_BEFORE_FIX = vtswap
+REPAIR_OUTPUT   = 5_5_repair.odb
+FIX_INPUT       = 5_5_vt_swap.odb
 endif
 
 # The last few misses of the routed database are mended by threshold swaps
@@ -123,9 +149,11 @@ FLOW_INPUTS_vtswap   = $(FLOW_STAMPS)/route.done flow/config.mk flow/vt_swap.tcl
                        flow/port_registers.tcl $(wildcard constraints/*.sdc)
 FLOW_SETTINGS_vtswap = VTSWAP_SETUP_MARGIN=$(VTSWAP_SETUP_MARGIN) VTSWAP_HOLD_MARGIN=$(VTSWAP_HOLD_MARGIN) \
 	VTSWAP_LIMIT=$(VTSWAP_LIMIT)
+FLOW_STAMP_vtswap    = output 5_5_vt_swap.odb
 
 # The swaps of a routed and filled database in ORFS command $(1)'s results,
-# with logs in folder $(2); the late change's stage uses them too.
+# with logs in folder $(2), into $(3) or else 5_route.odb; the late change's
+# stage uses them too.
 define vtswap_steps
 	REPAIR_INPUT=5_3_fillcell.odb REPAIR_INPUT_SDC=5_route.sdc REPAIR_STEP=before \
 		$(1) run RUN_SCRIPT=$(CURDIR)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_6_vt_swap_extract \
@@ -133,7 +161,7 @@ define vtswap_steps
 		&& grep -q '^repair: extracted' $(2)/vt_swap_extract.log \
 		|| (tail -30 $(2)/vt_swap_extract.log; exit 1)
 	VTSWAP_INPUT=5_3_fillcell.odb VTSWAP_INPUT_SDC=5_route.sdc VTSWAP_SPEF=5_repair_before.spef \
-	VTSWAP_OUTPUT=5_route.odb $(FLOW_SETTINGS_vtswap) \
+	VTSWAP_OUTPUT=$(or $(3),5_route.odb) $(FLOW_SETTINGS_vtswap) \
 		$(1) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_6_vt_swap \
 		> $(2)/vt_swap.log 2>&1 \
 		&& grep -q '^vt_swap: wrote' $(2)/vt_swap.log \
@@ -142,7 +170,7 @@ define vtswap_steps
 endef
 
 $(FLOW_STAMPS)/vtswap.done: $(FLOW_STAMPS)/vtswap.sum $(FLOW_STAMPS)/route.done
-	$(call vtswap_steps,$(FLOW_ORFS),$(FLOW_BUILD))
+	$(call vtswap_steps,$(FLOW_ORFS),$(FLOW_BUILD),5_5_vt_swap.odb)
 	touch $@
 
 # Nets whose wires are removed beside the changed nets' wires, besides those
@@ -197,7 +225,63 @@ $(FLOW_STAMPS)/repair.done: $(FLOW_STAMPS)/repair.sum $(FLOW_STAMPS)/route.done
 	done
 	touch $@
 
-$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.sum $(FLOW_STAMPS)/$(FLOW_BEFORE_FINISH).done
+# The configuration-apply fix (flow/fix.tcl) edits the swapped database and
+# routes its changed nets globally, and flow/repair_route.tcl routes them in
+# detail, fills and extracts, into 5_route.odb, the finishing steps' input.
+# A detailed route that stops on DRT-1231 is run again with the named nets'
+# wires removed too, as in the repair round.
+FLOW_INPUTS_fix = $(FLOW_STAMPS)/$(FLOW_BEFORE_FIX).done flow/config.mk flow/fix.tcl flow/fix.patch \
+                  flow/repair_route.tcl $(wildcard constraints/*.sdc)
+FIX_CLEAR_FILE  = $(FLOW_RESULTS)/5_repair_clear_nets.txt
+
+$(FLOW_STAMPS)/fix.done: $(FLOW_STAMPS)/fix.sum $(FLOW_STAMPS)/$(FLOW_BEFORE_FIX).done
+	@rm -f $(FIX_CLEAR_FILE); \
+	for attempt in $$(seq 1 $(REPAIR_ATTEMPTS)); do \
+		clear="$$(cat $(FIX_CLEAR_FILE) 2>/dev/null | sort -u | tr '\n' ' ')"; \
+		echo "fix: attempt $$attempt, wires also removed from: $$clear"; \
+		FIX_INPUT=$(FIX_INPUT) FIX_INPUT_SDC=5_route.sdc FIX_OUTPUT=5_6_fix_grt.odb FIX_CLEAR_NETS="$$clear" \
+			$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fix.tcl RUN_LOG_NAME_STEM=5_6_fix \
+			> $(FLOW_BUILD)/fix.log 2>&1 \
+			&& grep -q '^fix: wrote' $(FLOW_BUILD)/fix.log \
+			|| { tail -30 $(FLOW_BUILD)/fix.log; exit 1; }; \
+		grep '^fix:' $(FLOW_BUILD)/fix.log | grep -v 'wires of .* removed$$'; \
+		lines=$$(cat $(FIX_CLEAR_FILE) 2>/dev/null | sort -u | wc -l); \
+		REPAIR_GUIDED=5_6_fix_grt.odb REPAIR_INPUT_SDC=5_route.sdc REPAIR_STEP=after REPAIR_OUTPUT=5_route.odb \
+			$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_5_repair_route \
+			> $(FLOW_BUILD)/fix_route.log 2>&1 \
+			&& grep -q '^repair: routed and wrote' $(FLOW_BUILD)/fix_route.log \
+			&& grep -q '^repair: extracted' $(FLOW_BUILD)/fix_route.log \
+			&& break; \
+		cp $(FLOW_BUILD)/fix_route.log $(FLOW_BUILD)/fix_route_$$attempt.log; \
+		if [ "$$(cat $(FIX_CLEAR_FILE) 2>/dev/null | sort -u | wc -l)" -le "$$lines" ] \
+				|| [ $$attempt -eq $(REPAIR_ATTEMPTS) ]; then \
+			tail -30 $(FLOW_BUILD)/fix_route.log; exit 1; \
+		fi; \
+	done
+	grep '^repair:' $(FLOW_BUILD)/fix_route.log
+	touch $@
+
+# The sign-off command proves the fixed database against a synthesis of the
+# fixed RTL, made with the flow's own settings in a work folder of its own.
+FIX_SYNTH_BUILD = $(BUILD)/fix_synth
+FIX_SYNTH_ORFS  = $(FLOW_ORFS) WORK_HOME=$(abspath $(FIX_SYNTH_BUILD)) \
+	VERILOG_FILES='$(abspath $(wildcard rtl/*.v))'
+
+$(FIX_SYNTH_BUILD)/synth.sum: flow-force
+	@mkdir -p $(@D)
+	@sha256sum rtl/*.v $(FLOW_INPUTS_synth) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FIX_SYNTH_BUILD)/synth.done: $(FIX_SYNTH_BUILD)/synth.sum
+	$(FIX_SYNTH_ORFS) do-yosys-canonicalize do-yosys do-1_synth > $(FIX_SYNTH_BUILD)/synth.log 2>&1 \
+		|| (tail -30 $(FIX_SYNTH_BUILD)/synth.log; exit 1)
+	touch $@
+
+.PHONY: fix fix-synth
+fix:       $(FLOW_STAMPS)/fix.done
+fix-synth: $(FIX_SYNTH_BUILD)/synth.done
+
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.sum $(FLOW_STAMPS)/fix.done
 	$(FLOW_ORFS) do-finish do-gds > $(FLOW_BUILD)/finish.log 2>&1 \
 		|| (tail -30 $(FLOW_BUILD)/finish.log; exit 1)
 	touch $@

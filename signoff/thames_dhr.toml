@@ -10,7 +10,7 @@ design  = "design.json"
 patience = 3
 
 [files]
-synth = "build/thames_dhr/results/asap7/thames_dhr/base/1_2_yosys.v"
+synth = "build/fix_synth/results/asap7/thames_dhr/base/1_2_yosys.v"
 odb   = "build/thames_dhr/results/asap7/thames_dhr/base/6_final.odb"
 gds   = "build/thames_dhr/results/asap7/thames_dhr/base/6_final.gds"
 
