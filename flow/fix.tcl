@@ -14,19 +14,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(FIX_INPUT) $::env(FIX_INPUT_SDC)
 set block [ord::get_db_block]
 
+source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
+
 proc fail {message} {
     error "fix: $message"
-}
-
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    lsort $pins
 }
 
 proc is_buffer {inst} {

@@ -230,7 +230,7 @@ $(FLOW_STAMPS)/repair.done: $(FLOW_STAMPS)/repair.sum $(FLOW_STAMPS)/route.done
 # detail, fills and extracts, into 5_route.odb, the finishing steps' input.
 # A detailed route that stops on DRT-1231 is run again with the named nets'
 # wires removed too, as in the repair round.
-FLOW_INPUTS_fix = $(FLOW_STAMPS)/$(FLOW_BEFORE_FIX).done flow/config.mk flow/fix.tcl flow/fix.patch \
+FLOW_INPUTS_fix = $(FLOW_STAMPS)/$(FLOW_BEFORE_FIX).done flow/config.mk flow/fix.tcl flow/eco_procs.tcl flow/fix.patch \
                   flow/repair_route.tcl $(wildcard constraints/*.sdc)
 FIX_CLEAR_FILE  = $(FLOW_RESULTS)/5_repair_clear_nets.txt
 
