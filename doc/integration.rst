@@ -194,6 +194,13 @@ SDC, own netlist  thames_dhr_func_netlist_spef.sdc,  SS and FF   extracted
                   thames_dhr_shift_netlist_spef.sdc
 ================  =================================  ==========  ==============
 
+The final database is laid out from the RTL before the configuration-apply
+fix of Thames-DHR Specification, section 12.3, and takes the fix as an ECO
+on its routed database (two gate inputs moved to another net and one gate
+removed). The sign-off configuration checks its netlist for equivalence
+with a synthesis of the fixed RTL. The figures of section 9 are those of
+run release-1.0, from before the fix.
+
 The GDS is the final database's stream, in which the 20 SRAM macros are
 empty cells that the chip's stream must fill with the macros' own layout.
 The LEF abstract carries every one of the 1,160 ports and obstructs the

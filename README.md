@@ -12,50 +12,45 @@ clock. The block is one flat level, `thames_dhr`, in ASAP7 at 850 MHz, with
 20 SRAM macros. A late change (specification section 17) adds rebind masks
 for flagged draws as an ECO on the signed-off database.
 
+The frozen database is laid out from the RTL of release 1.0. A later fix of
+specification section 12.3 (a pending configuration image is applied only
+at a draw start, never in the gap between two beats of one draw) is made
+as an ECO on its routed database by the flow's fix stage (`make fix`),
+which moves two gate inputs and removes one gate. The frozen sign-off
+configuration checks the result against a synthesis of the fixed RTL.
+
 <img src="runs/release-1.0-eco-layout.png" alt="Final late-change layout of run release-1.0" width="300">
 
 The picture is the late change's final database of run release-1.0
-(`make eco-image`): the frozen cells in grey, the 3,419 cells that the
-ECO added in black (most in the free rows of the north-west), the SRAM
-macros hatched and the late change's placement blockage in green.
+(`make eco-image`), from the RTL before the fix: the frozen cells in grey,
+the 3,419 cells that the ECO added in black (most in the free rows of the
+north-west), the SRAM macros hatched and the late change's placement
+blockage in green.
 
-## Release 1.0
+## Status
 
-Release 1.0 is run release-1.0 (runs/release-1.0.rst): `make signoff` of
-both levels in one fresh clone of commit 3db9cbc, with a build folder
-that was empty when it began. The run spanned two sessions in the same
-clone and folder. The first (`make signoff RECORD=1 RELEASE=1`, 5 h 10
-min) made every stage of both levels and the own checks, but the command
-refused that commit's combined `--record --release` calls; the second
-(`make signoff RECORD=1`, 1 h 1 min) remade no stage and ran both
-levels' `--record` runs and own checks. Commit 66f31b2 runs the record
-and the release bars as separate passes.
+Neither level is signed off for the current RTL. Every figure in the
+table below is release 1.0's (commit 3db9cbc), from the RTL before the
+configuration-apply fix.
 
-The frozen block is **signed off**, with the release bars: `signoff run
-signoff/thames_dhr.toml --record` ended SIGNOFF PASS (28 passed), and the
-`--release` run that followed ended **SIGNOFF PASS** with its record
-check passing. Every own check passed. The release rebuilt run
-signoff-10's databases stage by stage (same cells, places, connections
-and wire lengths) and recorded signoff-10's figures value for value.
+Run signoff-12 (runs/signoff-12.rst) rebuilt release 1.0's frozen database
+from the base RTL on this flow, stage by stage with the same digests, and
+its threshold swaps gave release 1.0's six swaps and slack (+15.61 ps
+setup at SS, +0.32 ps hold at FF on the flow's extraction). The fix stage
+then moved the two gate inputs and removed the gate, and its detailed route
+of the changed nets was in its second pass when the run was stopped, so
+the fixed database has no finishing steps, no sign-off command run and no
+own checks yet. A new run of the frozen flow from the fixed RTL
+(signoff-11) missed setup by 147.7 ps and is not the way taken.
 
-The late change (`thames_dhr_eco`) is **not signed off**. `signoff run
-signoff/thames_dhr_eco.toml --record` ended SIGNOFF FAIL: hold misses by
-2.6 ps at FF on one frozen path in func and shift mode (the open slack
-item), and three stale pending rows of commit 3db9cbc (equiv, rtl,
-gatesim) failed because their checks now pass; those rows are removed.
-Its database is the first route of the edit list of commit eeb583d: it
-routes with no violation, meets setup at every corner (+2.8 ps at SS),
-is proved equivalent to the ECO synthesis and the patched RTL, passes
-every gate-level run, the mutants, DRC, LVS, power and IR checks. The
-project's check-clocks fails on it: frozen clock arrivals move by up to
-10.4 ps at SS, since the full detailed route lays every frozen clock net
-anew. Its release bars were not run, since its open item fails them.
-signoff/pending lists each miss with its figure and cause.
+The late change has not been built on the fixed frozen database. `make
+signoff` builds both levels in order, the late change with the held route
+(ECO_ROUTE_HOLD = signal), which has not yet run to its end. Release 1.0's
+late change missed hold by 2.6 ps at FF (signoff/pending).
 
-The hand-off views of both final databases were written from the run's
-databases and read back (`make views`, `make views-eco`; integration
-notes, sections 9.1 and 9.4); each read-back's setup and hold equal the
-command's slack of its level.
+Release 1.0 is run release-1.0 (runs/release-1.0.rst), `make signoff` of
+both levels in one fresh clone of commit 3db9cbc. Its frozen level was
+signed off with the release bars, and its late change was not.
 
 ## Targets and results
 
@@ -65,7 +60,7 @@ Each figure names the run that made it. Both columns are run release-1.0
 (commit 94f1bf3); the late change's figures are its first routed database
 of the edit list of commit eeb583d.
 
-| Target | Specification | Frozen (release-1.0) | Late change (release-1.0) |
+| Target | Specification | Frozen (release-1.0, before the fix) | Late change (release-1.0, before the fix) |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 1176 ps | met, +15.6 ps | met, +2.8 ps |
 | Ring clock | 5 ns | met | met |
@@ -109,10 +104,11 @@ share check.
 |---|---|
 | `make bench`, `make mutants`, `make lint` | the testbench and mutants through `signoff`, and Verilator lint |
 | `make model` | the Murphi models (about 9 minutes) |
-| `make place`, `make cts`, `make grt`, `make route`, `make vtswap`, `make finish` | the frozen flow by stage into build/thames_dhr, each stage redone only when its inputs change |
+| `make place`, `make cts`, `make grt`, `make route`, `make vtswap`, `make fix`, `make finish` | the frozen flow by stage into build/thames_dhr, each stage redone only when its inputs change; it synthesizes the RTL before the configuration-apply fix (rtl/ with flow/fix.patch taken back), and `fix` makes the fix as an ECO on the routed database |
+| `make fix-synth` | synthesis of the fixed RTL, which the frozen level's equivalence check reads |
 | `make eco-tree`, `make eco-bench`, `make eco-mutants` | the late change's patched copy and its function checks |
 | `make eco-equiv-queue` | proof that the registered queue removal keeps dhr_rebind's outputs |
-| `make eco` | the late change's database: `eco-synth`, `eco-db` (edit list, placement and global route, then repair and timing in sessions of their own), `eco-route` (held route, ECO_ROUTE_HOLD = clock, signal or none), `eco-vtswap`, `eco-hold` (one hold round on the routed database, its buffers routed with every other wire held), `eco-finish` and `eco-instances` |
+| `make eco` | the late change's database: `eco-synth`, `eco-db` (edit list, placement and global route, then repair and timing in sessions of their own), `eco-route` (held route, ECO_ROUTE_HOLD = signal, clock or none), `eco-vtswap`, `eco-hold` (one hold round on the routed database, its buffers routed with every other wire held), `eco-finish` and `eco-instances` |
 | `make eco-route-clocks`, `make eco-route-drc` | check-clocks on the held route's database before the swaps, and the router's rule check of the frozen final database beside the route's own |
 | `make views`, `make views-eco` | hand-off views of either final database, read back (integration notes, section 9) |
 | `make check-scan`, `make check-xprop`, `make check-vt`, `make check-floorplan`, `make check-clocks` | the project's own checks of what the command does not measure |
@@ -120,6 +116,29 @@ share check.
 
 ## Known weaknesses and open items
 
+- The late change has not been built on the fixed frozen database, so it is
+  not signed off for the current RTL (see Status).
+- The fix stage finds its gate by instance name (_112063_) in the rebuilt
+  database and checks its connections first. On any other netlist it stops
+  (on signoff-11's placed database: "fix: no AO21 gate _112063_").
+- A new run of the frozen flow from the fixed RTL (run signoff-11) changed
+  the whole synthesized netlist and missed setup by 147.7 ps after its
+  detailed route, against +15.6 ps for the base netlist. flow/vt_swap.tcl
+  then stopped with `invalid command name "NULL"` after 56 swaps; the error
+  was not traced (runs/signoff-11.rst).
+- config_busy clears once an image is staged in clk, before it is applied,
+  so software cannot see whether an image is in force. A draw whose later
+  beats never come keeps a staged image waiting, and STATUS does not show
+  it.
+- The gap trials of the order run leave out a change of CREDITS or ROOT_SIG
+  in the gap, a reset of either domain while the image waits, an image that
+  arrives exactly at a header or last-beat edge, writes while the header
+  beat's misses are in flight, and seeds other than 1. The fixed RTL always
+  gives the held draw the old image, so the bench's acceptance of the new
+  image for the whole draw is never exercised.
+- A full `make signoff` of both levels from an empty build folder takes
+  longer than a working session: the base frozen flow alone took 2 h 40
+  min, and release 1.0's late change about 3 h more.
 - thames_dhr_eco is not signed off (signoff/pending): hold -2.6 ps at FF on
   one frozen path in func and shift mode, which the hold round's own route
   left worse than the threshold swaps had, and frozen clock arrivals moved
@@ -181,6 +200,9 @@ share check.
   flow/repair_route.tcl, a script of the frozen level that stays as it is,
   and scripts/splice_wires.py finds technology and block vias by two
   methods of the same shape.
+- `duplicates --change --base 931c533` lists one pair: the fix stage's
+  restart loop in flow/flow.mk has the shape of the repair round's, which
+  is left as it is.
 - Weaknesses recorded before release 1.0 are kept in runs/history.rst.
 - Two locked limits are not what they may seem, though neither misstates
   the requirements. `cells = 100000` is a ceiling at twice the
