@@ -14,9 +14,9 @@ ended in its threshold swaps and the clone was moved to commit 20eeff5,
 whose flow files for every stage up to the detailed route are those of
 931c533 and whose synthesis stage reads the same base RTL (rtl/ with
 flow/fix.patch taken back), so the checksums of those stages were
-unchanged. ``make finish defs`` and ``make fix-synth`` then started on
-the swaps and the fix. The run was stopped in the fix stage's detailed
-route (section 2) so that the work could land, and its finishing steps,
+unchanged. ``make finish defs`` and ``make fix-synth`` then made the
+swaps (04:06) and the fix (04:43) and started the finishing steps. The
+run was stopped in the finishing steps so that the work could land, and
 the sign-off command, the own checks and the views were not run.
 
 Every stage up to global route was compared with the stage databases of
@@ -59,19 +59,28 @@ edit in a minute:
 The incremental global route had already removed the wires of the three
 changed nets (_026070_, _048740_ and net19696), which a read of the
 written database confirmed, so the script's own count is 0. The detailed
-route of the fixed database (flow/repair_route.tcl, 8 threads, 31.7 GB)
-had 93 violations after its first pass (about 11 minutes) and was in its
-second pass at @STOP@, when it was stopped.
+route of the fixed database (flow/repair_route.tcl, 8 threads, about 32
+GB) went 93, 61, 61, 4, 2, 2 and 0 violations over its passes, in 33
+minutes, with no stop on DRT-1231. The flow's extraction of the fixed and
+filled database then read:
+
+.. code-block:: text
+
+   repair: after   slow setup    15.43 ps  hold    21.90 ps  tns       0.00 ps
+   repair: after   fast setup   204.29 ps  hold     0.30 ps  tns       0.00 ps
+
+Setup at SS lost 0.18 ps and hold at FF 0.02 ps against the swapped
+database before the fix.
 
 3. Result
 =========
 
-None yet. The fixed database has no finishing steps, so neither the
-sign-off command nor the own checks ran on it, and its slack after the
-fix is not known. The synthesis of the fixed RTL (``make fix-synth``),
+None yet. The fixed database's finishing steps were stopped, so neither
+the sign-off command nor the own checks ran on it, and its slack is known
+only from the flow's extraction above. The synthesis of the fixed RTL (``make fix-synth``),
 which the equivalence check reads, ran beside the stage and gave 64,469
 cells, as in signoff-11.
 
-Not run: the rest of the fix stage's route, the finishing steps, ``signoff
-run signoff/thames_dhr.toml``, the own checks, ``make views`` and the late
+Not run: the finishing steps to their end, ``signoff run
+signoff/thames_dhr.toml``, the own checks, ``make views`` and the late
 change on the fixed database.

@@ -37,10 +37,11 @@ Run signoff-12 (runs/signoff-12.rst) rebuilt release 1.0's frozen database
 from the base RTL on this flow, stage by stage with the same digests, and
 its threshold swaps gave release 1.0's six swaps and slack (+15.61 ps
 setup at SS, +0.32 ps hold at FF on the flow's extraction). The fix stage
-then moved the two gate inputs and removed the gate, and its detailed route
-of the changed nets was in its second pass when the run was stopped, so
-the fixed database has no finishing steps, no sign-off command run and no
-own checks yet. A new run of the frozen flow from the fixed RTL
+then moved the two gate inputs, removed the gate and routed the changed
+nets to 0 violations, and the flow's extraction of the fixed database read
++15.43 ps setup at SS and +0.30 ps hold at FF. The run was stopped in the
+finishing steps, so the fixed database has no GDS, no sign-off command run
+and no own checks yet. A new run of the frozen flow from the fixed RTL
 (signoff-11) missed setup by 147.7 ps and is not the way taken.
 
 The late change has not been built on the fixed frozen database. `make
