@@ -15,9 +15,15 @@ whose flow files for every stage up to the detailed route are those of
 931c533 and whose synthesis stage reads the same base RTL (rtl/ with
 flow/fix.patch taken back), so the checksums of those stages were
 unchanged. ``make finish defs`` and ``make fix-synth`` then made the
-swaps (04:06) and the fix (04:43) and started the finishing steps. The
-run was stopped in the finishing steps so that the work could land, and
-the sign-off command, the own checks and the views were not run.
+swaps (04:06), the fix (04:43) and the finishing steps with the GDS
+(04:48). ``signoff run signoff/thames_dhr.toml --record``, the own checks,
+``make views`` and ``make image-final`` were then started side by side in
+the one build folder. Each make recomputes every stage's checksum file, and
+two of them raced on build/thames_dhr/stamps/finish.sum.new: one failed
+(``mv: cannot stat``) and another remade the finishing steps under the
+running sign-off command. Everything was stopped at 04:50, and nothing of
+those runs is used. ``make signoff`` runs its own checks one after
+another, so it does not meet this.
 
 Every stage up to global route was compared with the stage databases of
 the earlier rebuild (runs/eco-12.rst) and signoff-10 by
@@ -75,12 +81,10 @@ database before the fix.
 3. Result
 =========
 
-None yet. The fixed database's finishing steps were stopped, so neither
-the sign-off command nor the own checks ran on it, and its slack is known
-only from the flow's extraction above. The synthesis of the fixed RTL (``make fix-synth``),
+None yet. No sign-off command run or own check on the fixed database
+ended, so its slack is known only from the flow's extraction above. The synthesis of the fixed RTL (``make fix-synth``),
 which the equivalence check reads, ran beside the stage and gave 64,469
 cells, as in signoff-11.
 
-Not run: the finishing steps to their end, ``signoff run
-signoff/thames_dhr.toml``, the own checks, ``make views`` and the late
-change on the fixed database.
+Not run to an end: ``signoff run signoff/thames_dhr.toml``, the own
+checks, ``make views`` and the late change on the fixed database.

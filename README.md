@@ -39,9 +39,10 @@ its threshold swaps gave release 1.0's six swaps and slack (+15.61 ps
 setup at SS, +0.32 ps hold at FF on the flow's extraction). The fix stage
 then moved the two gate inputs, removed the gate and routed the changed
 nets to 0 violations, and the flow's extraction of the fixed database read
-+15.43 ps setup at SS and +0.30 ps hold at FF. The run was stopped in the
-finishing steps, so the fixed database has no GDS, no sign-off command run
-and no own checks yet. A new run of the frozen flow from the fixed RTL
++15.43 ps setup at SS and +0.30 ps hold at FF. Its finishing steps ended,
+but the sign-off command and the own checks, started side by side in the
+one build folder, raced on a stage checksum file and were stopped, so the
+fixed database has no sign-off run and no own checks yet. A new run of the frozen flow from the fixed RTL
 (signoff-11) missed setup by 147.7 ps and is not the way taken.
 
 The late change has not been built on the fixed frozen database. `make
@@ -137,6 +138,10 @@ share check.
   beat's misses are in flight, and seeds other than 1. The fixed RTL always
   gives the held draw the old image, so the bench's acceptance of the new
   image for the whole draw is never exercised.
+- Two makes in one build folder at once can race on a stage's checksum
+  file (`*.sum.new`) and remake a stage under a running check (run
+  signoff-12). `make signoff` runs its steps that share a folder one after
+  another.
 - A full `make signoff` of both levels from an empty build folder takes
   longer than a working session: the base frozen flow alone took 2 h 40
   min, and release 1.0's late change about 3 h more.
