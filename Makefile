@@ -205,8 +205,8 @@ eco-tree: $(ECO_BUILD)/tree.done
 # patches changes.
 $(ECO_BUILD)/tree.sum: eco-force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_FILES) $(ECO_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(ECO_FILES) $(ECO_PATCHES) > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 eco-force:
 
@@ -294,9 +294,9 @@ eco-synth: $(ECO_STAMPS)/synth.done
 # synthesis is redone only when the checksum of its own inputs changes.
 $(ECO_STAMPS)/synth.sum: $(ECO_BUILD)/tree.done
 	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_TREE)/rtl/*.v $(ECO_TREE)/constraints/*.sdc flow/config.mk flow/scan_flops.v; \
-		echo "kept modules: $(ECO_KEEP_MODULES)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(ECO_TREE)/rtl/*.v $(ECO_TREE)/constraints/*.sdc flow/config.mk flow/scan_flops.v \
+		&& echo "kept modules: $(ECO_KEEP_MODULES)"; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.sum
 	$(ECO_ORFS) do-yosys-canonicalize do-yosys do-1_synth > $(ECO_BUILD)/synth.log 2>&1 \
@@ -397,9 +397,9 @@ eco-route: $(ECO_STAMPS)/route.done
 # The route is made again when its settings change.
 $(ECO_STAMPS)/route.sum: eco-force
 	@mkdir -p $(@D)
-	@echo "hold $(ECO_ROUTE_HOLD) clear '$(ECO_CLEAR_NETS)' full $(ECO_ROUTE_FULL) threads $(ECO_ROUTE_THREADS)" \
-		"passes $(ECO_ROUTE_END_ITER)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; echo "hold $(ECO_ROUTE_HOLD) clear '$(ECO_CLEAR_NETS)' full $(ECO_ROUTE_FULL) threads $(ECO_ROUTE_THREADS)" \
+		"passes $(ECO_ROUTE_END_ITER)" > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/db.done $(ECO_STAMPS)/route.sum flow/eco_route.tcl \
 		flow/held_prep.tcl flow/route_args.tcl flow/check_drc.tcl scripts/held_route.sh scripts/held_route.py \
@@ -474,9 +474,9 @@ eco-hold: $(ECO_STAMPS)/hold.done
 # The round is made again when its settings change.
 $(ECO_STAMPS)/hold.sum: eco-force
 	@mkdir -p $(@D)
-	@echo "margin $(ECO_HOLD_MARGIN) setup $(ECO_HOLD_SETUP_LIMIT) buffer $(ECO_HOLD_BUFFER)" \
-		"track $(ECO_HOLD_TRACK) hold $(ECO_HOLD_ROUTE_HOLD)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; echo "margin $(ECO_HOLD_MARGIN) setup $(ECO_HOLD_SETUP_LIMIT) buffer $(ECO_HOLD_BUFFER)" \
+		"track $(ECO_HOLD_TRACK) hold $(ECO_HOLD_ROUTE_HOLD)" > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_STAMPS)/hold.done: $(ECO_STAMPS)/vtswap.done $(ECO_STAMPS)/hold.sum flow/eco_hold.tcl flow/eco_procs.tcl \
 		flow/repair_route.tcl flow/eco_route.tcl flow/held_prep.tcl flow/route_args.tcl flow/check_drc.tcl \

@@ -60,14 +60,17 @@ FLOW_INPUTS_finish    = $(FLOW_STAMPS)/fix.done flow/config.mk flow/final.tcl
 # ORFS decides by file dates. Each stage here is redone only when the
 # checksum of its inputs changes, and then runs the ORFS steps unconditionally.
 # Synthesis reads the base RTL, summed by its names under rtl/.
+# The new sum is written to a file named by the shell's process id and
+# renamed over the old one only when it differs, so that makes running side
+# by side in one build folder (make signoff's background steps) never read
+# or remove each other's part-written sums.
 $(FLOW_STAMPS)/%.sum: flow-force
-	@mkdir -p $(@D)
-	@rm -f $@.new
-	@$(if $(filter synth,$*),cd $(FLOW_BASE) && sha256sum rtl/*.v > $(abspath $@.new))
-	@sha256sum $(filter-out %.done,$(FLOW_INPUTS_$*)) >> $@.new
-	@$(if $(FLOW_SETTINGS_$*),echo '$(FLOW_SETTINGS_$*)' >> $@.new)
-	@$(if $(FLOW_STAMP_$*),echo '$(FLOW_STAMP_$*)' >> $@.new)
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	{ $(if $(filter synth,$*),(cd $(FLOW_BASE) && sha256sum rtl/*.v) &&) \
+	  sha256sum $(filter-out %.done,$(FLOW_INPUTS_$*)) \
+	  $(if $(FLOW_SETTINGS_$*),&& echo '$(FLOW_SETTINGS_$*)') \
+	  $(if $(FLOW_STAMP_$*),&& echo '$(FLOW_STAMP_$*)'); } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: flow-force
 flow-force:
@@ -269,8 +272,8 @@ FIX_SYNTH_ORFS  = $(FLOW_ORFS) WORK_HOME=$(abspath $(FIX_SYNTH_BUILD)) \
 
 $(FIX_SYNTH_BUILD)/synth.sum: flow-force
 	@mkdir -p $(@D)
-	@sha256sum rtl/*.v $(FLOW_INPUTS_synth) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum rtl/*.v $(FLOW_INPUTS_synth) > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(FIX_SYNTH_BUILD)/synth.done: $(FIX_SYNTH_BUILD)/synth.sum
 	$(FIX_SYNTH_ORFS) do-yosys-canonicalize do-yosys do-1_synth > $(FIX_SYNTH_BUILD)/synth.log 2>&1 \
