@@ -362,14 +362,17 @@ $(ECO_STAMPS)/db.done: $(ECO_STAMPS)/synth.done $(ECO_START_RESULTS)/$(ECO_START
 #           signal nets are routed anew
 #   signal  as clock, and every frozen signal net that the ECO did not change
 #           and that has no wire on M1 to M3 over a cell that it added, moved
-#           or resized (the default)
+#           or resized
 #   none    no net: the router runs on the database itself, every signal net
 #           loses its wires with ECO_ROUTE_FULL = 1, and ECO_CLEAR_NETS names
 #           kept nets whose wires are removed too, for a router stop on a pin
-#           without an access point (DRT-1231)
+#           without an access point (DRT-1231) (the default)
+# The held policies are not part of the layout: their first route ends with
+# violations that no pass clears, and the router's rule check of the spliced
+# database reads thousands more (runs/signoff-13.rst).
 # The route runs on ECO_ROUTE_THREADS threads, and every other step on
 # ECO_CORES.
-ECO_ROUTE_HOLD    ?= signal
+ECO_ROUTE_HOLD    ?= none
 ECO_ROUTE_THREADS ?= 8
 # The held route's last pass; release-1.0's and eco-11e's routes ended clean
 # after their eighth.
@@ -465,9 +468,10 @@ ECO_HOLD_MARGIN      ?= 5
 ECO_HOLD_SETUP_LIMIT ?= 30
 ECO_HOLD_BUFFER      ?= BUFx2_ASAP7_75t_L
 ECO_HOLD_TRACK       ?= 30
-# The hold round's route holds every wire that it kept (kept), or runs the
-# router on the database itself (none).
-ECO_HOLD_ROUTE_HOLD  ?= kept
+# The hold round's route holds every wire that it kept (kept, which uses the
+# held route above), or runs the router on the database itself (none, the
+# default).
+ECO_HOLD_ROUTE_HOLD  ?= none
 
 eco-hold: $(ECO_STAMPS)/hold.done
 
