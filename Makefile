@@ -284,7 +284,7 @@ ECO_ORFS = $(FLOW_ORFS) \
 	SDC_FILE=$(abspath $(ECO_TREE)/constraints/thames_dhr_func.sdc) \
 	CTS_SDC_FILE=$(abspath $(ECO_TREE)/constraints/thames_dhr_func.sdc)
 
-.PHONY: eco eco-synth eco-db eco-route eco-vtswap eco-hold eco-finish eco-instances
+.PHONY: eco eco-synth eco-db eco-route eco-vtswap eco-hold eco-hold2 eco-finish eco-instances
 
 eco: eco-finish eco-instances
 
@@ -302,6 +302,19 @@ $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.sum
 	$(ECO_ORFS) do-yosys-canonicalize do-yosys do-1_synth > $(ECO_BUILD)/synth.log 2>&1 \
 		|| (tail -30 $(ECO_BUILD)/synth.log; exit 1)
 	touch $@
+
+# Every later stage is redone when the checksum of its scripts and settings
+# changes, or when the stage before it was redone, and not when a checkout
+# only gives its files newer dates. ECO_INPUTS_stage lists a stage's files,
+# ECO_SETTINGS_stage its settings. As in the frozen flow, the new sum is
+# written under the shell's process id and renamed over the old one only
+# when it differs.
+ECO_INPUTS_COMMON = flow/config.mk flow/layer_rc.tcl
+$(ECO_STAMPS)/%.sum: eco-force
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	{ sha256sum $(ECO_INPUTS_COMMON) $(ECO_INPUTS_$*) && echo '$(ECO_SETTINGS_$*)'; } > $$new \
+		|| { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # The start is the frozen flow's final database unless ECO_START_STAGE names
 # an earlier one, which is then routed globally in full.
@@ -328,8 +341,13 @@ ECO_DB_ENV = ECO_INPUT=5_0_eco_start.odb ECO_OUTPUT=5_1_eco_grt.odb \
 
 eco-db: $(ECO_STAMPS)/db.done
 
-$(ECO_STAMPS)/db.done: $(ECO_STAMPS)/synth.done $(ECO_START_RESULTS)/$(ECO_START_STAGE).odb \
-		flow/eco.tcl flow/eco_procs.tcl flow/eco_repair.tcl flow/eco_timing.tcl scripts/eco_diff.py scripts/net_signatures.py
+ECO_INPUTS_db   = flow/eco.tcl flow/eco_procs.tcl flow/eco_repair.tcl flow/eco_timing.tcl \
+	scripts/eco_diff.py scripts/net_signatures.py
+ECO_SETTINGS_db = start $(ECO_START_STAGE) density $(ECO_PLACE_DENSITY) zones $(ECO_ZONES) \
+	queue zones $(ECO_QUEUE_ZONES) area margin $(ECO_AREA_MARGIN) tap level $(ECO_CLOCK_TAP_LEVEL) \
+	root $(ECO_CLOCK_ROOT) chain $(ECO_CLOCK_CHAIN_MAX) splices $(ECO_SPLICES)
+
+$(ECO_STAMPS)/db.done: $(ECO_STAMPS)/synth.done $(ECO_START_RESULTS)/$(ECO_START_STAGE).odb $(ECO_STAMPS)/db.sum
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START_RESULTS)/$(ECO_START_STAGE).odb $(ECO_RESULTS)/5_0_eco_start.odb
 	@# the floorplan check reads the floorplan beside the database it checks
@@ -397,16 +415,12 @@ endef
 
 eco-route: $(ECO_STAMPS)/route.done
 
-# The route is made again when its settings change.
-$(ECO_STAMPS)/route.sum: eco-force
-	@mkdir -p $(@D)
-	@new=$@.new.$$$$; echo "hold $(ECO_ROUTE_HOLD) clear '$(ECO_CLEAR_NETS)' full $(ECO_ROUTE_FULL) threads $(ECO_ROUTE_THREADS)" \
-		"passes $(ECO_ROUTE_END_ITER)" > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+ECO_INPUTS_route   = flow/eco_route.tcl flow/held_prep.tcl flow/route_args.tcl flow/check_drc.tcl \
+	scripts/held_route.sh scripts/held_route.py scripts/splice_wires.py scripts/wire_shapes.py scripts/drc_pairs.py
+ECO_SETTINGS_route = hold $(ECO_ROUTE_HOLD) clear $(ECO_CLEAR_NETS) full $(ECO_ROUTE_FULL) \
+	threads $(ECO_ROUTE_THREADS) passes $(ECO_ROUTE_END_ITER)
 
-$(ECO_STAMPS)/route.done: $(ECO_STAMPS)/db.done $(ECO_STAMPS)/route.sum flow/eco_route.tcl \
-		flow/held_prep.tcl flow/route_args.tcl flow/check_drc.tcl scripts/held_route.sh scripts/held_route.py \
-		scripts/splice_wires.py scripts/wire_shapes.py scripts/drc_pairs.py
+$(ECO_STAMPS)/route.done: $(ECO_STAMPS)/db.done $(ECO_STAMPS)/route.sum
 ifeq ($(ECO_ROUTE_HOLD),none)
 	ECO_GUIDED=5_1_eco_grt.odb ECO_CLEAR_NETS='$(ECO_CLEAR_NETS)' ECO_ROUTE_FULL=$(ECO_ROUTE_FULL) \
 		$(ECO_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
@@ -448,7 +462,10 @@ eco-route-drc: $(FLOW_STAMPS)/finish.done
 # misses on the routed database, with no wire changed.
 eco-vtswap: $(ECO_STAMPS)/vtswap.done
 
-$(ECO_STAMPS)/vtswap.done: $(ECO_STAMPS)/route.done flow/vt_swap.tcl flow/repair_route.tcl
+ECO_INPUTS_vtswap   = flow/vt_swap.tcl flow/repair_route.tcl
+ECO_SETTINGS_vtswap = $(FLOW_SETTINGS_vtswap)
+
+$(ECO_STAMPS)/vtswap.done: $(ECO_STAMPS)/route.done $(ECO_STAMPS)/vtswap.sum
 	$(call vtswap_steps,$(ECO_ORFS),$(ECO_BUILD))
 	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_swapped.odb
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_swapped.sdc
@@ -462,8 +479,10 @@ $(ECO_STAMPS)/vtswap.done: $(ECO_STAMPS)/route.done flow/vt_swap.tcl flow/repair
 # under ECO_HOLD_SETUP_LIMIT ps. The margin covers the moves of unbuffered
 # endpoints between the round's input and its routed result (release-1.0:
 # at least 4.6 ps on the path that it left; runs/eco-12.rst, section 3).
-# The FF hold of every endpoint within ECO_HOLD_TRACK ps is read again after
-# the round's route, and the moves of those that got no buffer are printed.
+# The FF hold of every endpoint within ECO_HOLD_TRACK ps is written before the
+# round (5_7_eco_hold_before.txt); the second round below reads them again
+# on the first round's routed result and prints the moves of those that got
+# no buffer (the held route prints them itself).
 ECO_HOLD_MARGIN      ?= 5
 ECO_HOLD_SETUP_LIMIT ?= 30
 ECO_HOLD_BUFFER      ?= BUFx2_ASAP7_75t_L
@@ -475,16 +494,11 @@ ECO_HOLD_ROUTE_HOLD  ?= none
 
 eco-hold: $(ECO_STAMPS)/hold.done
 
-# The round is made again when its settings change.
-$(ECO_STAMPS)/hold.sum: eco-force
-	@mkdir -p $(@D)
-	@new=$@.new.$$$$; echo "margin $(ECO_HOLD_MARGIN) setup $(ECO_HOLD_SETUP_LIMIT) buffer $(ECO_HOLD_BUFFER)" \
-		"track $(ECO_HOLD_TRACK) hold $(ECO_HOLD_ROUTE_HOLD)" > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+ECO_INPUTS_hold   = flow/eco_hold.tcl flow/eco_procs.tcl flow/repair_route.tcl $(ECO_INPUTS_route)
+ECO_SETTINGS_hold = margin $(ECO_HOLD_MARGIN) setup $(ECO_HOLD_SETUP_LIMIT) buffer $(ECO_HOLD_BUFFER) \
+	track $(ECO_HOLD_TRACK) hold $(ECO_HOLD_ROUTE_HOLD)
 
-$(ECO_STAMPS)/hold.done: $(ECO_STAMPS)/vtswap.done $(ECO_STAMPS)/hold.sum flow/eco_hold.tcl flow/eco_procs.tcl \
-		flow/repair_route.tcl flow/eco_route.tcl flow/held_prep.tcl flow/route_args.tcl flow/check_drc.tcl \
-		scripts/held_route.sh scripts/held_route.py scripts/splice_wires.py scripts/wire_shapes.py scripts/drc_pairs.py
+$(ECO_STAMPS)/hold.done: $(ECO_STAMPS)/vtswap.done $(ECO_STAMPS)/hold.sum
 	REPAIR_INPUT=5_route_swapped.odb REPAIR_INPUT_SDC=5_route_swapped.sdc REPAIR_STEP=before \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_7_eco_hold_extract \
 		> $(ECO_BUILD)/hold_extract.log 2>&1 \
@@ -519,14 +533,90 @@ else
 endif
 	touch $@
 
+# A second round of the same script on the first round's routed and
+# extracted result, which the first round's copy step keeps as
+# 5_7_eco_hold1.odb with its SPEF and endpoint lists. The first round's route
+# moves endpoints that it gave no buffer (signoff-13: one frozen endpoint from
+# +7.10 to -0.05 ps at FF), and the second round buffers those that are then
+# below ECO_HOLD2_MARGIN ps; its route touches only the nets of its own few
+# buffers. Before that route, the moves of the first round's unbuffered
+# endpoints within ECO_HOLD_TRACK ps are printed, the worst first. With no endpoint
+# below the margin the first round's database goes on unchanged.
+ECO_HOLD2_MARGIN ?= $(ECO_HOLD_MARGIN)
+ECO_HOLD1_FILES   = 5_7_eco_hold1.odb 5_7_eco_hold1.spef 5_7_eco_hold1_before.txt 5_7_eco_hold1_buffered.txt
+
+eco-hold2: $(ECO_STAMPS)/hold2.done
+
+$(ECO_STAMPS)/hold1.done: $(ECO_STAMPS)/hold.done
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_7_eco_hold1.odb
+	cp $(ECO_RESULTS)/5_repair_after.spef $(ECO_RESULTS)/5_7_eco_hold1.spef
+	cp $(ECO_RESULTS)/5_7_eco_hold_before.txt $(ECO_RESULTS)/5_7_eco_hold1_before.txt
+	cp $(ECO_RESULTS)/5_7_eco_hold_buffered.txt $(ECO_RESULTS)/5_7_eco_hold1_buffered.txt
+	touch $@
+
+ECO_INPUTS_hold2   = flow/eco_hold.tcl flow/eco_procs.tcl flow/repair_route.tcl
+ECO_SETTINGS_hold2 = margin $(ECO_HOLD2_MARGIN) setup $(ECO_HOLD_SETUP_LIMIT) buffer $(ECO_HOLD_BUFFER) \
+	track $(ECO_HOLD_TRACK)
+
+$(ECO_STAMPS)/hold2.done: $(ECO_STAMPS)/hold1.done $(ECO_STAMPS)/hold2.sum
+	@for file in $(ECO_HOLD1_FILES); do \
+		test -f $(ECO_RESULTS)/$$file || { echo "make eco-hold2: $$file is missing"; exit 1; }; \
+	done
+	HOLD_INPUT=5_7_eco_hold1.odb HOLD_SPEF=$(abspath $(ECO_RESULTS))/5_7_eco_hold1.spef \
+	HOLD_OUTPUT=5_7_eco_hold2_grt.odb HOLD_MARGIN=$(ECO_HOLD2_MARGIN) \
+	HOLD_SETUP_LIMIT=$(ECO_HOLD_SETUP_LIMIT) HOLD_BUFFER=$(ECO_HOLD_BUFFER) HOLD_TRACK=$(ECO_HOLD_TRACK) \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_7_eco_hold2 \
+		> $(ECO_BUILD)/hold2.log 2>&1 \
+		&& grep -q '^eco_hold: wrote' $(ECO_BUILD)/hold2.log \
+		|| (tail -30 $(ECO_BUILD)/hold2.log; exit 1)
+	@# the moves of the first round's unbuffered endpoints; one that is no
+	@# longer listed has risen above the tracked window
+	@awk -v out=$(ECO_BUILD)/hold1_moves.txt \
+		'FILENAME ~ /hold1_buffered/ {buffered[$$1] = 1; next} \
+		 FILENAME ~ /hold1_before/ {if (!($$1 in buffered)) before[$$1] = $$2; next} \
+		 {after[$$1] = $$2} \
+		 END {n = 0; risen = 0; printf "" > out; \
+		      for (e in before) { if (e in after) { printf "%.3f %s %.3f %.3f\n", after[e] - before[e], e, before[e], after[e] > out; n++ } else risen++ } \
+		      close(out); \
+		      printf "eco_hold2: %d unbuffered endpoints of the first round read again, %d risen above %s ps\n", n, risen, "$(ECO_HOLD_TRACK)"}' \
+		$(ECO_RESULTS)/5_7_eco_hold1_buffered.txt $(ECO_RESULTS)/5_7_eco_hold1_before.txt $(ECO_RESULTS)/5_7_eco_hold_before.txt
+	@sort -g $(ECO_BUILD)/hold1_moves.txt | head -5 | awk '{printf "eco_hold2: first round moved %s by %+.2f ps (%.2f to %.2f)\n", $$2, $$1, $$3, $$4}'
+	grep '^eco_hold:' $(ECO_BUILD)/hold2.log
+	@if grep -q '^eco_hold: 0 hold buffers inserted' $(ECO_BUILD)/hold2.log; then \
+		echo "cp 5_7_eco_hold1.odb 5_route.odb"; cp $(ECO_RESULTS)/5_7_eco_hold1.odb $(ECO_RESULTS)/5_route.odb; \
+	else \
+		echo "route of the second round's buffers"; \
+		REPAIR_GUIDED=5_7_eco_hold2_grt.odb REPAIR_INPUT_SDC=5_route_swapped.sdc REPAIR_STEP=after \
+		REPAIR_OUTPUT=5_route.odb \
+			$(ECO_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/repair_route.tcl RUN_LOG_NAME_STEM=5_7_eco_hold2_route \
+			> $(ECO_BUILD)/hold2_route.log 2>&1 \
+			&& grep -q '^repair: routed and wrote' $(ECO_BUILD)/hold2_route.log \
+			|| { tail -30 $(ECO_BUILD)/hold2_route.log; exit 1; }; \
+		grep '^repair:' $(ECO_BUILD)/hold2_route.log; \
+	fi
+	touch $@
+
 # Extraction, the final netlist and the GDS come from the frozen flow's own
 # finishing steps.
 eco-finish: $(ECO_STAMPS)/finish.done
 
-$(ECO_STAMPS)/finish.done: $(ECO_STAMPS)/hold.done flow/final.tcl
+ECO_INPUTS_finish   = flow/final.tcl
+ECO_SETTINGS_finish = final
+
+$(ECO_STAMPS)/finish.done: $(ECO_STAMPS)/hold2.done $(ECO_STAMPS)/finish.sum
 	$(ECO_ORFS) do-finish do-gds > $(ECO_BUILD)/finish.log 2>&1 \
 		|| (tail -30 $(ECO_BUILD)/finish.log; exit 1)
 	touch $@
+
+# The frozen cells that flow/eco.tcl removed on the ECO database, as its log
+# prints them, in the form of the except list of signoff/thames_dhr_eco.toml
+.PHONY: eco-except
+eco-except:
+	@test -f $(ECO_BUILD)/eco.log || { echo "make eco-except: $(ECO_BUILD)/eco.log does not exist"; exit 1; }
+	@grep -q '^eco: wrote' $(ECO_BUILD)/eco.log || { echo "make eco-except: $(ECO_BUILD)/eco.log has no written database"; exit 1; }
+	@awk '$$1 == "eco:" && $$2 == "removed" {print $$3}' $(ECO_BUILD)/eco.log | LC_ALL=C sort -u \
+		| awk '{line = line sprintf("\"%s\", ", $$1)} NR % 6 == 0 {sub(/ $$/, "", line); print "    " line; line = ""} \
+		       END {sub(/ $$/, "", line); if (line != "") print "    " line; print NR " names" > "/dev/stderr"}'
 
 # Picture of an ECO database with the added cells in black, from the
 # instance list of that database

@@ -29,14 +29,23 @@ gds   = "build/eco/thames_dhr/results/asap7/thames_dhr/base/6_final.gds"
 [frozen]
 start  = "$start"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the late change adds logic, puts its send-all term between compare_send_all and its readers, puts its lane hold between lane_open and its readers, gives 26 registers and four clock gates of expand and intake, with the clock tree's copies of those gates, new next-state or enable logic, removes the 145 frozen gates that drove only their old inputs (listed in except), puts the hold round's buffers (eco_hold_buffer_*, listed in except and in the instance list) in front of frozen endpoints' pins, which changes those frozen nets, and joins the scan chains, clock leaves and scan enable tree, so only the ports, pins, outline and placement are held"
+reason = "the late change adds logic, puts its send-all term between compare_send_all and its readers, puts its lane hold between lane_open and its readers, gives 26 registers and four clock gates of expand and intake, with the clock tree's copies of those gates, new next-state or enable logic, removes the 180 frozen gates that drove only their old inputs (listed in except), puts the hold rounds' buffers (eco_hold_buffer_*, in the instance list) in front of frozen endpoints' pins, which changes those frozen nets, and joins the scan chains, clock leaves and scan enable tree, so only the ports, pins, outline and placement are held"
+# except: the frozen cells that flow/eco.tcl removes on the ECO database,
+# as make eco-except prints them from its log (run signoff-13); the placement
+# check counts a removed cell as a change and an added one not.
 except = [
-    "_086019_", "_086020_", "_086021_", "_086022_", "_086023_", "_086025_",
-    "_086026_", "_086027_", "_086028_", "_086029_", "_086044_", "_086045_",
-    "_086057_", "_086068_", "_086069_", "_086070_", "_086071_", "_086089_",
-    "_086090_", "_086091_", "_086092_", "_086093_", "_086095_", "_086096_",
-    "_086097_", "_086098_", "_086099_", "_086100_", "_086101_", "_086102_",
-    "_097367_", "_097368_", "_097369_", "_097393_", "_097394_", "_097396_",
+    "_086018_", "_086019_", "_086020_", "_086021_", "_086022_", "_086023_",
+    "_086024_", "_086025_", "_086026_", "_086027_", "_086028_", "_086029_",
+    "_086030_", "_086031_", "_086032_", "_086033_", "_086034_", "_086035_",
+    "_086036_", "_086037_", "_086038_", "_086039_", "_086040_", "_086041_",
+    "_086042_", "_086043_", "_086044_", "_086045_", "_086052_", "_086053_",
+    "_086054_", "_086055_", "_086056_", "_086057_", "_086058_", "_086059_",
+    "_086062_", "_086063_", "_086064_", "_086065_", "_086066_", "_086067_",
+    "_086068_", "_086069_", "_086070_", "_086071_", "_086073_", "_086083_",
+    "_086089_", "_086090_", "_086091_", "_086092_", "_086093_", "_086095_",
+    "_086096_", "_086097_", "_086098_", "_086099_", "_086100_", "_086101_",
+    "_086102_", "_097367_", "_097368_", "_097369_", "_097378_", "_097379_",
+    "_097380_", "_097391_", "_097392_", "_097393_", "_097394_", "_097396_",
     "_097397_", "_097415_", "_097416_", "_097417_", "_097418_", "_097421_",
     "_097422_", "_097423_", "_097424_", "_097425_", "_097426_", "_097427_",
     "_097428_", "_097429_", "_097430_", "_097431_", "_097432_", "_097433_",
@@ -48,14 +57,13 @@ except = [
     "_107388_", "_107389_", "_107390_", "_107392_", "_107393_", "_107394_",
     "_107395_", "_107396_", "_107397_", "_107398_", "_107399_", "_107400_",
     "_112714_", "_112715_", "_112720_", "_112721_", "_112722_", "_112723_",
-    "_112728_", "_112729_", "_112730_", "_112731_", "_112732_", "_112733_",
-    "_112734_", "_112735_", "_112736_", "_112738_", "_112739_", "_112803_",
-    "_112804_", "_112805_", "_112806_", "_112807_", "_112808_", "_112809_",
-    "_112810_", "_112811_", "_112812_", "_112813_", "_112814_", "_112815_",
-    "_112816_", "_112817_", "_112818_", "_112849_", "_112850_", "_112851_",
-    "_113018_", "_113019_", "_113020_", "_113021_", "_113022_", "_113023_",
-    "_113025_", "input683", "wire20163", "place15595", "rebuffer31175", "load_slew20162",
-    "load_slew20164", "eco_hold_buffer_*",
+    "_112728_", "_112729_", "_112730_", "_112732_", "_112733_", "_112734_",
+    "_112735_", "_112736_", "_112738_", "_112739_", "_112803_", "_112804_",
+    "_112805_", "_112806_", "_112807_", "_112808_", "_112809_", "_112810_",
+    "_112811_", "_112812_", "_112813_", "_112814_", "_112815_", "_112816_",
+    "_112817_", "_112818_", "_112849_", "_112850_", "_112851_", "_113018_",
+    "_113019_", "_113020_", "_113021_", "_113022_", "_113023_", "_113025_",
+    "input683", "load_slew20162", "load_slew20164", "place15595", "rebuffer31175", "wire20163"
 ]
 
 # ----------------------------------------------------------------------------
