@@ -535,7 +535,7 @@ endif
 
 # A second round of the same script on the first round's routed and
 # extracted result, which the first round's copy step keeps as
-# 5_7_eco_hold1.odb with its SPEF and endpoint lists. The first round's route
+# 5_7_eco_hold1.odb with its SDC, SPEF and endpoint lists. The first round's route
 # moves endpoints that it gave no buffer (signoff-13: one frozen endpoint from
 # +7.10 to -0.05 ps at FF), and the second round buffers those that are then
 # below ECO_HOLD2_MARGIN ps; its route touches only the nets of its own few
@@ -543,12 +543,14 @@ endif
 # endpoints within ECO_HOLD_TRACK ps are printed, the worst first. With no endpoint
 # below the margin the first round's database goes on unchanged.
 ECO_HOLD2_MARGIN ?= $(ECO_HOLD_MARGIN)
-ECO_HOLD1_FILES   = 5_7_eco_hold1.odb 5_7_eco_hold1.spef 5_7_eco_hold1_before.txt 5_7_eco_hold1_buffered.txt
+ECO_HOLD1_FILES   = 5_7_eco_hold1.odb 5_7_eco_hold1.sdc 5_7_eco_hold1.spef 5_7_eco_hold1_before.txt \
+	5_7_eco_hold1_buffered.txt
 
 eco-hold2: $(ECO_STAMPS)/hold2.done
 
 $(ECO_STAMPS)/hold1.done: $(ECO_STAMPS)/hold.done
 	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_7_eco_hold1.odb
+	cp $(ECO_RESULTS)/5_route_swapped.sdc $(ECO_RESULTS)/5_7_eco_hold1.sdc
 	cp $(ECO_RESULTS)/5_repair_after.spef $(ECO_RESULTS)/5_7_eco_hold1.spef
 	cp $(ECO_RESULTS)/5_7_eco_hold_before.txt $(ECO_RESULTS)/5_7_eco_hold1_before.txt
 	cp $(ECO_RESULTS)/5_7_eco_hold_buffered.txt $(ECO_RESULTS)/5_7_eco_hold1_buffered.txt
