@@ -198,8 +198,9 @@ The final database is laid out from the RTL before the configuration-apply
 fix of Thames-DHR Specification, section 12.3, and takes the fix as an ECO
 on its routed database (two gate inputs moved to another net and one gate
 removed). The sign-off configuration checks its netlist for equivalence
-with a synthesis of the fixed RTL. The figures of section 9 are those of
-run release-1.0, from before the fix.
+with a synthesis of the fixed RTL. The frozen figures of section 9 are
+those of runs signoff-13 and signoff-14, which share this frozen final
+database; the views were written in run signoff-13.
 
 The GDS is the final database's stream, in which the 20 SRAM macros are
 empty cells that the chip's stream must fill with the macros' own layout.
@@ -282,26 +283,27 @@ reads a copy of the sequential libraries without that condition, made under
 VIEWS_OUT/work at run time, and a top that times shift mode in OpenSTA needs
 the same. Early views have no SPEF and are timed without parasitics.
 
-The read-back of the frozen final database of run release-1.0, which
-rebuilt signoff-9's and signoff-10's databases unchanged, gave the figures
-below, the same as those of signoff-9's views. Setup and hold are the
-worst slack of the mode, and the mean clock arrival is the reference of
-the port delays.
+The read-back of the frozen final database of run signoff-13 gave the
+figures below. Setup and hold are the worst slack of the mode, and the
+mean clock arrival is the reference of the port delays.
 
 =====  ======  ==========  ========  ========  =============
 Mode   Corner  Setup       Hold      clk mean  ring_clk mean
 =====  ======  ==========  ========  ========  =============
-func   SS      +15.6 ps    +21.9 ps  331.1 ps  150.0 ps
-func   TT      +161.6 ps   +11.4 ps  245.5 ps  108.6 ps
-func   FF      +205.7 ps   +0.3 ps   198.5 ps  86.2 ps
-shift  SS      +5468.9 ps  +21.9 ps  331.1 ps  150.0 ps
-shift  TT      +5591.8 ps  +11.4 ps  245.5 ps  108.6 ps
-shift  FF      +5651.1 ps  +0.3 ps   198.5 ps  86.2 ps
+func   SS      +15.4 ps    +21.9 ps  331.5 ps  150.0 ps
+func   TT      +160.2 ps   +11.4 ps  246.0 ps  108.6 ps
+func   FF      +204.3 ps   +0.3 ps   199.0 ps  86.2 ps
+shift  SS      +5469.5 ps  +21.9 ps  331.5 ps  150.0 ps
+shift  TT      +5593.3 ps  +11.4 ps  246.0 ps  108.6 ps
+shift  FF      +5652.6 ps  +0.3 ps   199.0 ps  86.2 ps
 =====  ======  ==========  ========  ========  =============
 
-Both modes are fully constrained at every corner, with no negative slack,
-and every setup and hold figure equals the sign-off command's slack of that
-run to 0.1 ps.
+Both modes are fully constrained at every corner, with no negative slack.
+Every hold figure and the setup at SS equal the sign-off command's slack of
+that run to 0.1 ps. At TT and FF the command's worst setup, 170.9 and
+211.4 ps, starts at the input port update_credit[0], and the read-back,
+which sets the port delays against the register nearest the mean arrival
+of each corner, reads 10.7 and 7.1 ps less.
 
 9.2 Clock and port timing
 -------------------------
@@ -317,31 +319,31 @@ clock report (``make check-clocks``) are listed below.
 ==================================  =====================  ====================
 Figure (clk, func mode)             SS                     FF
 ==================================  =====================  ====================
-insertion at the flops, mean        331.1 ps               198.5 ps
-insertion at the flops, range       289.4 to 406.0 ps      170.6 to 255.7 ps
-port registers from the mean        -33.4 to +23.6 ps      -22.4 to +15.7 ps
-SRAM clock pins ahead of the mean   13.1 to 70.9 ps        2.5 to 38.7 ps
+insertion at the flops, mean        331.5 ps               199.0 ps
+insertion at the flops, range       290.1 to 406.5 ps      171.3 to 256.2 ps
+port registers from the mean        -33.1 to +23.4 ps      -21.9 to +15.5 ps
+SRAM clock pins ahead of the mean   12.7 to 70.8 ps        2.2 to 38.6 ps
 ==================================  =====================  ====================
 
 These figures were measured on the frozen final database of run
-release-1.0, which rebuilt signoff-9's and signoff-10's unchanged and gave
-their figures; its port registers all lie within the 58.8 ps. Two
-shadow-set SRAMs lead the mean by 70.9 and 70.4 ps at SS, more than the
-plan's ~50 ps; the paths into them keep +53.6 and +22.9 ps of setup.
+signoff-13, and run signoff-14's check-clocks read the same; its port
+registers all lie within the 58.8 ps. Two
+shadow-set SRAMs lead the mean by 70.8 and 70.3 ps at SS, more than the
+plan's ~50 ps; the paths into them keep +53.4 and +22.7 ps of setup.
 
 The Liberty views carry the same timing as arcs of the block's pins. The
 read-back step of ``make views`` prints, for each corner, the earliest and
 latest clock arrival at the block's registers and SRAM clock pins, the
 clock-to-output at the 4 fF load of the SDC, and the largest setup and hold
 over the inputs of each clock. Those of the frozen views of run
-release-1.0 are listed below (clk); signoff-9's views gave the same.
+signoff-13 are listed below (clk).
 
 =======  =================  ==================  ==================  ===============
 Corner   Clock arrival      Clock to output     Setup               Hold
 =======  =================  ==================  ==================  ===============
-SS       219.1 to 400.6 ps  393.3 to 647.3 ps   -264.4 to 111.6 ps  27.2 to 227.6 ps
-TT       172.3 to 312.2 ps  291.8 to 485.5 ps   -202.2 to 87.1 ps   41.1 to 175.4 ps
-FF       144.9 to 261.8 ps  232.9 to 390.8 ps   -168.2 to 81.4 ps   48.2 to 144.6 ps
+SS       219.7 to 401.3 ps  393.6 to 648.1 ps   -265.2 to 110.6 ps  27.2 to 228.4 ps
+TT       172.9 to 312.9 ps  292.1 to 486.3 ps   -202.9 to 86.1 ps   41.1 to 176.2 ps
+FF       145.5 to 262.5 ps  233.1 to 391.5 ps   -168.8 to 80.5 ps   48.2 to 145.2 ps
 =======  =================  ==================  ==================  ===============
 
 The Liberty views leave the derates out, while the clock report applies the
@@ -360,20 +362,16 @@ are the specification's figures, not values of the macros' views, so every
 drop figure is an estimate.
 
 ==================================  ===========================  ==============
-Database and grid                   VDD                          VSS
+Database                            VDD                          VSS
 ==================================  ===========================  ==============
-signoff-1, grid of that run         4.46% (31.2 mV)              4.04% (28.3 mV)
-signoff-1, present grid (probe)     2.64% (18.5 mV)              2.13% (14.9 mV)
-signoff-6, present grid             2.33% (16.3 mV)              2.07% (14.5 mV)
-signoff-9, -10, present grid        2.33% (16.3 mV)              2.07% (14.5 mV)
-release-1.0, frozen                 2.33% (16.3 mV)              2.07% (14.5 mV)
-release-1.0, late change            2.33% (16.3 mV)              2.07% (14.5 mV)
+signoff-14, frozen                  2.33% (16.3 mV)              2.07% (14.5 mV)
+signoff-14, late change             2.33% (16.3 mV)              2.07% (14.5 mV)
 ==================================  ===========================  ==============
 
-The probe row is the signoff-1 database with the present grid rebuilt on
-it (run drop-probe-1). The limit is 3% per rail. In signoff-6, signoff-9
-and both levels of release-1.0 the worst drop sits at the cache tag macros
-of ways 0 and 1 in the south-west.
+The limit is 3% per rail. The worst drop of the frozen level sits at the
+cache tag macros of ways 0 and 1 in the south-west (VDD at way 0's tag
+macro, VSS at way 1's). Earlier grids and databases are compared in the
+run records of signoff-1, signoff-6 and signoff-9 and in runs/ir-drop.rst.
 
 9.4 Late change
 ---------------
@@ -413,54 +411,51 @@ runs of flagged draws of two bindings. Each unit's added flops hang
 on a clock branch of their own, rooted on a BUFx2 at the driver of a net
 three buffers below the clock port.
 
-The ECO database of release 1.0 (run release-1.0, runs/release-1.0.rst)
-is built on the frozen final database of that run, which equals run
-signoff-10's. Its final database adds 3,419 instances and 490.4 µm²,
-removes 145 frozen gates, whose logic it builds anew, resizes 5 cells by
-threshold swaps and rewires 74. The added logic of dedupe sits in the free
-rows west of the west shadow column. The following table gives the added
-instances by unit (``make eco-instances``).
+The ECO database of run signoff-14 (runs/signoff-14.rst) is built on the
+frozen final database of section 9.1. It adds 3,352 cells (483.0 um2),
+removes 180 frozen gates that drove only the old inputs of changed
+registers, resizes 15 cells and rewires 88; 21 of the added cells are hold
+buffers, 20 from the first hold round and one from the second.
+The added logic of dedupe sits in the free rows west of the west shadow
+column. The following table gives the added instances by unit (``make
+eco-instances``).
 
 ==================  =========
 Unit                Instances
 ==================  =========
-u_dedupe            2,313
-fan-out buffers     467
-u_expand            266
-u_intake            211
-repair buffers      83
-clock buffers       46
+clock               46
+fan-out buffers     452
+hold                21
+repair              85
+scan                16
 u_config_cdc        17
-scan buffers        16
-total               3,419
+u_dedupe            2,313
+u_expand            272
+u_intake            130
+total               3,352
 ==================  =========
 
-``make views-eco`` wrote the views of release 1.0's ECO final database, as
-section 9.1 lists them, in the release clone after its ECO stages, and
-their read-back gave the figures below. Setup meets at every corner; the
-worst setup paths are frozen register-file address paths.
+``make views-eco`` wrote the views of that ECO final database, as section
+9.1 lists them, and their read-back gave the figures below.
 
 =====  ======  ==========  ========  ========  =============
 Mode   Corner  Setup       Hold      clk mean  ring_clk mean
 =====  ======  ==========  ========  ========  =============
-func   SS      +2.8 ps     +18.9 ps  333.5 ps  152.9 ps
-func   TT      +154.4 ps   +7.9 ps   247.7 ps  110.5 ps
-func   FF      +198.0 ps   -2.6 ps   200.5 ps  87.6 ps
-shift  SS      +5463.7 ps  +18.9 ps  333.5 ps  152.9 ps
-shift  TT      +5584.5 ps  +7.9 ps   247.7 ps  110.5 ps
-shift  FF      +5642.2 ps  -2.6 ps   200.5 ps  87.6 ps
+func   SS      +3.2 ps     +21.7 ps  332.9 ps  153.2 ps
+func   TT      +158.9 ps   +11.1 ps  247.3 ps  110.7 ps
+func   FF      +203.2 ps   +5.0 ps   200.2 ps  87.8 ps
+shift  SS      +5472.6 ps  +21.7 ps  332.9 ps  153.2 ps
+shift  TT      +5581.9 ps  +11.1 ps  247.3 ps  110.7 ps
+shift  FF      +5641.0 ps  +5.0 ps   200.2 ps  87.8 ps
 =====  ======  ==========  ========  ========  =============
 
-The ECO database is not signed off. Hold misses by 2.6 ps at FF on one
-frozen path (u_lookup.lane_result[0].data[85] to
-reorder[0].u_rob.bypass_data[85]), which the hold round's route left
-worse than the swaps had, and the full detailed route moves frozen clock
-arrivals by up to 10.4 ps at SS and 6.6 ps at FF from signoff-10's. The
-sign-off command proves the final netlist equivalent to the ECO synthesis
-and to the patched RTL, and every gate-level run of the bench passes on
-it; DRC, LVS, power (126.7 mW at TT) and static drop (2.33%) pass. Its
-views are complete, but they are the views of a database that is not
-signed off. ``make eco-instances`` writes the list of every instance that
+The sign-off command passes the late change (SIGNOFF PASS in run
+signoff-14). Its frozen clock arrivals are not held: the late change's
+route lays every frozen clock net anew, and 5,432 frozen flops arrive more
+than 1 ps away from the frozen level's at SS (worst 11.84 ps) and 4,985 at
+FF (worst 7.08 ps); a top balanced to the frozen views must be balanced
+again to the late change's. Its port registers stay within the 58.8 ps
+window (-35.2 to +21.8 ps at SS, -23.9 to +25.9 ps at FF). ``make eco-instances`` writes the list of every instance that
 the ECO added, removed or changed.
 
 For the chip, the change gives ring command code 2 (shadow invalidate, with
